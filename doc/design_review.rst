@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and
+saw only the requirements and the plan. Each finding below came with a failing case
+worked through the plan. A second round of cases was raised later on the same plan,
+and its cases are listed as R2-1 to R2-6. The table keeps the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. A
+finding whose test has not run yet says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - L·D swaps put the pivot d'2 of the first swap at cycle 22 and the third
+       swap's at 27, over the 16-cycle recurrence.
+     - high
+     - Gram-form swaps in which every pivot is one multiply-subtract after one
+       reciprocal. The schedule generator checks every pivot pair.
+     - generator recurrence check for LANES 3 to 6 (CI); RTL assertion in the
+       engine on every pivot pair
+   * - DR-2
+     - Saturated l' = 4.364 used as swap state gives pivots 13.49 and 7.77
+       against 14.24 and 7.36.
+     - high
+     - State held as d and g = L·d, and only the packer saturates L.
+     - model test of the matrix against a float LDL; bench run ``extremes``
+   * - DR-3
+     - d2·d3 of diag(M/2, M/2, M/512, M/512) rounds to 0 in 16 bits, so d'3 = 0.
+     - high
+     - 32-bit products ahead of a reciprocal, reciprocal as mantissa and
+       exponent.
+     - model test of the diagonal and of 18 dB and 27 dB stream spreads; bench
+       run ``extremes``
+   * - DR-4
+     - With noise 0 and a dead stream, d'3 = d2·d3·r = 0 zeroes the healthy
+       stream's pivot.
+     - high
+     - d'(k+1) = dk - |g|²·r'k, exact for g = 0.
+     - model test for a dead stream at each position; bench run ``extremes``
+   * - DR-5
+     - Noise and shift not tied to a packet: a core reset or a late first beat
+       takes the wrong values.
+     - high
+     - Two-entry configuration queue pulled at each packet's first beat, with an
+       interrupt bit on each pull and a held first beat while it is empty.
+     - bench runs ``mixed``, ``registers``, ``core_reset``, ``fabric_reset``
+   * - DR-6
+     - Half-scale inputs saturate the Gram at shift 7.
+     - medium
+     - Alignment shift of 4 ahead of the packet's shift.
+     - model test at half and full scale, shifts 0 and 7; bench run ``extremes``
+   * - DR-7
+     - An AHB write in the first cycle after the fabric reset is acknowledged and
+       lost.
+     - medium
+     - Address phase in flops without reset, ahb_hreadyout low until the
+       synchronized release.
+     - bench run ``fabric_reset``
+   * - DR-8
+     - A beat completes on the edge where the core reset arrives.
+     - medium
+     - est_ready and fac_valid are a flop ANDed with the synchronized reset.
+     - bench runs ``core_reset`` and ``fabric_reset`` with the handshake assertion
+   * - DR-9
+     - The engine does not fit between the two RAM bands of the left part.
+     - high
+     - Factor RAMs moved to the bottom arm.
+     - first placement run and the floorplan check in CI
+   * - DR-10
+     - The cell estimate was low, and the size rule would then pick LANES = 3.
+     - medium
+     - Units re-estimated, cells counted at the first synthesis, LANES chosen
+       only among values that keep the eighth 2% inside 24 us.
+     - first synthesis count per unit in runs/; ``eighth_cycles`` of the
+       workload run
+   * - DR-11
+     - The IR check gave the whole 3% to the block.
+     - medium
+     - The block's grid is designed for 1.5%, and the other 1.5% is left to the
+       top.
+     - sign-off ir check with sources at the M7 x M8 crossings, and the
+       project's IR share check against 1.5%
+   * - DR-12
+     - A 6-cycle reciprocal cannot hold two dependent 2-cycle multiplies and a
+       seed.
+     - medium
+     - 8-cycle reciprocal, recurrence planned at 14 of 16 cycles.
+     - reciprocal unit's placed timing at SS; the recurrence assertion of DR-1
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A saturated Gram (A00 = 12,000, A10 = A11 = 32,767) gives d1 = -56,706,
+       which a 16-bit word without saturation stores as +8,830, a healthy-looking
+       pivot with no status.
+     - high
+     - Every state word saturates when written, so a negative pivot stays
+       negative, and a reciprocal of a pivot at or below zero raises the sticky
+       status bit. This replaces the plan's clamp at zero.
+     - model test of the case; bench run ``extremes`` with the status bit
+   * - R2-2
+     - Set layout and order undefined for fewer than four streams.
+     - medium
+     - Swaps that touch an absent stream are suppressed, a tone has one beat per
+       stream, and the interface gives the stream order, entry positions and
+       zero fields for each stream count.
+     - bench runs ``two_stream`` and ``mixed`` against the model
+   * - R2-3
+     - A core reset during a configuration pull leaves every later packet one
+       entry behind, depending on a race of a few nanoseconds.
+     - high
+     - The core reset, synchronized into the fabric domain, empties the queue and
+       aborts the pull. The handshake restarts only with request and acknowledge
+       both low, and firmware refills the queue.
+     - bench run ``core_reset``
+   * - R2-4
+     - The binary point of the Gram and pivot words is missing, so the 4.12
+       reciprocals have no defined value.
+     - high
+     - Gram and pivot words are Q3.12 (4096 is 1.0), which puts pivots from 1/16
+       to 8 inside the 4.12 range. The largest reciprocal is 0xFFFF in the same
+       units.
+     - model tests; specification, section Formats
+   * - R2-5
+     - The AHB port can execute a stale or random access after reset.
+     - medium
+     - The captured-access flag is cleared while the reset is active,
+       ahb_hreadyout is high during reset and low only from the reset's release
+       until the synchronized release.
+     - bench run ``fabric_reset``
+   * - R2-6
+     - Nothing checks the block's 1.5% share of the IR-drop limit.
+     - medium
+     - A project script reads the sign-off's IR result and fails above 1.5% on
+       either rail. The locked 3% limit stays.
+     - ``scripts/check_ir_share.py`` in ``make signoff``
