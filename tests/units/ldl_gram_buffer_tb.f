@@ -1,0 +1,6 @@
+rtl/ldl_clock_gate.sv
+rtl/ldl_gram_ram.sv
+rtl/ldl_gram_buffer.sv
+tb/models/fakeram7_64x256.sv
+tests/units/ldl_gram_buffer_tb.sv
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
