@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+"""Write the testbench vectors of tests/cases from the bit-exact model."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+import channels
+import ldl_model as lm
+
+NOISE_MAX = (1 << 24) - 1
+
+
+class Packet:
+    def __init__(self, tones, n, noise, shift):
+        self.tones = tones
+        self.n = n
+        self.noise = noise
+        self.shift = shift
+        self.beats = lm.packet_beats(tones, n)
+
+
+# Channel sets
+
+def regular_tones(rng, level, n, noise, shift):
+    """Rayleigh tones, drawn again while any word or packed field would saturate."""
+    tones = []
+    while len(tones) < lm.TONES:
+        channel = channels.random_channel(rng, level)
+        words = lm.gram_words(channel, n, noise, shift)
+        sets, nonpositive = lm.factor_tone(words, n)
+        if lm.gram_saturated(words) or nonpositive or any(_set_saturated(s, n) for s in sets):
+            continue
+        tones.append(channel)
+    return tones
+
+
+def _set_saturated(factor_set, n):
+    _, lower_words, recips = lm.set_fields(factor_set.data, n)
+    fields = [value for pair in lower_words.values() for value in pair]
+    return 0xFFFF in recips or 32767 in fields or -32768 in fields
+
+
+def scaled(channel, factor):
+    return [[(channels.clip12(i * factor), channels.clip12(q * factor)) for i, q in row] for row in channel]
+
+
+def extreme_tones(rng, shift):
+    """Review matrices, range corners and their random variants for one packet.
+
+    Shift 0 takes the review matrices at their exact words. At shift 7 the same
+    channels are scaled by 3, which keeps them in 12 bits and gives Gram words
+    of 9/128 of the shift-0 ones."""
+    gain = 1 if shift == 0 else 3
+    quiet = 120 if shift == 0 else 1000
+    strongest = 180 if shift == 0 else 1400
+    zero = [[(0, 0)] * 4 for _ in range(4)]
+
+    fixed = [
+        scaled(channels.dr2_channel(), gain),
+        scaled(channels.dr3_channel(), gain),
+        scaled(channels.dr3_channel(coupled=True), gain),
+    ]
+    fixed += [channels.dead_stream(channels.random_channel(rng, quiet), stream) for stream in range(4)]
+    fixed += [
+        channels.saturating_channel(0),
+        channels.correlated_pair(1024, others=300),
+        channels.correlated_pair(2047, others=600),
+        channels.hadamard_channel([2047] * 4),
+        channels.hadamard_channel([2047, 1024, 256, 64]),
+        [[(-2048, -2048)] * 4 for _ in range(4)],
+        [[(2047, -2048)] * 4 for _ in range(4)],
+        zero,
+        channels.spread_channel(rng, strongest, 18),
+        channels.spread_channel(rng, strongest, 27),
+    ]
+
+    tones = list(fixed)
+    while len(tones) < lm.TONES:
+        kind = len(tones) % 6
+        if kind == 0:
+            tones.append(channels.dead_stream(channels.random_channel(rng, quiet), int(rng.integers(0, 4))))
+        elif kind == 1:
+            tones.append(channels.spread_channel(rng, strongest, float(rng.uniform(12, 30))))
+        elif kind == 2:
+            tones.append(channels.random_channel(rng, float(rng.uniform(0.3, 3.0)) * quiet))
+        elif kind == 3:
+            tones.append(channels.random_channel(rng, 1200))
+        elif kind == 4:
+            level = int(rng.integers(1, 2048))
+            tones.append(channels.correlated_pair(level, others=int(rng.integers(0, level + 1))))
+        else:
+            signs = rng.choice([-1, 1], size=(4, 4))
+            tones.append(channels.from_complex(signs * complex(2047, -2047) * rng.uniform(0.5, 1.0, size=(4, 4))))
+    return tones
+
+
+# Cases
+
+def build_cases():
+    cases = {}
+
+    rng = np.random.default_rng(2024)
+    tones = regular_tones(rng, 350, 4, 98304, 4)
+    cases["workload"] = [Packet(tones, 4, 98304, 4)]
+
+    rng = np.random.default_rng(2)
+    tones = regular_tones(rng, 500, 2, 65536, 4)
+    cases["two_stream"] = [Packet(tones, 2, 65536, 4)]
+
+    rng = np.random.default_rng(3)
+    mixed = []
+    for n, level, noise, shift in ((3, 300, 40000, 3), (1, 900, 200000, 5), (4, 200, 20000, 2)):
+        tones = regular_tones(rng, level, n, noise, shift)
+        mixed.append(Packet(tones, n, noise, shift))
+    cases["mixed"] = mixed
+
+    rng = np.random.default_rng(6)
+    cases["extremes"] = [
+        Packet(extreme_tones(rng, 0), 4, 0, 0),
+        Packet(extreme_tones(rng, 7), 4, NOISE_MAX, 7),
+    ]
+
+    rng = np.random.default_rng(5)
+    tones = regular_tones(rng, 350, 4, 98304, 4)
+    broken = Packet(tones, 4, 98304, 4)
+    broken.beats[1].antenna = 3
+    broken.beats[401].tone = 99
+    broken.beats[1000].streams = 2
+    broken.beats[1533].streams = 0
+    broken.beats[2047].tone = 0
+    tones = regular_tones(rng, 500, 2, 65536, 4)
+    cases["rule_breaks"] = [broken, Packet(tones, 2, 65536, 4)]
+    return cases
+
+
+def beat_line(beat):
+    value = (beat.streams << 120) | (beat.antenna << 112) | (beat.tone << 96) | beat.data
+    return f"{value:032x}"
+
+
+def write_case(folder, name, packets):
+    cfg_lines, in_lines, out_lines, flag_lines = [], [], [], []
+    summary = {"sets": 0, "saturated_sets": 0, "checked": 0, "worst": 0.0}
+    for packet in packets:
+        cfg_lines.append(f"{(packet.shift << 24) | packet.noise:07x}")
+        in_lines += [beat_line(beat) for beat in packet.beats]
+        result = lm.run_packet(packet.beats, packet.noise, packet.shift)
+        for tone, (words, sets) in enumerate(zip(result.grams, result.sets)):
+            for factor_set in sets:
+                out_lines.append(f"{lm.set_beat(tone, factor_set):072x}")
+                summary["sets"] += 1
+                if _set_saturated(factor_set, result.n):
+                    summary["saturated_sets"] += 1
+                if lm.well_conditioned(words, result.n):
+                    check = lm.check_set(words, factor_set, result.n)
+                    if not check.saturated:
+                        summary["checked"] += 1
+                        summary["worst"] = max(summary["worst"], check.pivot_score, check.lower_score)
+        flag_lines.append(f"{int(result.nonpositive) | (int(result.sequence_error) << 1):02x}")
+
+    for suffix, lines in (("cfg", cfg_lines), ("in", in_lines), ("out", out_lines), ("flags", flag_lines)):
+        (folder / f"{name}.{suffix}.hex").write_text("\n".join(lines) + "\n")
+    return summary, flag_lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parents[1] / "tests" / "cases"))
+    args = parser.parse_args()
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+
+    failed = False
+    for name, packets in build_cases().items():
+        summary, flags = write_case(folder, name, packets)
+        print(
+            f"{name:12s} packets {len(packets)} sets {summary['sets']:5d} "
+            f"saturated {summary['saturated_sets']:4d} float-checked {summary['checked']:5d} "
+            f"worst score {summary['worst']:.3f} flags {' '.join(flags)}"
+        )
+        if summary["worst"] > 1.0:
+            failed = True
+    if failed:
+        print("FAIL: a set is outside the float tolerance", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
