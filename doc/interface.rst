@@ -1,0 +1,352 @@
+LDL preprocessor interface
+==========================
+
+The block has two streaming ports on core_clk, channel estimates in and
+factor sets out, and an AHB-Lite register port on fabric_clk. The two clocks
+are asynchronous. The arithmetic behind the data, and the layout of the Gram
+and factor sets, are given in the LDL preprocessor specification (sections
+Formats and Factor sets).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - 960 MHz core clock
+   * - core_rst_n
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - fabric_clk
+     - in
+     - 1
+     -
+     - 400 MHz register clock, asynchronous to core_clk
+   * - fabric_rst_n
+     - in
+     - 1
+     -
+     - fabric reset, active low, asserted asynchronously
+   * - est_valid
+     - in
+     - 1
+     - core
+     - a beat is offered
+   * - est_ready
+     - out
+     - 1
+     - core
+     - the beat is taken at this edge if est_valid is high
+   * - est_data
+     - in
+     - 96
+     - core
+     - one antenna row, stream s in bits [24s+23:24s], I in [24s+11:24s] and Q
+       in [24s+23:24s+12], 12-bit signed
+   * - est_tone
+     - in
+     - 9
+     - core
+     - tone of the beat, 0 to 511
+   * - est_antenna
+     - in
+     - 2
+     - core
+     - antenna of the beat, 0 to 3
+   * - est_streams
+     - in
+     - 3
+     - core
+     - stream count of the packet, 1 to 4
+   * - fac_valid
+     - out
+     - 1
+     - core
+     - a factor set is offered
+   * - fac_ready
+     - in
+     - 1
+     - core
+     - the detector takes the set at this edge if fac_valid is high
+   * - fac_data
+     - out
+     - 256
+     - core
+     - one factor set
+   * - fac_tone
+     - out
+     - 9
+     - core
+     - tone of the set
+   * - fac_perm
+     - out
+     - 2
+     - core
+     - the stream that is last in the set's order
+   * - ahb_hsel, ahb_hwrite, ahb_hready
+     - in
+     - 1
+     - fabric
+     - AHB-Lite subordinate select, direction and bus ready
+   * - ahb_haddr
+     - in
+     - 12
+     - fabric
+     - byte address
+   * - ahb_htrans
+     - in
+     - 2
+     - fabric
+     - transfer type, bit 1 marks NONSEQ or SEQ
+   * - ahb_hsize
+     - in
+     - 3
+     - fabric
+     - transfer size, 2 for a word
+   * - ahb_hwdata
+     - in
+     - 32
+     - fabric
+     - write data
+   * - ahb_hrdata
+     - out
+     - 32
+     - fabric
+     - read data
+   * - ahb_hreadyout
+     - out
+     - 1
+     - fabric
+     - transfer done
+   * - ahb_hresp
+     - out
+     - 1
+     - fabric
+     - always 0 (OKAY)
+   * - ahb_irq
+     - out
+     - 1
+     - fabric
+     - level interrupt
+   * - scan_en, test_mode
+     - in
+     - 1
+     -
+     - held at 0 in functional mode, at 1 in scan shift
+   * - scan_in
+     - in
+     - 16
+     -
+     - scan chain inputs, 0 to 14 on core_clk, 15 on fabric_clk
+   * - scan_out
+     - out
+     - 16
+     -
+     - scan chain outputs, tied low in the RTL and driven once the chains are
+       stitched
+
+Every output comes from a flop, with three exceptions. est_ready and fac_valid
+are a flop ANDed with the synchronized core reset, and ahb_hreadyout is
+described under Resets.
+
+Channel estimates
+-----------------
+
+A beat is transferred at a rising edge of core_clk where est_valid and
+est_ready are both high. Once est_valid is high, the source must hold it and
+the beat's data and sideband until the transfer. est_ready can fall in any
+cycle, and the block takes at most one beat every two cycles, so a source that
+offers a beat every cycle sees est_ready low about half the time. est_ready
+does not depend on est_valid in the same cycle.
+
+A packet is the 512 tones of an eighth, four beats per tone, 2048 beats in all.
+Beats come tone by tone in increasing order, antennas 0 to 3 within a tone,
+starting with tone 0, antenna 0. The first beat of a packet sets the stream
+count n from est_streams, where a value of 0 or above 4 counts as 4. Streams
+at or above n are ignored in est_data.
+
+The first beat of a packet waits (est_ready low) until the core has pulled a
+configuration entry and CONTROL.enable is 1. While it waits, STATUS.waiting_config
+is 1. The enable is only looked at for the first beat, so clearing it lets the
+current packet finish and holds the next one.
+
+Rule breaks
+~~~~~~~~~~~
+
+The block counts the expected position (tone, antenna) of each beat itself. A
+beat whose est_tone or est_antenna differs from the expected position, or whose
+est_streams differs from n, is still taken and used at the expected position,
+and it raises the sequence_error event. This also holds for a first beat whose
+est_streams is 0 or above 4. A packet always ends after its 2048th beat, and
+the next beat starts a new packet.
+
+Factor sets
+-----------
+
+A set is transferred at a rising edge of core_clk where fac_valid and
+fac_ready are both high. Once fac_valid is high, it stays high and fac_data,
+fac_tone and fac_perm stay unchanged until the transfer. fac_valid never
+depends on fac_ready in the same cycle.
+
+Each tone gives n sets, which are sent in tone order and, within a tone, in
+the order P0, P1, P2, P3 of the sets that exist for n. A tone is sent only
+after all of its sets are written. The stream order of each set, and so
+fac_perm, follow the table in the LDL preprocessor specification (section
+Swaps). For example, a two-stream tone sends P0 (fac_perm 1) and then P3
+(fac_perm 0).
+
+When fac_ready stays low, the factor buffer fills, the engine stops taking
+tones, the Gram buffer fills and est_ready falls. No set is lost or reordered.
+
+Events
+~~~~~~
+
+pivot_nonpositive is raised when any pivot of a tone is at or below zero when
+its reciprocal is taken. sequence_error is raised by a rule break. Both reach
+INT_STATUS a few fabric_clk cycles after the core sees them. A testbench
+should compare them per packet, because the crossing merges events that are
+close together.
+
+Registers
+---------
+
+The registers sit on fabric_clk behind a zero-wait-state AHB-Lite
+subordinate. ahb_hresp is always OKAY. Only word accesses (ahb_hsize = 2,
+ahb_haddr[1:0] = 0) write. Any other access writes nothing and reads the
+addressed word. Addresses from 0x020 up read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C444C01
+     - block identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - [0] enable
+   * - 0x008
+     - QUEUE
+     - WO, reads 0
+     -
+     - a write pushes {shift[26:24], noise[23:0]}, bits 31:27 are ignored
+   * - 0x00C
+     - STATUS
+     - RO
+     -
+     - [1:0] queue level, [2] waiting_config, [3] core busy, [4] core in reset
+   * - 0x010
+     - INT_STATUS
+     - RW1C
+     - 0
+     - [0] configuration pulled, [1] push lost, [2] pivot_nonpositive,
+       [3] sequence_error
+   * - 0x014
+     - INT_ENABLE
+     - RW
+     - 0
+     - [3:0], one enable per INT_STATUS bit
+   * - 0x018
+     - PACKETS
+     - RO
+     - 0
+     - configuration pulls, 32 bits, wraps
+   * - 0x01C
+     - TONES
+     - RO
+     - 0
+     - tones whose sets have all been sent, 32 bits, wraps
+
+ahb_irq is high while any bit of INT_STATUS & INT_ENABLE is set, and it
+changes at the same edge as those bits. A write takes effect at the end of its
+data phase. A read returns the value that the register takes at the end of the
+read's address phase, so a read right after a write to the same register
+returns the written value.
+
+Configuration queue
+~~~~~~~~~~~~~~~~~~~
+
+Firmware writes one entry per packet to QUEUE, with the noise term N and the
+shift together, before or while the packet's first beat waits. The queue holds
+two entries. At each packet's first beat the core pulls the head entry through
+a four-phase request and acknowledge handshake, in which the fabric side holds
+the entry stable. Each pull sets INT_STATUS[0] and counts PACKETS up by one.
+The core keeps its copy for the whole packet.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in one cycle
+     - Outcome
+   * - hardware event and a write of 1 to the same INT_STATUS bit
+     - the bit stays set
+   * - push and pull with the queue full
+     - the pull frees the head first and the push is taken
+   * - push with the queue full and no pull
+     - the push is lost and INT_STATUS[1] is set
+   * - push while the core is in reset, as seen on fabric_clk
+     - the push is lost and INT_STATUS[1] is set
+   * - read of a register in the cycle after a write to it
+     - the read returns the written value
+   * - read of INT_STATUS, PACKETS or TONES in the cycle of an event
+     - the read includes the event
+   * - accumulator and engine on one Gram bank
+     - never, only the bank's owner drives it
+   * - factor writer and output reader on one factor-buffer row
+     - never, the reader skips rows that are reserved and not yet written
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. No port accepts a transfer while the logic
+behind it is in reset. est_ready and fac_valid fall as soon as core_rst_n
+falls, so no beat or set completes on the edge where the reset arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - core_rst_n
+     - Empties the accumulator, both buffers, the engine and the output, drops
+       the core's copy of the configuration and any pull in progress. Sets in
+       flight are lost. Seen on fabric_clk, it also empties the configuration
+       queue and aborts the handshake, and STATUS[4] is 1 while it lasts. The
+       handshake restarts once request and acknowledge are both low. Other
+       registers keep their values. After the release the next beat taken is
+       the first beat of a new packet, and firmware must push its entry again.
+   * - fabric_rst_n
+     - Returns the registers and the queue to their reset values. The core
+       finishes the packet it holds with the entry it pulled. A pull in
+       progress is aborted and retried after the release. CONTROL.enable is 0
+       after the reset, so the next packet waits until firmware sets it and
+       pushes an entry.
+
+ahb_hreadyout is high while fabric_rst_n is low, low from the rise of
+fabric_rst_n until the synchronized reset releases, and high from then on. An
+access whose address phase falls in the first cycle after fabric_rst_n rises
+is held by ahb_hreadyout low and completes once the registers are out of
+reset.
