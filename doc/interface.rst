@@ -176,9 +176,11 @@ starting with tone 0, antenna 0. The first beat of a packet sets the stream
 count n from est_streams, where a value of 0 or above 4 counts as 4. Streams
 at or above n are ignored in est_data.
 
-The first beat of a packet waits (est_ready low) until the core has pulled a
-configuration entry and CONTROL.enable is 1. While it waits, STATUS.waiting_config
-is 1. The enable is only looked at for the first beat, so clearing it lets the
+The first beat of a packet waits in the input skid until the core has pulled a
+configuration entry and CONTROL.enable is 1. The two-entry skid takes the first
+beat and the one after it, and est_ready then stays low until the wait ends, so
+no more than those two beats are transferred while the packet waits. While it
+waits, STATUS.waiting_config is 1. The enable is only looked at for the first beat, so clearing it lets the
 current packet finish and holds the next one.
 
 Rule breaks

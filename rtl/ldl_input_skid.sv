@@ -2,6 +2,7 @@
 module ldl_input_skid (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        est_valid,
@@ -37,7 +38,7 @@ module ldl_input_skid (
 
   // Handshakes. The reset term keeps the port from taking a beat on the
   // edge where a reset arrives, before the flops have seen it.
-  assign est_ready = ready_flop && rst_n;
+  assign est_ready = ready_flop && port_rst_n;
   assign accept = est_valid && est_ready;
   assign pop = main_valid && beat_ready;
 

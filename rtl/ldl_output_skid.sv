@@ -2,6 +2,7 @@
 module ldl_output_skid (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         in_valid,
@@ -78,7 +79,7 @@ module ldl_output_skid (
   end
 
   // A set is not offered on the edge where a reset arrives.
-  assign fac_valid = main_valid && rst_n;
+  assign fac_valid = main_valid && port_rst_n;
   assign {main_last, fac_perm, fac_tone, fac_data} = main_entry;
   assign set_taken = pop;
 

@@ -52,6 +52,17 @@ module ldl_preprocessor #(
     .rst_n     (core_rst_sync_n)
   );
 
+  // A copy of the core reset for the two port gates alone keeps the load on
+  // the ports' paths to two gates, so the reset tree stays off them.
+  logic core_port_rst_n;
+
+  ldl_reset_sync u_core_port_reset (
+    .clk       (core_clk),
+    .raw_rst_n (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_port_rst_n)
+  );
+
   ldl_reset_sync u_fabric_reset (
     .clk       (fabric_clk),
     .raw_rst_n (fabric_rst_n),
@@ -77,6 +88,7 @@ module ldl_preprocessor #(
   ldl_input_skid u_input_skid (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .port_rst_n   (core_port_rst_n),
     .scan_en      (scan_en),
     .est_valid    (est_valid),
     .est_ready    (est_ready),
@@ -225,21 +237,22 @@ module ldl_preprocessor #(
 
   // Output skid
   ldl_output_skid u_output_skid (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .in_valid  (read_valid),
-    .in_data   (read_data),
-    .in_tone   (read_tone),
-    .in_perm   (read_perm),
-    .in_last   (read_last),
-    .fac_valid (fac_valid),
-    .fac_ready (fac_ready),
-    .fac_data  (fac_data),
-    .fac_tone  (fac_tone),
-    .fac_perm  (fac_perm),
-    .set_taken (set_taken),
-    .tone_sent (tone_sent)
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .port_rst_n (core_port_rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (read_valid),
+    .in_data    (read_data),
+    .in_tone    (read_tone),
+    .in_perm    (read_perm),
+    .in_last    (read_last),
+    .fac_valid  (fac_valid),
+    .fac_ready  (fac_ready),
+    .fac_data   (fac_data),
+    .fac_tone   (fac_tone),
+    .fac_perm   (fac_perm),
+    .set_taken  (set_taken),
+    .tone_sent  (tone_sent)
   );
 
   // Configuration handshake

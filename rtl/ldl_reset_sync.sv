@@ -8,6 +8,7 @@ module ldl_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic functional_mode;
 
   always_ff @(posedge clk or negedge raw_rst_n) begin
     if (!raw_rst_n) begin
@@ -19,7 +20,21 @@ module ldl_reset_sync (
     end
   end
 
-  // Scan shift drives every reset straight from the pin
-  assign rst_n = test_mode ? raw_rst_n : second_stage;
+  // Scan shift drives every reset straight from the pin.
+  // The bypass is built from kit cells because synthesis writes a plain
+  // multiplexer with a consensus term, through which the raw reset would
+  // still reach every register with test_mode at 0.
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (raw_rst_n),
+    .A2 (test_mode),
+    .B1 (second_stage),
+    .B2 (functional_mode),
+    .Y  (rst_n)
+  );
 
 endmodule

@@ -52,6 +52,7 @@ module ldl_factor_buffer_tb;
   ldl_output_skid skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .port_rst_n (rst_n),
     .scan_en   (1'b0),
     .in_valid  (read_valid),
     .in_data   (read_data),

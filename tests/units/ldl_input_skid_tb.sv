@@ -23,6 +23,7 @@ module ldl_input_skid_tb;
   ldl_input_skid dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .port_rst_n   (rst_n),
     .scan_en      (1'b0),
     .est_valid    (est_valid),
     .est_ready    (est_ready),

@@ -23,6 +23,7 @@ module ldl_output_skid_tb;
   ldl_output_skid dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .port_rst_n (rst_n),
     .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_data   (in_data),
