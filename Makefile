@@ -7,6 +7,7 @@ SHELL := /bin/bash
 # Tool commands (SYNTH, PNR) and the synthesis rule
 -include tools/tools.mk
 include flow/config.mk
+include ci.mk
 
 export RESULTS_DIR ?= build/flow
 export SYNTH_NETLIST_FILES ?= $(or $(SYNTH_NETLIST),build/synth/ldl_preprocessor.v)
