@@ -71,7 +71,8 @@
    "+test=registers",
    "+test=rule_breaks",
    "+test=extremes"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/ldl_model.py",
