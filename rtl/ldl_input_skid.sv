@@ -51,7 +51,9 @@ module ldl_input_skid (
     if (!rst_n) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
-      ready_flop <= 1'b1;
+      // Low in reset, because the port's reset copy can release an edge
+      // before this one and would otherwise let a beat into a skid in reset
+      ready_flop <= 1'b0;
     end else begin
       main_valid <= spare_valid || accept || (main_valid && !pop);
       spare_valid <= spare_valid_next;

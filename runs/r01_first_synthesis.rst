@@ -38,6 +38,9 @@ cells are counted without buffers and ties.
    * - registers, queue, crossings, reset synchronizers
      - 909
      - 1,500
+   * - top level (one gate)
+     - 1
+     -
    * - total
      - 49,622
      - about 50,000

@@ -167,14 +167,18 @@ module ldl_input_skid_tb;
       end
     end
 
-    // A beat offered in the first cycle after the reset is taken there
+    // est_ready rises on the first edge after the reset ends, so a beat
+    // offered in the first cycle is taken on the second edge
     rst_n <= 1'b1;
     est_data <= '1;
     @(posedge clk);
-    if (!est_ready) begin
-      fail("est_ready low in the first cycle after reset");
+    if (est_ready) begin
+      fail("est_ready high before the first edge after reset");
     end
     @(negedge clk);
+    if (!est_ready) begin
+      fail("est_ready low after the first edge after reset");
+    end
     driving = 1'b1;
     valid_percent = 70;
     repeat (2000) begin
