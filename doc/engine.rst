@@ -2,8 +2,7 @@ Update engine
 =============
 
 The update engine factors one tone per frame. A frame is the period of its
-modulo schedule, II = ceil(128/LANES) cycles, so 32 cycles with four lanes. At
-the end of a frame the engine admits a waiting Gram tone, and the tone then
+modulo schedule, II = ceil(128/LANES) cycles. At the end of a frame the engine admits a waiting Gram tone, and the tone then
 passes through the ages of the context file, one age per frame, until its last
 set has left. In every cycle of the frame each lane and the reciprocal unit run
 the operation that the schedule gives for that cycle, each on the tone of the
@@ -131,55 +130,32 @@ does. With fewer streams the suppressed swaps leave the map unchanged, so
 every operation has its input words and flags for each stream count, and the
 tables hold all four.
 
-.. list-table:: Schedules, as printed by the generator
+The frame, tone latency, number of ages and worst pivot pair of each
+schedule are given in the LDL preprocessor specification (section Schedule).
+The latency counts from the gram_read pulse through the cycle in which the
+tone's last set is presented. No age is spare, because an age holds only the
+words that are live during its frame and the generator proves that every
+word, entry and field stays intact until its last read. The generator also
+prints how busy the units are.
+
+.. list-table:: Use of the lanes and the reciprocal unit, as printed by the generator
    :header-rows: 1
 
    * - LANES
-     - II
-     - Latency
-     - Ages S
      - Lanes busy
      - Reciprocal busy
-     - Worst pivot pair
-     - Context words (bits)
    * - 3
-     - 43
-     - 150
-     - 4
      - 78%
      - 37%
-     - 14
-     - 74 (1,912)
    * - 4
-     - 32
-     - 147
-     - 5
      - 78%
      - 50%
-     - 15
-     - 88 (2,280)
    * - 5
-     - 26
-     - 146
-     - 6
      - 77%
      - 62%
-     - 14
-     - 106 (2,756)
    * - 6
-     - 22
-     - 151
-     - 7
      - 76%
      - 73%
-     - 14
-     - 117 (3,036)
-
-The latency is the number of cycles from the gram_read pulse through the
-cycle in which the tone's last set is presented. A tone needs S = ceil(latency / II) ages. We
-build no spare age, because an age holds only the words that are live during
-its frame and the generator proves that every word, entry and field stays
-intact until its last read.
 
 With four lanes the pivots are written at these cycles after gram_read (the
 Gram set itself at cycle 1). Swaps 2 and 4 run beside swap 1, since their
@@ -229,7 +205,8 @@ positions are free of it, and the swaps at (2,3) wait for the ones before.
      - 130
      - 14
 
-The sets leave at cycles 59 (P0), 86 (P1), 128 (P2) and 146 (P3).
+The cycles at which the four sets leave are given in the specification
+(section Schedule).
 
 Fewer streams run the same tables. An operation runs when its tone is valid
 and has at least the operation's least stream count, which follows the
@@ -368,7 +345,7 @@ copy register, and to the context file.
 The seed coefficients come from the package that the reciprocal table script
 writes (model/recip_table.py). The unit has been run against the model's
 recip() for all 65,536 input words, with no difference, in a Verilator bench
-outside the repository.
+that is not part of the repository (commit 801d5d0).
 
 Context file
 ------------
@@ -389,30 +366,35 @@ age.
      - Pivot
      - Entry
      - Reciprocal
+     - Bits
      - Shifted at the frame end
      - Read inputs of a lane port
    * - 3
      - 12
      - 40
      - 22
+     - 1,912
      - 45
      - 12 to 22
    * - 4
      - 14
      - 48
      - 26
+     - 2,280
      - 59
      - 10 to 18
    * - 5
      - 18
      - 59
      - 29
+     - 2,756
      - 75
      - 7 to 16
    * - 6
      - 21
      - 65
      - 31
+     - 3,036
      - 87
      - 6 to 16
 
@@ -488,16 +470,16 @@ value and runs it.
      - 200
      - 560 less the dropped
 
-All five runs passed for LANES 3 to 6 in Verilator. They also passed at
-LANES = 4 in the team's four-state simulator, where the extremes run passed
-for LANES 3, 5 and 6 as well. Two further runs were made with other schedule
+At commit 801d5d0 all five runs passed for LANES 3 to 6 in Verilator. They
+also passed at LANES = 4 in the team's four-state simulator, where the
+extremes run passed for LANES 3, 5 and 6 as well. Two further runs were made with other schedule
 tables:
 
 - run_engine_tb.py --waiting-products builds tables in which every product
-  waits in a register file entry (5 to 7 entries a schedule); all runs passed
-  for LANES 3 to 6, which covers the register file.
+  waits in a register file entry (5 to 7 entries a schedule). All runs
+  passed for LANES 3 to 6, which covers the register file.
 - run_engine_tb.py --late-pivot builds a schedule that writes the dependent
-  pivot of swap 1 twenty cycles after its pivot; the recurrence assertion
+  pivot of swap 1 twenty cycles after its pivot. The recurrence assertion
   fired on that pair.
 
 Each check of the bench was seen to fail once, on a design changed for the
@@ -509,7 +491,9 @@ Size and timing
 ---------------
 
 The engine alone was synthesized at the slow corner (SS, RVT and LVT cells)
-with a 1041.667 ps clock, outside the repository.
+with a 1041.667 ps clock when it was added (commit 801d5d0), by runs whose
+scripts are not part of the repository. The block's own cell counts by unit
+are given in the LDL preprocessor specification (section Data flow).
 
 .. list-table:: Engine alone, flat synthesis at 1041.667 ps
    :header-rows: 1
@@ -546,24 +530,19 @@ behind the 134 clock gates, 75% of the cells are RVT and the rest LVT. A
 synthesis of LANES = 4 against an 800 ps clock also met its layout estimate,
 with 38,556 cells, so no stage needs more than about 750 ps of logic.
 
-A synthesis that keeps the module hierarchy (as the block's synthesis does)
-gives these units at LANES = 4: four lanes of 5,331 cells, the context file
-4,837, the reciprocal unit 2,623, the sequencer 998, the set packer 611 and the
-engine's own logic 2,972 (33,534 in all, with the clock gates). That build
-misses the clock by 50 ps by its layout estimate. The four lanes are the same
-module there, and synthesis builds a repeated module once, for the tightest of
-its places; the flat build of the same RTL meets.
+A synthesis that kept every module border gave these units at LANES = 4:
+four lanes of 5,331 cells, the context file 4,837, the reciprocal unit 2,623,
+the sequencer 998, the set packer 611 and the engine's own logic 2,972 (33,534
+in all, with the clock gates). That build missed the clock by 50 ps by its
+layout estimate. The four lanes are the same module there, and synthesis
+builds a repeated module once, for the tightest of its places. A build that
+kept the engine's other four units and flattened the lanes met the estimate
+with 0 ps to spare (33,905 cells). The block's synthesis therefore flattens
+the lanes into the engine (run record First synthesis and the lane count).
 
 Open points
 -----------
 
-- The hierarchical synthesis of the block must flatten the lanes into the
-  engine, or the lanes miss the layout estimate as above. A build of the
-  engine that keeps its other four units and flattens the lanes met the
-  estimate with 0 ps to spare (33,905 cells).
-- Against the first size estimate of the LDL preprocessor specification
-  (section Data flow), the lanes are larger (about 5,300 cells each against
-  3,750) and the context file much smaller (4,800 against 18,000), so the
-  engine at LANES = 4 stays near the estimated 35,000 cells.
 - gram_streams outside 1 to 4 is not checked here. A value of 0 acts as one
-  stream and values above 4 act as four.
+  stream and values above 4 act as four. The Gram buffer only passes on the
+  count that the accumulator has already limited to 1 to 4.

@@ -156,9 +156,13 @@ Ports
      - scan chain outputs, tied low in the RTL and driven once the chains are
        stitched
 
-Every output comes from a flop, with three exceptions. est_ready and fac_valid
-are a flop ANDed with the synchronized core reset, and ahb_hreadyout is
-described under Resets.
+Every output comes from a flop, apart from these:
+
+* est_ready and fac_valid, each a flop ANDed with a synchronized copy of the
+  core reset that drives only these two gates,
+* ahb_hreadyout, described under Resets,
+* ahb_hresp, tied low,
+* scan_out, tied low until the chains are stitched.
 
 Channel estimates
 -----------------
@@ -180,8 +184,8 @@ The first beat of a packet waits in the input skid until the core has pulled a
 configuration entry and CONTROL.enable is 1. The two-entry skid takes the first
 beat and the one after it, and est_ready then stays low until the wait ends, so
 no more than those two beats are transferred while the packet waits. While it
-waits, STATUS.waiting_config is 1. The enable is only looked at for the first beat, so clearing it lets the
-current packet finish and holds the next one.
+waits, STATUS.waiting_config is 1. The enable is only looked at for the first
+beat, so clearing it lets the current packet finish and holds the next one.
 
 Rule breaks
 ~~~~~~~~~~~
@@ -215,10 +219,17 @@ Events
 ~~~~~~
 
 pivot_nonpositive is raised when any pivot of a tone is at or below zero when
-its reciprocal is taken. sequence_error is raised by a rule break. Both reach
-INT_STATUS a few fabric_clk cycles after the core sees them. A testbench
-should compare them per packet, because the crossing merges events that are
-close together.
+its reciprocal is taken. sequence_error is raised by a rule break. The core
+collects both, together with a count of the tones whose sets have all been
+sent, and passes them to the fabric domain one batch at a time (LDL
+preprocessor specification, section Crossings). In the fabric_clk cycle in
+which a batch is taken, INT_STATUS[2] and INT_STATUS[3] are set for the flags
+in it and its count is added to TONES.
+
+A batch takes a few cycles of each clock to cross, so the two bits and TONES
+follow the ports by that much, and events close together arrive in one batch.
+A testbench should compare the event bits per packet and read TONES once the
+output has been idle for a few fabric_clk cycles.
 
 Registers
 ---------
@@ -323,9 +334,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. No port accepts a transfer while the logic
-behind it is in reset. est_ready and fac_valid fall as soon as core_rst_n
-falls, so no beat or set completes on the edge where the reset arrives.
+synchronizer in its own domain. The ports are gated so that no transfer
+completes while the logic behind them is in reset, with the one exception
+given at the end of this section. est_ready and fac_valid fall as soon as
+core_rst_n falls, so no beat or set completes on the edge where the reset
+arrives.
 
 .. list-table::
    :header-rows: 1
@@ -333,22 +346,43 @@ falls, so no beat or set completes on the edge where the reset arrives.
    * - Reset alone
      - Effect
    * - core_rst_n
-     - Empties the accumulator, both buffers, the engine and the output, drops
-       the core's copy of the configuration and any pull in progress. Sets in
-       flight are lost. Seen on fabric_clk, it also empties the configuration
-       queue and aborts the handshake, and STATUS[4] is 1 while it lasts. The
-       handshake restarts once request and acknowledge are both low. Other
-       registers keep their values. After the release the next beat taken is
-       the first beat of a new packet, and firmware must push its entry again.
+     - Empties the accumulator, both buffers, the engine and the output, and
+       drops the core's copy of the configuration and any pull in progress.
+       Sets in flight are lost, and so are status events not yet sent. Seen in
+       the fabric domain, it also empties the configuration queue and aborts
+       both handshakes, which restart once request and acknowledge are both
+       low. Other registers keep their values. After the release the next beat
+       taken is the first beat of a new packet.
    * - fabric_rst_n
      - Returns the registers and the queue to their reset values. The core
-       finishes the packet it holds with the entry it pulled. A pull in
+       finishes the packet it holds with the entry it pulled, and a pull in
        progress is aborted and retried after the release. CONTROL.enable is 0
        after the reset, so the next packet waits until firmware sets it and
-       pushes an entry.
+       pushes an entry. Status events that arrive during the reset and for a
+       few cycles after its release are dropped, so TONES counts from 0 the
+       tones sent after that point.
+
+The fabric domain sees a core reset through a synchronizer of its own
+followed by one more two-flop stage, and shows it as STATUS[4]. A read of
+STATUS whose address phase ends at the third fabric_clk edge after core_rst_n
+falls, or at any later edge up to the fourth after core_rst_n rises, returns
+STATUS[4] = 1. These counts hold when the change of core_rst_n meets the setup
+time of the first synchronizer stage, and otherwise the window starts or ends
+one edge later. A push whose data phase ends in the same window is lost and
+sets INT_STATUS[1]. A push that ends at the first or second edge after the
+fall is taken, if the queue has room, and then emptied with the queue without
+a flag. After a core reset, firmware must wait until it reads STATUS[4] = 0
+and then push the entries again.
 
 ahb_hreadyout is high while fabric_rst_n is low, low from the rise of
 fabric_rst_n until the synchronized reset releases, and high from then on. An
 access whose address phase falls in the first cycle after fabric_rst_n rises
 is held by ahb_hreadyout low and completes once the registers are out of
 reset.
+
+Note that est_ready and fac_valid are gated by a separate synchronizer of
+core_rst_n from the one that resets the logic behind them. When core_rst_n
+rises close to a core_clk edge, the two can release one edge apart. fac_valid
+is then still low from the output's reset, but est_ready can be high for one
+cycle while the input skid is still in reset, and a beat transferred in that
+cycle is lost.

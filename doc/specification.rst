@@ -31,45 +31,73 @@ Data flow
 A beat carries one antenna row of one tone. The accumulator adds the row's
 outer product to the tone's sixteen Gram components in two cycles, so it takes
 at most one beat every two cycles. After antenna 3 it rounds the tone into a
-256-bit Gram set and writes it to the Gram buffer. The engine loads one tone
-per frame into a slot of the context file, runs the base factor and the swaps
-on it, and hands each set to the factor writer, which packs it into the factor
+256-bit Gram set and writes it to the Gram buffer. The engine takes one tone
+per frame into the context file, runs the base factor and the swaps on it,
+and hands each set to the factor writer, which packs it into the factor
 buffer. The output sends complete tones in tone order.
 
-.. list-table:: Units and their first size estimate at LANES = 4
+Each packet uses its own noise term and shift, which firmware pushes into a
+two-entry configuration queue in the fabric domain (LDL preprocessor
+interface, section Configuration queue). At a packet's first beat the core
+pulls the head entry. Until that entry has arrived, and while CONTROL.enable
+is 0, the first beat waits at the output of the input skid. The two-entry skid
+takes the first beat and the one after it, and est_ready then stays low until
+the wait ends.
+
+.. list-table:: Units at LANES = 4, logic cells without buffers and ties
    :header-rows: 1
 
    * - Unit
      - Job
-     - Cells
-   * - input skid, gram_accumulator
-     - one beat every two cycles, 16 multipliers of 12 x 12 bits, exact 27-bit
-       sums, noise, shift, rounding and saturation
-     - 8,000
-   * - gram_buffer
+     - Plan
+     - First synthesis
+   * - Gram accumulator
+     - 16 multipliers of 12 x 12 bits, exact 27-bit sums, noise, shift,
+       rounding and saturation
+     - 8,000 (with the input skid)
+     - 9,766
+   * - input skid
+     - two entries of 110 bits
+     -
+     - 566
+   * - Gram buffer
      - two 64x256 single-port RAMs, bank ownership and handover
      - 600
+     - 1,462
+   * - update lanes (4)
+     - four 17 x 17 multipliers each
+     - 15,000
+     - 20,224
+   * - context file
+     - the tone ages, flops gated per word
+     - 18,000
+     - 7,669
    * - reciprocal unit
      - normalize, quadratic seed, one Newton step, one result per cycle
      - 2,500
-   * - update lanes
-     - LANES pipelines of four 16 x 16 multipliers each
-     - 15,000
-   * - context file
-     - S tone slots of about 40 words of 16 bits in flops, three read ports per lane
-     - 18,000
-   * - tone scheduler
-     - admission, slot allocation, generated schedule
+     - 2,492
+   * - sequencer, set packer, engine top
+     - admission, schedule tables, L = g·r packing
      - 2,000
-   * - factor writer, factor buffer control, output skid
-     - L = g·r packing, circular buffer of 64 tones
+     - 2,337
+   * - factor buffer, output skid
+     - circular buffer of 64 tones, 256-bit output
      - 3,000
-   * - registers, configuration queue, synchronizers, resets
+     - 4,196
+   * - registers, queue, crossings, reset synchronizers
      - AHB-Lite, handshakes, interrupt
      - 1,500
+     - 909
+   * - total
+     -
+     - about 50,000
+     - 49,622
 
-These figures come from the plan, before synthesis, and the total of about
-50,000 cells is checked against the first synthesis.
+The first synthesis is the one of the run record First synthesis and the lane
+count (commit 87a2dce). The lanes came out larger than planned and the
+context file far smaller. Tones
+move through the file by age, so a read port only needs the words that its
+operations touch instead of every word of every slot.
 
 Formats
 -------
@@ -211,7 +239,8 @@ Engine primitives
      - R = usat16(m << (e - 5)) for e ≥ 5, else usat16(RNE(m, 5 - e)), Q4.12
 
 A lane forms a complex 16 x 16 product, or a 32-bit product times a real
-reciprocal mantissa, with its four 16 x 16 multipliers. Products that are
+reciprocal mantissa, with its four 17 x 17 signed multipliers (the mantissa
+and the low halves of a product are unsigned 16-bit operands). Products that are
 formed ahead of a reciprocal (such as \|g\|²) are kept at 32 bits, because
 the product of two small words would round to zero in a 16-bit word that must
 also hold the product of two large ones.
@@ -366,8 +395,9 @@ Pivot recurrence and schedule
 The recurrence runs from the write of a pivot into the context file to the
 write of the next pivot of the same elimination, which needs the first one's
 reciprocal. That holds for d\ :sub:`k+1` after d\ :sub:`k` in the base factor
-and for d'\ :sub:`k+1` after d'\ :sub:`k` in a swap. The limit is 16 cycles,
-and we plan 14.
+and for d'\ :sub:`k+1` after d'\ :sub:`k` in a swap. The limit is 16 cycles.
+The pipeline needs 14, and the schedule may add a cycle or two of waiting for
+a lane.
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +411,11 @@ and we plan 14.
    * - 2 to 9
      - reciprocal unit
    * - 10
-     - copy register at each lane
+     - copy register at each lane (the lane's read stage)
    * - 11 to 12
-     - multiply of the precomputed product by r
+     - multiply of the precomputed product by r, products and their sums
    * - 13
-     - subtract and round
+     - add or subtract and round
    * - 14
      - write of the dependent pivot
 
@@ -396,60 +426,121 @@ subtraction sit on the recurrence.
 Schedule
 ~~~~~~~~
 
-*This subsection is completed with the engine.* A tone's work is a fixed list
-of about 90 operations for four streams, with 16 reciprocals. A script
-generates the schedule as a SystemVerilog package for each LANES value and
-stream count, in a frame of II = ceil(128/LANES) cycles per tone, and checks
-every pivot pair against the 16-cycle limit. Fewer streams use the same frame
-with the unused operations suppressed. The context file holds
-S = ceil(tone latency / II) + 1 tone slots, about 7 at LANES = 4. The slot
-table, the tone latency and the operation list per cycle are to be added
-here.
+The engine runs a modulo schedule with a frame of II = ceil(128/LANES)
+cycles. At the end of each frame it admits one Gram tone, if one is waiting
+and the factor buffer has room for four sets. The tone then moves through the
+context file one age per frame, and every read and write of the schedule goes
+to a fixed word of a fixed age, so no tone is ever addressed by a slot
+number. A tone needs S = ceil(latency / II) ages, where the tone latency runs
+from the cycle in which the tone is read from the Gram buffer through the
+cycle in which its last set leaves the engine. No spare age is needed, because
+the schedule generator proves that every word stays intact until its last
+read.
+
+A four-stream tone takes 100 lane operations and 16 reciprocals. Each
+multiply-add or multiply-subtract reads its product from the lane that formed
+it, four cycles before, so every product is read off its own lane and none is
+stored in the context file. A swap therefore forms \|g\|² twice, once for
+d'\ :sub:`k` and once for d'\ :sub:`k+1`. Fewer streams run the same tables
+with the operations of absent positions suppressed and their lanes gated, so a
+tone takes one frame whatever its stream count.
+
+At LANES = 4 the frame is 32 cycles, the tone latency 147 cycles and S = 5.
+The sets leave the engine 59 (P0), 86 (P1), 128 (P2) and 146 (P3) cycles
+after the tone is read, so the sets of neighbouring tones interleave on their
+way into the factor buffer. The worst pivot pair takes 15 of the 16 cycles
+(d\ :sub:`2` to d\ :sub:`3` of the base factor), and every other pair
+takes 14.
+
+.. list-table:: Schedules by lane count, as the schedule generator prints them (commit 801d5d0)
+   :header-rows: 1
+
+   * - LANES
+     - II (cycles)
+     - Tone latency (cycles)
+     - Ages S
+     - Worst pivot pair (cycles)
+   * - 3
+     - 43
+     - 150
+     - 4
+     - 14
+   * - 4
+     - 32
+     - 147
+     - 5
+     - 15
+   * - 5
+     - 26
+     - 146
+     - 6
+     - 14
+   * - 6
+     - 22
+     - 151
+     - 7
+     - 14
+
+``python3 scripts/gen_schedule.py --check`` prints these figures and exits
+non-zero if any dependence, port, register or pivot pair check fails. The
+structure of the schedule, the lanes and the context file is described in the
+LDL preprocessor update engine.
 
 Throughput and latency
 ----------------------
 
-The engine admits one tone per frame of II cycles, whatever the stream count,
-so two-stream packets also run at the full tone rate. The input is faster
-than that (a tone every 8 cycles), and the output needs at most 4 cycles per
-tone, so the engine sets the rate. The Gram buffer lets the engine start once
-the first bank of 64 tones is written, 512 cycles after the first beat at the
-input's full rate. An eighth then takes 512 + 512·II cycles plus the latency of
-the last tone and its output, about 300 cycles.
+The engine admits one tone per frame whatever the stream count, so
+two-stream packets also run at the full tone rate. The input is faster than
+that (a tone every 8 cycles), and the output needs at most 4 cycles per tone,
+so the engine sets the rate. The engine can start once the first Gram bank of
+64 tones is written, 512 cycles after the first beat at the input's full rate.
+An eighth therefore takes about 512 + 511·II cycles plus the tone latency,
+plus a few cycles in the accumulator, at the bank handover and frame boundary,
+and on the way out through the factor buffer.
 
-.. list-table:: Eighth latency against the detector's 24 us (23,040 cycles)
+The testbench's workload run (one four-stream packet, detector always ready)
+measured 17,041 cycles at LANES = 4 from the first beat accepted to the last
+set sent, as recorded in the run record First synthesis and the lane count.
+That is 30 cycles above 512 + 511·32 + 147. The figures for the other lane
+counts below are the same sum with their own II and latency plus those 30
+cycles, rounded to 100, since only LANES = 4 ran in the testbench.
+
+.. list-table:: Lane count against size and the detector's 24 us (23,040 cycles)
    :header-rows: 1
 
    * - LANES
-     - II
-     - Cycles
+     - Logic cells, first synthesis
+     - Eighth (cycles)
      - Time
      - Inside 24 us
    * - 3
-     - 43
-     - 22,828
-     - 23.78 us
-     - 0.9%
+     - 43,072
+     - about 22,700
+     - 23.6 us
+     - 1.5%
    * - 4
-     - 32
-     - 17,196
-     - 17.91 us
-     - 25.4%
+     - 49,622
+     - 17,041 (measured)
+     - 17.75 us
+     - 26.0%
    * - 5
-     - 26
-     - 14,124
-     - 14.71 us
-     - 38.7%
+     - 55,539
+     - about 14,000
+     - 14.6 us
+     - 39.2%
    * - 6
-     - 22
-     - 12,076
-     - 12.58 us
-     - 47.6%
+     - 61,631
+     - about 12,000
+     - 12.5 us
+     - 47.9%
 
-LANES is chosen after the first synthesis as the value nearest 50,000 cells
-among those that keep the eighth at least 2% inside 24 us, which rules out
-LANES = 3. The workload run of the testbench measures tone_interval_cycles
-and eighth_cycles, which replace the estimated 300 cycles above.
+LANES is the value of 3 to 6 that comes nearest 50,000 logic cells among
+those that keep the eighth at least 2% inside 24 us, which means at most
+22,579 cycles. LANES = 3 misses that bound, and of the others LANES = 4 is
+nearest 50,000, so the block is built with LANES = 4. The same run also
+measures the tone interval with four streams, as the time between the first
+sets of tones 128 and 384 at the output divided by 256 and rounded up, which
+must be at most 32 cycles.
 
 Buffers
 -------
@@ -468,59 +559,143 @@ sets is reserved, so a tone in flight never stalls, and the reader never
 touches a reserved row. When the detector stops, the factor buffer fills, the
 engine stops admitting tones, both Gram banks fill and est_ready falls.
 
-Floorplan and clocking
-----------------------
+Clocks and resets
+-----------------
 
-The outline is an L in a 2:1 bounding box of width W and height H, with the
-top-right 0.45 W by 0.4 H removed for the channel estimator's SRAM stack. Its
-area is therefore 0.82·W·H = 1.64·H². From the plan's estimate of 7,500 um² of
-cells and 5,359 um² of macros (two 64x256 RAMs of 33.25 x 46.8 um and eight
-128x64 RAMs of 8.36 x 33.6 um) at 54% utilization, the core needs 23,813 um²,
-so H = 120.5 um, W = 241 um and the notch is 108.5 x 48.2 um. The floorplan
-script recomputes these figures from the synthesized cell area and the core
-margin, and the outline is fixed at RTL freeze.
+Two clocks run the block. core_clk (960 MHz, 24 times the eighth's 40 Msps)
+runs everything except the registers, the configuration queue and the fabric
+halves of the crossings, which run on fabric_clk (400 MHz, asynchronous). In
+scan shift both run at 100 MHz on 16 chains, 15 on core_clk and one on
+fabric_clk. Synchronizers, clock gates and RAMs sit behind wrapper modules,
+and at least 90% of the flops sit behind clock gates (the context file per
+word, the lanes and accumulators by their valid bits, the skids by their load
+enables).
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer, whose flops are the only ones with an asynchronous clear. Every
+other flop takes its synchronized reset synchronously or has no reset.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Raw reset
+     - Drives
+   * - u_core_reset
+     - core_clk
+     - core_rst_n
+     - the core logic
+   * - u_core_port_reset
+     - core_clk
+     - core_rst_n
+     - only the two gates on est_ready and fac_valid
+   * - u_fabric_reset
+     - fabric_clk
+     - fabric_rst_n
+     - the registers, the queue, the fabric halves of the crossings and
+       ahb_hreadyout
+   * - u_core_reset_fabric
+     - fabric_clk
+     - core_rst_n
+     - the core-in-reset flag of the fabric domain, through one more two-flop
+       synchronizer
+
+The port gates have a reset copy of their own because the synchronized core
+reset drives 153 loads, and behind that tree est_ready and fac_valid missed
+their budgets by 0.17 ps before wires (run record Raw resets reaching the core
+registers). The fabric domain takes its own copy of the core reset so that the
+queue sees every core reset, however short.
+
+In test_mode each synchronizer is bypassed by its raw reset. The bypass is a
+kit AND-OR cell (AO22) with an inverter on test_mode, instantiated in the
+RTL. Synthesis had built the same function, written as a multiplexer, with a
+consensus term through which the raw reset still reached every register with
+test_mode at 0. With the AND-OR cell, case analysis on test_mode cuts the raw
+reset off in functional mode, so it reaches only the synchronizers' clears.
+
+A core reset alone empties the core and, once the fabric domain sees it, the
+configuration queue. A fabric reset alone returns the registers and the queue
+to their reset values, and the core finishes the packet it holds with the
+entry it pulled. The outcomes at the ports and registers are given in the LDL
+preprocessor interface (section Resets).
+
+Crossings
+~~~~~~~~~
+
+Levels (CONTROL.enable, waiting_config, core busy and core in reset) cross
+through two-flop synchronizers. The configuration entry crosses from the
+fabric by a four-phase request/acknowledge handshake, and the fabric holds the
+entry stable from its acknowledge until the next pull.
+
+Status events cross from the core by a second four-phase handshake, as one
+held batch. The core collects pivot_nonpositive and sequence_error as sticky
+flags and counts the tones sent in an 8-bit count that saturates at 255. At
+most 64 tones can wait in the factor buffer and a batch takes a few fabric
+cycles, so the count never nears that limit. While the handshake is idle the
+core moves flags and count into the batch registers, clears them and raises
+the request. The fabric takes
+the batch once it sees the request, sets INT_STATUS[2] and INT_STATUS[3] from
+the flags, adds the count to TONES and acknowledges. Events are not sent as
+toggles, because a core reset clears a toggle flop, and the fabric would read
+the cleared toggle as one more event.
+
+After a reset of either side, the fabric half of each handshake raises its
+ready only once it has seen the request low, and the core half raises a
+request only while the synchronized ready is high. A transfer that a reset
+interrupts is abandoned, never repeated. Status events that arrive while the
+fabric side is not ready are dropped (during a fabric reset and a few cycles
+after its release), so TONES restarts with the tones sent after the release.
+
+Every path between the clocks ends in a synchronizer or in data that a
+handshake holds stable. The constraints bound each such path to one core
+period, so a held bus settles long before its request has passed two
+synchronizer stages.
+
+Floorplan
+---------
+
+The outline is an L in a 2:1 bounding box, with the top-right 45% of the
+width by 40% of the height removed for the channel estimator's SRAM stack. Its
+size follows from the synthesized cell area at 54% utilization, as derived in
+the LDL preprocessor integration notes (section Outline), and it is fixed at
+RTL freeze. The floorplan script places the macros and pins by query and
+leaves the logic to the placer, with no fences.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Contents
-   * - notch inner corner, both sides
-     - input skid and gram_accumulator, next to the est\_ pins on both inner
-       edges of the notch
-   * - top band of the left part (46.8 um)
-     - the two Gram RAMs flush with the top edge, pins facing each other across
-       one channel that opens down to the engine
-   * - left part below the Gram band (about 132 x 74 um)
-     - the engine, with the context file at the centre, lanes around it and the
-       reciprocal unit beside the file, and the scheduler
-   * - bottom arm (108.5 x 72.3 um)
-     - the eight factor RAMs as four face-to-face pairs, channels opening up to
-       the neck and down to the output skid
+     - Placed by the floorplan script
+   * - top band of the left part
+     - the two Gram RAMs flush with the top edge, pin edges facing each other
+       across one channel that opens down into the left part
+   * - bottom arm
+     - the eight factor RAMs as four face-to-face pairs, the two RAMs of a
+       pair storing the same slice of a set, the last pair flush with the
+       right edge, and a band below them for the output skid
+   * - inner edges of the notch
+     - est\_ pins
    * - bottom edge of the arm
-     - output skid and the fac\_ pins
+     - fac\_ pins
    * - left edge
-     - registers, synchronizers and reset logic, with the ahb\_, clock, reset,
-       scan\_ and test\_ pins
+     - ahb\_, clock, reset, scan\_ and test\_ pins
 
-The engine stays in the wide left part, away from the inner corner of the
-notch where the core is narrowest, and its sets cross the neck to the factor
-RAMs. The RAM inputs need hold buffers (about five per input on this kit), so
-the channels in front of the pin edges keep room for them. The RAM pins are on
-M4 on one edge, so only R0 and MY orientations are used. Macros sit flush with
-a core edge or at least 14 um from it, so that no short row lacks taps.
-Signals route on M2 to M7. The grid uses M1 and M2 followpins, M5 and M6
-straps, and M7 straps that are the block's supply pins, while M8 and M9 belong
-to the top.
+The engine is meant to fill the wide left part below the Gram RAMs (about
+133 x 74 um), away from the notch's inner corner where the core is narrowest,
+and its sets cross the neck to the factor RAMs. In the first placement (run
+record First placement on the notched outline) the cell density in that
+region was 46.2% on average and 61.1% in the fullest 10 um bin. The input skid
+sat at the notch's inner corner and the accumulator beside the Gram RAMs'
+channel, where it writes both RAMs. A fence that held the accumulator at the
+corner lengthened the wires by 3.5% and took the worst slack from -0.6 to
+-81 ps, so none is used.
 
-Two clocks run the block. core_clk (960 MHz, 24 times the eighth's 40 Msps)
-runs everything except the registers and their half of each handshake, which
-run on fabric_clk (400 MHz, asynchronous). In scan shift both run at 100 MHz
-on 16 chains, 15 on core_clk and one on fabric_clk. Each reset is asserted
-asynchronously and released through a two-flop synchronizer in its own
-domain. Synchronizers, clock gates and RAMs sit behind wrapper modules, and at
-least 90% of the flops sit behind clock gates (the context file per word, the
-lanes and accumulators by their valid bits, the skids by their load enables).
+The RAM inputs need hold buffers (about five per input on this kit), so the
+channels in front of the RAMs' pin edges keep room for them. The RAM pins lie
+on M4 along one edge, so only the R0 and MY orientations are used. Macros sit
+flush with a core edge or at least 14 um from it, so that no short row lacks
+taps. Signals route on M2 to M7. M8 and M9 belong to the top.
 
 Numerical accuracy
 ------------------
@@ -546,10 +721,10 @@ The pivot bound holds the 4.12 rounding of R, which is relative, and a few
 LSB of state rounding, which are absolute. The L bound scales with
 1/d\ :sub:`j` because an error of a few LSB in g is divided by the column's
 pivot. ``python3 model/gen_cases.py`` applies this check to every test vector
-that qualifies and reports the worst error as a fraction of the bound. In the
-present vectors that is 0.40, over 12,494 sets.
+that qualifies and reports the worst error as a fraction of the bound. For
+the vectors of commit bfcd5ad that is 0.40, over 12,494 checked sets.
 
-The 4.12 reciprocal covers a 21 dB pivot spread within a tone (see Formats).
-In the 27 dB stream-spread case the weakest stream's pivot lies below 1/16 at
-any shift that keeps the strongest in range, so its R saturates to 0xFFFF
-while the engine's own pivot words stay accurate.
+The 27 dB stream-spread case is wider than the 4.12 reciprocal covers
+(section Formats). The weakest stream's pivot then lies below 1/16 at any
+shift that keeps the strongest in range, so its R saturates to 0xFFFF while
+the engine's own pivot words stay accurate.
