@@ -381,8 +381,8 @@ is held by ahb_hreadyout low and completes once the registers are out of
 reset.
 
 Note that est_ready and fac_valid are gated by a separate synchronizer of
-core_rst_n from the one that resets the logic behind them. When core_rst_n
-rises close to a core_clk edge, the two can release one edge apart. fac_valid
-is then still low from the output's reset, but est_ready can be high for one
-cycle while the input skid is still in reset, and a beat transferred in that
-cycle is lost.
+core_rst_n from the one that resets the logic behind them, and the two can
+release one edge apart when core_rst_n rises close to a core_clk edge. Both
+flops behind the gates are low in reset, so neither port takes or offers a
+transfer until the logic behind it is out of reset. est_ready rises on the
+first core_clk edge after that release.
