@@ -227,6 +227,7 @@ module ldl_preprocessor_tb;
 
   int     pulls_expected;
   bit     ahb_noise;
+  bit     manager_in_reset;
 
   // Bus transfers, one slot per address phase
   typedef enum int {
@@ -686,6 +687,23 @@ module ldl_preprocessor_tb;
     end
   endtask
 
+  // The manager shares fabric_rst_n, so in reset it drops its transfer and
+  // drives IDLE with random address and data, changing every cycle
+  task automatic drive_manager_reset();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'($urandom);
+    ahb_hwrite = 1'($urandom_range(1));
+    ahb_hsize = 3'd2;
+    ahb_hwdata = $urandom;
+  endtask
+
+  always @(posedge fabric_drive_tick) begin
+    if (manager_in_reset) begin
+      drive_manager_reset();
+    end
+  end
+
   task automatic set_op(input int slot, input op_kind_t kind, input logic [11:0] addr,
                         input logic [31:0] data = 32'h0, input logic [2:0] size = 3'd2);
     op_kind[slot] = kind;
@@ -1063,6 +1081,101 @@ module ldl_preprocessor_tb;
     $display("CHECKED core reset alone in mid-traffic: handshakes while asserted, the emptied queue, the kept registers, a push while held, and the whole packet after the release");
   endtask
 
+  // A QUEUE write cut by fabric_rst_n in its data or address phase, with the
+  // next packet's first beat waiting
+  task automatic cut_queue_write(input bit in_data_phase);
+    string phase;
+    int ready_low_edges;
+    bit ready_seen;
+    int errors_before;
+    phase = in_data_phase ? "data phase" : "address phase";
+    errors_before = errors;
+
+    // Registers away from their reset values
+    ahb_write(REG_CONTROL, 32'h1);
+    ahb_write(REG_INT_ENABLE, 32'hF);
+    expect_register(REG_STATUS, 32'h17, 32'h4, {"STATUS ahead of a QUEUE write cut in its ", phase});
+
+    // QUEUE write on the bus
+    @(posedge fabric_drive_tick);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_QUEUE;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    if (in_data_phase) begin
+      @(posedge fabric_sample_tick);
+      if (ahb_hready !== 1'b1) begin
+        fail("ahb_hready low in the address phase of the QUEUE write to be cut");
+      end
+      @(posedge fabric_drive_tick);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = cfg_mem[0];
+    end
+
+    // Block and manager reset mid-cycle
+    #1.0;
+    leave_edges();
+    fabric_rst_n = 1'b0;
+    manager_in_reset = 1'b1;
+    drive_manager_reset();
+    #0.020;
+    if (ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("ahb_hreadyout not high at once when fabric_rst_n fell in the %s of a QUEUE write", phase));
+    end
+    fabric_cycles(6);
+    leave_edges();
+    fabric_rst_n = 1'b1;
+
+    // Two low edges, then high to stay
+    ready_low_edges = 0;
+    ready_seen = 1'b0;
+    repeat (16) begin
+      @(posedge fabric_sample_tick);
+      if (ahb_hreadyout === 1'b1) begin
+        ready_seen = 1'b1;
+      end else if (ready_seen) begin
+        fail($sformatf("ahb_hreadyout fell again after the release, manager idle (%s cut)", phase));
+      end else begin
+        ready_low_edges++;
+      end
+      if (ahb_irq !== 1'b0) begin
+        fail($sformatf("ahb_irq high after the fabric reset, manager idle (%s cut)", phase));
+      end
+    end
+    manager_in_reset = 1'b0;
+    if (ready_low_edges != 2) begin
+      fail($sformatf("ahb_hreadyout low for %0d edges after fabric_rst_n rose, expected 2 (%s cut)", ready_low_edges, phase));
+    end
+
+    // Registers at reset values and the queue empty
+    expect_register(REG_ID, '1, ID_VALUE, {"ID after a QUEUE write cut in its ", phase});
+    expect_register(REG_CONTROL, '1, 32'h0, {"CONTROL after a QUEUE write cut in its ", phase});
+    expect_register(REG_QUEUE, '1, 32'h0, {"QUEUE read after a QUEUE write cut in its ", phase});
+    expect_register(REG_STATUS, 32'h17, 32'h4, {"STATUS after a QUEUE write cut in its ", phase});
+    expect_register(REG_INT_STATUS, '1, 32'h0, {"INT_STATUS after a QUEUE write cut in its ", phase});
+    expect_register(REG_INT_ENABLE, '1, 32'h0, {"INT_ENABLE after a QUEUE write cut in its ", phase});
+    expect_register(REG_PACKETS, '1, 32'h0, {"PACKETS after a QUEUE write cut in its ", phase});
+    expect_register(REG_TONES, '1, 32'h0, {"TONES after a QUEUE write cut in its ", phase});
+
+    // No pull once enabled
+    ahb_write(REG_CONTROL, 32'h1);
+    core_cycles(200);
+    expect_register(REG_STATUS, 32'h17, 32'h4, {"STATUS enabled after a QUEUE write cut in its ", phase});
+    expect_register(REG_INT_STATUS, '1, 32'h0, {"INT_STATUS enabled after a QUEUE write cut in its ", phase});
+    expect_register(REG_PACKETS, '1, 32'h0, {"PACKETS enabled after a QUEUE write cut in its ", phase});
+    if (est_count > BEATS_TAKEN_WHILE_WAITING || out_index != out_first_index) begin
+      fail($sformatf("the packet started after a QUEUE write cut in its %s (%0d beats taken, %0d factor beats)",
+                     phase, est_count, out_index - out_first_index));
+    end
+    if (errors == errors_before) begin
+      $display("CHECKED QUEUE write cut in its %s: ahb_hreadyout low for %0d edges, queue empty, registers at reset values, no pull once enabled",
+               phase, ready_low_edges);
+    end
+  endtask
+
   task automatic test_fabric_reset();
     int tones_at_release;
     int tones_at_assert;
@@ -1070,7 +1183,7 @@ module ldl_preprocessor_tb;
     int ready_low_edges;
     bit saw_ready;
     load_case("workload");
-    cycle_limit = 50000;
+    cycle_limit = 60000;
     start_bench();
     configure(INT_PULLED);
     prepare_outputs(0, 1);
@@ -1152,6 +1265,26 @@ module ldl_preprocessor_tb;
     final_checks(packet_flags(0, 1));
     $display("CHECKED fabric reset alone in mid-packet: ahb_hreadyout while held, the packet's factor beats, registers at reset values, TONES against the %0d tones after the release",
              tones_done);
+
+    // QUEUE writes cut by the reset, the packet's first beat waiting
+    prepare_outputs(0, 1);
+    prepare_estimates(0);
+    fork
+      drive_estimates(0, BEATS_PER_PACKET);
+    join_none
+    core_cycles(100);
+    cut_queue_write(1'b1);
+    cut_queue_write(1'b0);
+
+    // The next entry pushed feeds the packet
+    tones_done = 0;
+    pulls_expected = 0;
+    ahb_write(REG_INT_ENABLE, INT_PULLED);
+    firmware_feed(0, 1);
+    wait (out_index >= out_limit);
+    settle();
+    final_checks(packet_flags(0, 1));
+    $display("CHECKED packet after the cut writes: the entry pushed after them fed it");
   endtask
 
   // Phase-locked attempts for requests that meet in one fabric cycle. Every
@@ -1550,6 +1683,7 @@ module ldl_preprocessor_tb;
     input_stall = 0;
     pulls_expected = 0;
     ahb_noise = 1'b0;
+    manager_in_reset = 1'b0;
     for (int i = 0; i < MAX_PACKETS; i++) begin
       first_accept_cycle[i] = 0;
       last_out_cycle[i] = 0;
