@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include tools/tools.mk
 include flow/config.mk
 include ci.mk
+include checks.mk
 
 export RESULTS_DIR ?= build/flow
 export SYNTH_NETLIST_FILES ?= $(or $(SYNTH_NETLIST),build/synth/ldl_preprocessor.v)

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Share of flops whose clock passes through a clock gate, traced through a flat netlist."""
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+from netlist import Netlist, NetlistError, clock_source, is_flop
+
+MIN_GATED_PCT = 90.0
+
+
+def register_name(flop):
+    """Register of an RTL flop, with its bit index folded: u_regs.count[3]$_DFF_P_ gives count[*]."""
+    leaf = flop.name.rsplit(".", 1)[-1]
+    leaf = re.sub(r"\$_[A-Z0-9_]+_$", "", leaf)
+    return re.sub(r"\[\d+\]", "[*]", leaf)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="flat gate-level netlist")
+    args = parser.parse_args()
+
+    try:
+        netlist = Netlist.read(args.netlist)
+        flops = [instance for instance in netlist.instances.values() if is_flop(instance.base)]
+        if not flops:
+            raise NetlistError("no flops in the netlist")
+        memo = {}
+        sources = {}
+        for flop in flops:
+            net = netlist.net_of(flop, "CLK")
+            if net is None:
+                raise NetlistError(f"flop {flop.name} has no clock")
+            sources[flop.name] = clock_source(netlist, net, memo)
+    except NetlistError as error:
+        print(f"CLOCK GATING FAIL: {error}")
+        return 1
+
+    gated = [flop for flop in flops if sources[flop.name][0] == "gate"]
+    ungated = [flop for flop in flops if sources[flop.name][0] != "gate"]
+    gates = {sources[flop.name][1] for flop in gated}
+    share = 100.0 * len(gated) / len(flops)
+    print(f"flops {len(flops)}, gated {len(gated)} (behind {len(gates)} clock gates), ungated {len(ungated)}")
+
+    # Ungated flops by module
+    by_module = defaultdict(Counter)
+    roots = {}
+    for flop in ungated:
+        by_module[flop.module][register_name(flop)] += 1
+        kind, name = sources[flop.name]
+        roots[flop.module] = roots.get(flop.module, set()) | {f"{kind} {name}"}
+    if ungated:
+        print(f"{'module':48s} {'flops':>6s}  registers")
+    for module in sorted(by_module, key=lambda name: (-sum(by_module[name].values()), name)):
+        registers = by_module[module]
+        listed = ", ".join(f"{name} x{count}" if count > 1 else name for name, count in sorted(registers.items()))
+        print(f"{module:48s} {sum(registers.values()):6d}  {listed}  (clock from {', '.join(sorted(roots[module]))})")
+
+    verdict = "PASS" if share >= MIN_GATED_PCT else "FAIL"
+    print(f"CLOCK GATING {verdict}: {share:.2f}% of {len(flops)} flops behind a clock gate, "
+          f"at least {MIN_GATED_PCT:.0f}% required")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
