@@ -26,63 +26,74 @@ First round
      - high
      - Gram-form swaps in which every pivot is one multiply-subtract after one
        reciprocal. The schedule generator checks every pivot pair.
-     - generator recurrence check for LANES 3 to 6 (CI); RTL assertion in the
-       engine on every pivot pair
+     - the schedule generator's recurrence check for LANES 3 to 6 and its test
+       on a deliberately late schedule (``tests/engine/test_schedule.py``, in
+       CI); the assertion ``pivot_recurrence`` in ``ldl_engine``, which fired on
+       a late schedule. Worst pair 15 cycles at LANES = 4. Passes.
    * - DR-2
      - Saturated l' = 4.364 used as swap state gives pivots 13.49 and 7.77
        against 14.24 and 7.36.
      - high
      - State held as d and g = L·d, and only the packer saturates L.
-     - model test of the matrix against a float LDL; bench run ``extremes``
+     - model test ``test_dr2_stream0_last`` against a float LDL; bench run
+       ``extremes``. Both pass.
    * - DR-3
      - d2·d3 of diag(M/2, M/2, M/512, M/512) rounds to 0 in 16 bits, so d'3 = 0.
      - high
      - 32-bit products ahead of a reciprocal, reciprocal as mantissa and
        exponent.
-     - model test of the diagonal and of 18 dB and 27 dB stream spreads; bench
-       run ``extremes``
+     - model tests ``test_dr3_diagonal``, ``test_dr3_coupled_small_pivots``
+       and ``test_stream_spread`` (18 dB and 27 dB); bench run ``extremes``.
+       All pass.
    * - DR-4
      - With noise 0 and a dead stream, d'3 = d2·d3·r = 0 zeroes the healthy
        stream's pivot.
      - high
-     - d'(k+1) = dk - |g|²·r'k, exact for g = 0.
-     - model test for a dead stream at each position; bench run ``extremes``
+     - d'(k+1) = dk - \|g\|²·r'k, exact for g = 0.
+     - model test ``test_dr4_dead_stream`` for each position; bench run
+       ``extremes``. Both pass.
    * - DR-5
      - Noise and shift not tied to a packet: a core reset or a late first beat
        takes the wrong values.
      - high
      - Two-entry configuration queue pulled at each packet's first beat, with an
        interrupt bit on each pull and a held first beat while it is empty.
-     - bench runs ``mixed``, ``registers``, ``core_reset``, ``fabric_reset``
+     - bench runs ``mixed``, ``registers``, ``core_reset`` and
+       ``fabric_reset``. All pass.
    * - DR-6
      - Half-scale inputs saturate the Gram at shift 7.
      - medium
      - Alignment shift of 4 ahead of the packet's shift.
-     - model test at half and full scale, shifts 0 and 7; bench run ``extremes``
+     - model tests ``test_dr6_half_scale`` and ``test_dr6_full_scale``; bench
+       run ``extremes``. All pass.
    * - DR-7
      - An AHB write in the first cycle after the fabric reset is acknowledged and
        lost.
      - medium
      - Address phase in flops without reset, ahb_hreadyout low until the
        synchronized release.
-     - bench run ``fabric_reset``
+     - bench run ``fabric_reset`` (a write and a read-back in the first
+       cycle after the reset ends). Passes.
    * - DR-8
      - A beat completes on the edge where the core reset arrives.
      - medium
      - est_ready and fac_valid are a flop ANDed with the synchronized reset.
-     - bench runs ``core_reset`` and ``fabric_reset`` with the handshake assertion
+     - bench runs ``core_reset`` and ``fabric_reset``, which fail on any
+       handshake while a reset is asserted. Both pass.
    * - DR-9
      - The engine does not fit between the two RAM bands of the left part.
      - high
      - Factor RAMs moved to the bottom arm.
-     - first placement run and the floorplan check in CI
+     - first placement run (engine region at 46% average density) and the
+       floorplan check in CI. Passes.
    * - DR-10
      - The cell estimate was low, and the size rule would then pick LANES = 3.
      - medium
      - Units re-estimated, cells counted at the first synthesis, LANES chosen
        only among values that keep the eighth 2% inside 24 us.
-     - first synthesis count per unit in runs/; ``eighth_cycles`` of the
-       workload run
+     - first synthesis count per unit (49,622 logic cells at LANES = 4, run
+       record of the first synthesis) and ``eighth_cycles`` of the workload
+       run (17,041 of 22,579 allowed). Passes.
    * - DR-11
      - The IR check gave the whole 3% to the block.
      - medium
@@ -95,7 +106,8 @@ First round
        seed.
      - medium
      - 8-cycle reciprocal, recurrence planned at 14 of 16 cycles.
-     - reciprocal unit's placed timing at SS; the recurrence assertion of DR-1
+     - sign-off setup slack at SS, which includes the reciprocal unit's
+       paths, and the recurrence assertion of DR-1
 
 Second round
 ------------
@@ -117,14 +129,16 @@ Second round
      - Every state word saturates when written, so a negative pivot stays
        negative, and a reciprocal of a pivot at or below zero raises the sticky
        status bit. This replaces the plan's clamp at zero.
-     - model test of the case; bench run ``extremes`` with the status bit
+     - model test ``test_saturated_gram``; bench run ``extremes`` with the
+       status bit. Both pass. Fixed.
    * - R2-2
      - Set layout and order undefined for fewer than four streams.
      - medium
      - Swaps that touch an absent stream are suppressed, a tone has one beat per
        stream, and the interface gives the stream order, entry positions and
        zero fields for each stream count.
-     - bench runs ``two_stream`` and ``mixed`` against the model
+     - model tests ``test_sets_and_orders`` and ``test_set_layout``; bench
+       runs ``two_stream`` and ``mixed``. All pass. Fixed.
    * - R2-3
      - A core reset during a configuration pull leaves every later packet one
        entry behind, depending on a race of a few nanoseconds.
@@ -132,7 +146,8 @@ Second round
      - The core reset, synchronized into the fabric domain, empties the queue and
        aborts the pull. The handshake restarts only with request and acknowledge
        both low, and firmware refills the queue.
-     - bench run ``core_reset``
+     - bench run ``core_reset``, and the control unit bench, which places 48
+       core resets across a pull and reaches both outcomes. Both pass. Fixed.
    * - R2-4
      - The binary point of the Gram and pivot words is missing, so the 4.12
        reciprocals have no defined value.
@@ -140,14 +155,18 @@ Second round
      - Gram and pivot words are Q3.12 (4096 is 1.0), which puts pivots from 1/16
        to 8 inside the 4.12 range. The largest reciprocal is 0xFFFF in the same
        units.
-     - model tests; specification, section Formats
+     - model tests ``test_primitives_by_hand`` and ``test_gram_words_by_hand``;
+       specification, section Formats. Fixed.
    * - R2-5
      - The AHB port can execute a stale or random access after reset.
      - medium
      - The captured-access flag is cleared while the reset is active,
        ahb_hreadyout is high during reset and low only from the reset's release
        until the synchronized release.
-     - bench run ``fabric_reset``
+     - bench run ``fabric_reset``, which cuts a queue write in its address
+       and in its data phase and checks that nothing of it is executed after
+       the reset. A copy of the subordinate that keeps the captured write fails
+       it. Passes. Fixed.
    * - R2-6
      - Nothing checks the block's 1.5% share of the IR-drop limit.
      - medium
