@@ -13,16 +13,24 @@ include checks.mk
 export RESULTS_DIR ?= build/flow
 export SYNTH_NETLIST_FILES ?= $(or $(SYNTH_NETLIST),build/synth/ldl_preprocessor.v)
 export SDC_FILE ?= constraints/func.sdc
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 LOG_DIR = $(RESULTS_DIR)/logs
 PICTURE = doc/images/placed.png
+ROUTED_PICTURE = doc/images/routed.png
 
-.PHONY: synth floorplan place ci-flow picture check-floorplan clean FORCE
+.PHONY: synth floorplan place cts route eco final gds views handoff signoff ci-flow picture \
+    check-floorplan check-ir-share clean FORCE
 
 synth: $(SYNTH_NETLIST_FILES)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+eco: $(RESULTS_DIR)/5_eco.odb
+final: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
 ci-flow: place
-picture: $(PICTURE)
+picture: $(PICTURE) $(ROUTED_PICTURE)
 
 # Stage inputs
 # A stage is redone when the content of one of its inputs changes, not its date: each stage
@@ -31,6 +39,12 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/config.mk flow/procs.
     flow/floorplan.tcl flow/scan_swap.tcl
 PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) flow/config.mk flow/procs.tcl \
     flow/place.tcl flow/scan_stitch.tcl
+STAGE_INPUTS = $(SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk flow/procs.tcl flow/stages.tcl
+CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(STAGE_INPUTS) flow/cts.tcl
+ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(STAGE_INPUTS) flow/route.tcl
+ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(STAGE_INPUTS) flow/eco.tcl \
+    $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef)
+FINAL_INPUTS = $(RESULTS_DIR)/5_eco.odb $(STAGE_INPUTS) flow/final.tcl
 
 define hash_inputs
 	@mkdir -p $(@D)
@@ -50,6 +64,18 @@ $(RESULTS_DIR)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 $(RESULTS_DIR)/3_place.inputs: $(PLACE_INPUTS) FORCE
 	$(hash_inputs)
 
+$(RESULTS_DIR)/4_cts.inputs: $(CTS_INPUTS) FORCE
+	$(hash_inputs)
+
+$(RESULTS_DIR)/5_route.inputs: $(ROUTE_INPUTS) FORCE
+	$(hash_inputs)
+
+$(RESULTS_DIR)/5_eco.inputs: $(ECO_INPUTS) FORCE
+	$(hash_inputs)
+
+$(RESULTS_DIR)/6_final.inputs: $(FINAL_INPUTS) FORCE
+	$(hash_inputs)
+
 # Stages
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.inputs
 	$(call run_stage,flow/floorplan.tcl)
@@ -57,11 +83,78 @@ $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.inputs
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.inputs
 	$(call run_stage,flow/place.tcl)
 
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.inputs
+	$(call run_stage,flow/cts.tcl)
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
+	$(call run_stage,flow/route.tcl)
+
+$(RESULTS_DIR)/5_eco.odb: $(RESULTS_DIR)/5_eco.inputs
+	$(call run_stage,flow/eco.tcl)
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.inputs
+	$(call run_stage,flow/final.tcl)
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON) flow/gds.py --def $(RESULTS_DIR)/6_final.def --tech $(KLAYOUT_TECH_FILE) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+# Hand-off views
+# Each timing view is written in a session of its own corner.
+VIEWS_DIR = $(RESULTS_DIR)/views
+VIEW_CORNERS = slow typical fast
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_DIR = $(RESULTS_DIR)/handoff
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(RESULTS_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(LOG_DIR)
+	VIEW=lef $(PNR) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_lef.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/6_final.odb flow/views.tcl $(SDC_FILE)
+	@mkdir -p $(LOG_DIR)
+	VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*.log
+
+handoff: $(VIEW_FILES) $(RESULTS_DIR)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	cp $(RESULTS_DIR)/6_final_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
+	cp $(RESULTS_DIR)/6_final_shift.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# Sign-off
+# The own checks run after the sign-off whatever its verdict, and the target fails if either
+# fails. OWN_CHECKS names further make targets of the project's own checks.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS ?= check-netlist check-power check-clock-tree
+
+signoff: $(RESULTS_DIR)/6_final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-ir-share $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+check-ir-share:
+	python3 scripts/check_ir_share.py $(SIGNOFF_DIR)/report.json
+
 # Picture and checks
 $(PICTURE): $(RESULTS_DIR)/3_place.odb flow/picture.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
 	PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+
+$(ROUTED_PICTURE): $(RESULTS_DIR)/6_final.odb flow/picture.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/routed_picture.log
 
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS_DIR)/2_floorplan.def \

@@ -27,3 +27,48 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Modes and corners after placement
+# The kit ships the FF simple cells of RVT twice under one library name, so the FF pattern
+# takes only the 2021 and 2022 releases.
+export SLOW_LIB_FILES = $(LIB_FILES)
+export FAST_LIB_FILES = $(foreach flavour,RVT LVT SLVT,\
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_FF_nldm_2[12]*.lib*)) \
+    $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export TYPICAL_LIB_FILES = $(foreach flavour,RVT LVT SLVT,\
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*)) \
+    $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export SHIFT_SDC_FILE = constraints/shift.sdc
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Clock tree
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_ROUTING_LAYERS = M4-M7
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SLEW = 60
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_LEAD = 60
+export MACRO_BUFFER_DELAY = 30
+export MACRO_TAP_RADIUS = 30
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export RAM_PIN_VIA_KEEPOUT = 80
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SETUP_LIMIT = 20
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# ECO and final
+# The ECO mends only what misses, with a little hold in hand for the sign-off's extraction.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
+export SIGNOFF_DIR = build/signoff/$(DESIGN_NAME)
+export FILL_CELLS = $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+
+# GDS
+# The RAMs are abstracts with no layout, so their cells stay empty.
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+export GDS_ALLOW_EMPTY = fake(ram|regfile).*

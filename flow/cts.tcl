@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+set_thread_count $::env(NUM_CORES)
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_timing
+read_modes 0
+source $::env(SET_RC_TCL)
+# The kit's default clock wire is priced at 51 ohm/um. The tree's trunks run on M5 and above.
+set_wire_rc -clock -layer M5
+set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+
+# Port buffers
+# Every switching port gets a buffer of its own. buffer_ports leaves out the ports held by case
+# analysis in this mode, so scan_en and test_mode get theirs by hand.
+set block [ord::get_db_block]
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) -buffer_name ${port}_buffer \
+    -net_name ${port}_buffered
+}
+
+# RAM clock pins off the tree
+# The tree builder would give the RAMs a tree of their own with its own arrival. Their clock
+# pins are taken off here and hung on the register tree once it stands.
+set macro_clocks [dict create]
+foreach inst [macro_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    dict lappend macro_clocks $inst $iterm
+    $iterm disconnect
+  }
+}
+
+# Tree
+# The clock-path transition limit holds the tree's leaves to a slew that leaves the sign-off's
+# 60 ps at TT a margin, since it is set here at SS.
+set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end]
+
+# RAM clock pins on the tree
+# Each RAM gets a buffer of its own beside its clock pin, driven from an ungated core_clk tree
+# net within MACRO_TAP_RADIUS of the pin, since wires on this kit cost about 2 ps/um at SS
+# and the upper tree nets lie far away. Of those nets the one is taken whose arrival, plus
+# about MACRO_BUFFER_DELAY for the buffer, comes closest to MACRO_CLOCK_LEAD before the
+# registers' mean at SS. The RAMs then capture clear of their 50 ps hold time, at the cost of
+# setup slack on paths into them, which have over 600 ps to spare at placement.
+proc tree_root {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set inst $driver
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean [dict values [flop_arrivals core_clk]]]
+set target [expr {$mean - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_BUFFER_DELAY)}]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/Y]]} continue
+  if {[tree_root $inst] ne "core_clk"} continue
+  set box [$inst getBBox]
+  lappend taps [list $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+puts [format "RAM clocks: %d ungated tree nets, register mean %.1f ps, tap target %.1f ps" \
+  [llength $taps] $mean $target]
+
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set index 0
+dict for {inst iterms} $macro_clocks {
+  set pin [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  for {set radius $::env(MACRO_TAP_RADIUS)} {$best eq ""} {set radius [expr {2 * $radius}]} {
+    foreach tap $taps {
+      lassign $tap driver arrival x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+      if {$distance > $radius} continue
+      set cost [expr {abs($arrival - $target)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $driver $arrival $distance]
+      }
+    }
+  }
+  lassign $best cost driver arrival distance
+  set buffer [odb::dbInst_create $block $buffer_master ram_clock_buffer_$index]
+  set net [odb::dbNet_create $block ram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $side * 2000}] [expr {$pin_y - $pin_y % 270}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells ram_clock_buffer_$index]
+  puts [format "  %s from %s (%.1f ps), %.0f um away" [$inst getName] [$driver getName] $arrival $distance]
+  incr index
+}
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+set mean [mean [dict values [flop_arrivals core_clk]]]
+foreach inst [macro_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    puts [format "  %s: %.1f ps at SS, %.1f ps before the mean" $name $arrival [expr {$mean - $arrival}]]
+  }
+}
+
+# Port budgets from the tree
+read_modes 1
+estimate_parasitics -placement
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Checks
+estimate_parasitics -placement
+check_endpoints
+check_macros
+check_supplies
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_checks -path_delay max -scenes {func_slow shift_slow} -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock_expanded -digits 1
+report_check_types -violators -max_slew -max_capacitance -max_fanout
+
+write_figures 4_cts [dict merge [area_figures] [timing_figures] [clock_figures]]
+write_stage 4_cts
