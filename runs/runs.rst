@@ -44,3 +44,12 @@ means the stage was not reached or the figure was not measured.
      - -
      - -
      - 8,047
+   * - :doc:`r04_first_full_pass`
+     - d77772b
+     - sign-off, every stage to GDS
+     - +33.9
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8,207
