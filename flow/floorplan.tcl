@@ -162,7 +162,7 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
 # Power grid
 # M1 and M2 follow the rows. M5 straps come in VDD/VSS pairs every 2.7 um and M6 pairs every
-# 5.4 um, and the M7 straps, every 8.1 um, are the block's supply pins. The top feeds them
+# 5.4 um, and the M7 straps, every 5.4 um, are the block's supply pins. The top feeds them
 # where its M8 straps cross, taken as every 20 um for each net. The grid is sized for at most
 # 1.5% of drop from those points, at 4 W/mm2 over the core and the RAMs' own figures, which
 # leaves the other half of the 3% to the top.
@@ -175,7 +175,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 8.1 -offset 2.7
+# The factor RAMs draw twice the core's power density, and the last pair is flush with the right
+# edge, so the M7 pairs stand every 5.4 um and the last VSS strap lies just inside that edge.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 0.72
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -19,82 +19,120 @@ workload = "$power_run"
 # taken to run an M8 strap of each net every 20 um, VDD at y = 5 um and VSS at y = 15 um, then
 # every 20 um up the die.
 sources.VDD = [
-  ["M7", 7.830, 5.0], ["M7", 7.830, 25.0], ["M7", 7.830, 45.0], ["M7", 7.830, 65.0],
-  ["M7", 7.830, 85.0], ["M7", 7.830, 105.0], ["M7", 15.930, 5.0], ["M7", 15.930, 25.0],
-  ["M7", 15.930, 45.0], ["M7", 15.930, 65.0], ["M7", 15.930, 85.0], ["M7", 15.930, 105.0],
-  ["M7", 24.030, 5.0], ["M7", 24.030, 25.0], ["M7", 24.030, 45.0], ["M7", 24.030, 65.0],
-  ["M7", 24.030, 85.0], ["M7", 24.030, 105.0], ["M7", 32.130, 5.0], ["M7", 32.130, 25.0],
-  ["M7", 32.130, 45.0], ["M7", 32.130, 65.0], ["M7", 32.130, 85.0], ["M7", 32.130, 105.0],
-  ["M7", 40.230, 5.0], ["M7", 40.230, 25.0], ["M7", 40.230, 45.0], ["M7", 40.230, 65.0],
-  ["M7", 40.230, 85.0], ["M7", 40.230, 105.0], ["M7", 48.330, 5.0], ["M7", 48.330, 25.0],
-  ["M7", 48.330, 45.0], ["M7", 48.330, 65.0], ["M7", 48.330, 85.0], ["M7", 48.330, 105.0],
-  ["M7", 56.430, 5.0], ["M7", 56.430, 25.0], ["M7", 56.430, 45.0], ["M7", 56.430, 65.0],
-  ["M7", 56.430, 85.0], ["M7", 56.430, 105.0], ["M7", 64.530, 5.0], ["M7", 64.530, 25.0],
-  ["M7", 64.530, 45.0], ["M7", 64.530, 65.0], ["M7", 64.530, 85.0], ["M7", 64.530, 105.0],
-  ["M7", 72.630, 5.0], ["M7", 72.630, 25.0], ["M7", 72.630, 45.0], ["M7", 72.630, 65.0],
-  ["M7", 72.630, 85.0], ["M7", 72.630, 105.0], ["M7", 80.730, 5.0], ["M7", 80.730, 25.0],
-  ["M7", 80.730, 45.0], ["M7", 80.730, 65.0], ["M7", 80.730, 85.0], ["M7", 80.730, 105.0],
-  ["M7", 88.830, 5.0], ["M7", 88.830, 25.0], ["M7", 88.830, 45.0], ["M7", 88.830, 65.0],
-  ["M7", 88.830, 85.0], ["M7", 88.830, 105.0], ["M7", 96.930, 5.0], ["M7", 96.930, 25.0],
-  ["M7", 96.930, 45.0], ["M7", 96.930, 65.0], ["M7", 96.930, 85.0], ["M7", 96.930, 105.0],
-  ["M7", 105.030, 5.0], ["M7", 105.030, 25.0], ["M7", 105.030, 45.0], ["M7", 105.030, 65.0],
-  ["M7", 105.030, 85.0], ["M7", 105.030, 105.0], ["M7", 113.130, 5.0], ["M7", 113.130, 25.0],
-  ["M7", 113.130, 45.0], ["M7", 113.130, 65.0], ["M7", 113.130, 85.0], ["M7", 113.130, 105.0],
-  ["M7", 121.230, 5.0], ["M7", 121.230, 25.0], ["M7", 121.230, 45.0], ["M7", 121.230, 65.0],
-  ["M7", 121.230, 85.0], ["M7", 121.230, 105.0], ["M7", 129.330, 5.0], ["M7", 129.330, 25.0],
-  ["M7", 129.330, 45.0], ["M7", 129.330, 65.0], ["M7", 129.330, 85.0], ["M7", 129.330, 105.0],
-  ["M7", 137.430, 5.0], ["M7", 137.430, 25.0], ["M7", 137.430, 45.0], ["M7", 137.430, 65.0],
-  ["M7", 145.530, 5.0], ["M7", 145.530, 25.0], ["M7", 145.530, 45.0], ["M7", 145.530, 65.0],
-  ["M7", 153.630, 5.0], ["M7", 153.630, 25.0], ["M7", 153.630, 45.0], ["M7", 153.630, 65.0],
-  ["M7", 161.730, 5.0], ["M7", 161.730, 25.0], ["M7", 161.730, 45.0], ["M7", 161.730, 65.0],
-  ["M7", 169.830, 5.0], ["M7", 169.830, 25.0], ["M7", 169.830, 45.0], ["M7", 169.830, 65.0],
-  ["M7", 177.930, 5.0], ["M7", 177.930, 25.0], ["M7", 177.930, 45.0], ["M7", 177.930, 65.0],
-  ["M7", 186.030, 5.0], ["M7", 186.030, 25.0], ["M7", 186.030, 45.0], ["M7", 186.030, 65.0],
-  ["M7", 194.130, 5.0], ["M7", 194.130, 25.0], ["M7", 194.130, 45.0], ["M7", 194.130, 65.0],
-  ["M7", 202.230, 5.0], ["M7", 202.230, 25.0], ["M7", 202.230, 45.0], ["M7", 202.230, 65.0],
-  ["M7", 210.330, 5.0], ["M7", 210.330, 25.0], ["M7", 210.330, 45.0], ["M7", 210.330, 65.0],
-  ["M7", 218.430, 5.0], ["M7", 218.430, 25.0], ["M7", 218.430, 45.0], ["M7", 218.430, 65.0],
-  ["M7", 226.530, 5.0], ["M7", 226.530, 25.0], ["M7", 226.530, 45.0], ["M7", 226.530, 65.0],
-  ["M7", 234.630, 5.0], ["M7", 234.630, 25.0], ["M7", 234.630, 45.0], ["M7", 234.630, 65.0],
-  ["M7", 242.730, 5.0], ["M7", 242.730, 25.0], ["M7", 242.730, 45.0], ["M7", 242.730, 65.0]
+  ["M7", 4.500, 5.0], ["M7", 4.500, 25.0], ["M7", 4.500, 45.0], ["M7", 4.500, 65.0],
+  ["M7", 4.500, 85.0], ["M7", 4.500, 105.0], ["M7", 9.900, 5.0], ["M7", 9.900, 25.0],
+  ["M7", 9.900, 45.0], ["M7", 9.900, 65.0], ["M7", 9.900, 85.0], ["M7", 9.900, 105.0],
+  ["M7", 15.300, 5.0], ["M7", 15.300, 25.0], ["M7", 15.300, 45.0], ["M7", 15.300, 65.0],
+  ["M7", 15.300, 85.0], ["M7", 15.300, 105.0], ["M7", 20.700, 5.0], ["M7", 20.700, 25.0],
+  ["M7", 20.700, 45.0], ["M7", 20.700, 65.0], ["M7", 20.700, 85.0], ["M7", 20.700, 105.0],
+  ["M7", 26.100, 5.0], ["M7", 26.100, 25.0], ["M7", 26.100, 45.0], ["M7", 26.100, 65.0],
+  ["M7", 26.100, 85.0], ["M7", 26.100, 105.0], ["M7", 31.500, 5.0], ["M7", 31.500, 25.0],
+  ["M7", 31.500, 45.0], ["M7", 31.500, 65.0], ["M7", 31.500, 85.0], ["M7", 31.500, 105.0],
+  ["M7", 36.900, 5.0], ["M7", 36.900, 25.0], ["M7", 36.900, 45.0], ["M7", 36.900, 65.0],
+  ["M7", 36.900, 85.0], ["M7", 36.900, 105.0], ["M7", 42.300, 5.0], ["M7", 42.300, 25.0],
+  ["M7", 42.300, 45.0], ["M7", 42.300, 65.0], ["M7", 42.300, 85.0], ["M7", 42.300, 105.0],
+  ["M7", 47.700, 5.0], ["M7", 47.700, 25.0], ["M7", 47.700, 45.0], ["M7", 47.700, 65.0],
+  ["M7", 47.700, 85.0], ["M7", 47.700, 105.0], ["M7", 53.100, 5.0], ["M7", 53.100, 25.0],
+  ["M7", 53.100, 45.0], ["M7", 53.100, 65.0], ["M7", 53.100, 85.0], ["M7", 53.100, 105.0],
+  ["M7", 58.500, 5.0], ["M7", 58.500, 25.0], ["M7", 58.500, 45.0], ["M7", 58.500, 65.0],
+  ["M7", 58.500, 85.0], ["M7", 58.500, 105.0], ["M7", 63.900, 5.0], ["M7", 63.900, 25.0],
+  ["M7", 63.900, 45.0], ["M7", 63.900, 65.0], ["M7", 63.900, 85.0], ["M7", 63.900, 105.0],
+  ["M7", 69.300, 5.0], ["M7", 69.300, 25.0], ["M7", 69.300, 45.0], ["M7", 69.300, 65.0],
+  ["M7", 69.300, 85.0], ["M7", 69.300, 105.0], ["M7", 74.700, 5.0], ["M7", 74.700, 25.0],
+  ["M7", 74.700, 45.0], ["M7", 74.700, 65.0], ["M7", 74.700, 85.0], ["M7", 74.700, 105.0],
+  ["M7", 80.100, 5.0], ["M7", 80.100, 25.0], ["M7", 80.100, 45.0], ["M7", 80.100, 65.0],
+  ["M7", 80.100, 85.0], ["M7", 80.100, 105.0], ["M7", 85.500, 5.0], ["M7", 85.500, 25.0],
+  ["M7", 85.500, 45.0], ["M7", 85.500, 65.0], ["M7", 85.500, 85.0], ["M7", 85.500, 105.0],
+  ["M7", 90.900, 5.0], ["M7", 90.900, 25.0], ["M7", 90.900, 45.0], ["M7", 90.900, 65.0],
+  ["M7", 90.900, 85.0], ["M7", 90.900, 105.0], ["M7", 96.300, 5.0], ["M7", 96.300, 25.0],
+  ["M7", 96.300, 45.0], ["M7", 96.300, 65.0], ["M7", 96.300, 85.0], ["M7", 96.300, 105.0],
+  ["M7", 101.700, 5.0], ["M7", 101.700, 25.0], ["M7", 101.700, 45.0], ["M7", 101.700, 65.0],
+  ["M7", 101.700, 85.0], ["M7", 101.700, 105.0], ["M7", 107.100, 5.0], ["M7", 107.100, 25.0],
+  ["M7", 107.100, 45.0], ["M7", 107.100, 65.0], ["M7", 107.100, 85.0], ["M7", 107.100, 105.0],
+  ["M7", 112.500, 5.0], ["M7", 112.500, 25.0], ["M7", 112.500, 45.0], ["M7", 112.500, 65.0],
+  ["M7", 112.500, 85.0], ["M7", 112.500, 105.0], ["M7", 117.900, 5.0], ["M7", 117.900, 25.0],
+  ["M7", 117.900, 45.0], ["M7", 117.900, 65.0], ["M7", 117.900, 85.0], ["M7", 117.900, 105.0],
+  ["M7", 123.300, 5.0], ["M7", 123.300, 25.0], ["M7", 123.300, 45.0], ["M7", 123.300, 65.0],
+  ["M7", 123.300, 85.0], ["M7", 123.300, 105.0], ["M7", 128.700, 5.0], ["M7", 128.700, 25.0],
+  ["M7", 128.700, 45.0], ["M7", 128.700, 65.0], ["M7", 128.700, 85.0], ["M7", 128.700, 105.0],
+  ["M7", 134.100, 5.0], ["M7", 134.100, 25.0], ["M7", 134.100, 45.0], ["M7", 134.100, 65.0],
+  ["M7", 134.100, 85.0], ["M7", 134.100, 105.0], ["M7", 139.500, 5.0], ["M7", 139.500, 25.0],
+  ["M7", 139.500, 45.0], ["M7", 139.500, 65.0], ["M7", 144.900, 5.0], ["M7", 144.900, 25.0],
+  ["M7", 144.900, 45.0], ["M7", 144.900, 65.0], ["M7", 150.300, 5.0], ["M7", 150.300, 25.0],
+  ["M7", 150.300, 45.0], ["M7", 150.300, 65.0], ["M7", 155.700, 5.0], ["M7", 155.700, 25.0],
+  ["M7", 155.700, 45.0], ["M7", 155.700, 65.0], ["M7", 161.100, 5.0], ["M7", 161.100, 25.0],
+  ["M7", 161.100, 45.0], ["M7", 161.100, 65.0], ["M7", 166.500, 5.0], ["M7", 166.500, 25.0],
+  ["M7", 166.500, 45.0], ["M7", 166.500, 65.0], ["M7", 171.900, 5.0], ["M7", 171.900, 25.0],
+  ["M7", 171.900, 45.0], ["M7", 171.900, 65.0], ["M7", 177.300, 5.0], ["M7", 177.300, 25.0],
+  ["M7", 177.300, 45.0], ["M7", 177.300, 65.0], ["M7", 182.700, 5.0], ["M7", 182.700, 25.0],
+  ["M7", 182.700, 45.0], ["M7", 182.700, 65.0], ["M7", 188.100, 5.0], ["M7", 188.100, 25.0],
+  ["M7", 188.100, 45.0], ["M7", 188.100, 65.0], ["M7", 193.500, 5.0], ["M7", 193.500, 25.0],
+  ["M7", 193.500, 45.0], ["M7", 193.500, 65.0], ["M7", 198.900, 5.0], ["M7", 198.900, 25.0],
+  ["M7", 198.900, 45.0], ["M7", 198.900, 65.0], ["M7", 204.300, 5.0], ["M7", 204.300, 25.0],
+  ["M7", 204.300, 45.0], ["M7", 204.300, 65.0], ["M7", 209.700, 5.0], ["M7", 209.700, 25.0],
+  ["M7", 209.700, 45.0], ["M7", 209.700, 65.0], ["M7", 215.100, 5.0], ["M7", 215.100, 25.0],
+  ["M7", 215.100, 45.0], ["M7", 215.100, 65.0], ["M7", 220.500, 5.0], ["M7", 220.500, 25.0],
+  ["M7", 220.500, 45.0], ["M7", 220.500, 65.0], ["M7", 225.900, 5.0], ["M7", 225.900, 25.0],
+  ["M7", 225.900, 45.0], ["M7", 225.900, 65.0], ["M7", 231.300, 5.0], ["M7", 231.300, 25.0],
+  ["M7", 231.300, 45.0], ["M7", 231.300, 65.0], ["M7", 236.700, 5.0], ["M7", 236.700, 25.0],
+  ["M7", 236.700, 45.0], ["M7", 236.700, 65.0], ["M7", 242.100, 5.0], ["M7", 242.100, 25.0],
+  ["M7", 242.100, 45.0], ["M7", 242.100, 65.0]
 ]
 sources.VSS = [
-  ["M7", 3.780, 15.0], ["M7", 3.780, 35.0], ["M7", 3.780, 55.0], ["M7", 3.780, 75.0],
-  ["M7", 3.780, 95.0], ["M7", 3.780, 115.0], ["M7", 11.880, 15.0], ["M7", 11.880, 35.0],
-  ["M7", 11.880, 55.0], ["M7", 11.880, 75.0], ["M7", 11.880, 95.0], ["M7", 11.880, 115.0],
-  ["M7", 19.980, 15.0], ["M7", 19.980, 35.0], ["M7", 19.980, 55.0], ["M7", 19.980, 75.0],
-  ["M7", 19.980, 95.0], ["M7", 19.980, 115.0], ["M7", 28.080, 15.0], ["M7", 28.080, 35.0],
-  ["M7", 28.080, 55.0], ["M7", 28.080, 75.0], ["M7", 28.080, 95.0], ["M7", 28.080, 115.0],
-  ["M7", 36.180, 15.0], ["M7", 36.180, 35.0], ["M7", 36.180, 55.0], ["M7", 36.180, 75.0],
-  ["M7", 36.180, 95.0], ["M7", 36.180, 115.0], ["M7", 44.280, 15.0], ["M7", 44.280, 35.0],
-  ["M7", 44.280, 55.0], ["M7", 44.280, 75.0], ["M7", 44.280, 95.0], ["M7", 44.280, 115.0],
-  ["M7", 52.380, 15.0], ["M7", 52.380, 35.0], ["M7", 52.380, 55.0], ["M7", 52.380, 75.0],
-  ["M7", 52.380, 95.0], ["M7", 52.380, 115.0], ["M7", 60.480, 15.0], ["M7", 60.480, 35.0],
-  ["M7", 60.480, 55.0], ["M7", 60.480, 75.0], ["M7", 60.480, 95.0], ["M7", 60.480, 115.0],
-  ["M7", 68.580, 15.0], ["M7", 68.580, 35.0], ["M7", 68.580, 55.0], ["M7", 68.580, 75.0],
-  ["M7", 68.580, 95.0], ["M7", 68.580, 115.0], ["M7", 76.680, 15.0], ["M7", 76.680, 35.0],
-  ["M7", 76.680, 55.0], ["M7", 76.680, 75.0], ["M7", 76.680, 95.0], ["M7", 76.680, 115.0],
-  ["M7", 84.780, 15.0], ["M7", 84.780, 35.0], ["M7", 84.780, 55.0], ["M7", 84.780, 75.0],
-  ["M7", 84.780, 95.0], ["M7", 84.780, 115.0], ["M7", 92.880, 15.0], ["M7", 92.880, 35.0],
-  ["M7", 92.880, 55.0], ["M7", 92.880, 75.0], ["M7", 92.880, 95.0], ["M7", 92.880, 115.0],
-  ["M7", 100.980, 15.0], ["M7", 100.980, 35.0], ["M7", 100.980, 55.0], ["M7", 100.980, 75.0],
-  ["M7", 100.980, 95.0], ["M7", 100.980, 115.0], ["M7", 109.080, 15.0], ["M7", 109.080, 35.0],
-  ["M7", 109.080, 55.0], ["M7", 109.080, 75.0], ["M7", 109.080, 95.0], ["M7", 109.080, 115.0],
-  ["M7", 117.180, 15.0], ["M7", 117.180, 35.0], ["M7", 117.180, 55.0], ["M7", 117.180, 75.0],
-  ["M7", 117.180, 95.0], ["M7", 117.180, 115.0], ["M7", 125.280, 15.0], ["M7", 125.280, 35.0],
-  ["M7", 125.280, 55.0], ["M7", 125.280, 75.0], ["M7", 125.280, 95.0], ["M7", 125.280, 115.0],
-  ["M7", 133.380, 15.0], ["M7", 133.380, 35.0], ["M7", 133.380, 55.0], ["M7", 133.380, 75.0],
-  ["M7", 133.380, 95.0], ["M7", 133.380, 115.0], ["M7", 141.480, 15.0], ["M7", 141.480, 35.0],
-  ["M7", 141.480, 55.0], ["M7", 149.580, 15.0], ["M7", 149.580, 35.0], ["M7", 149.580, 55.0],
-  ["M7", 157.680, 15.0], ["M7", 157.680, 35.0], ["M7", 157.680, 55.0], ["M7", 165.780, 15.0],
-  ["M7", 165.780, 35.0], ["M7", 165.780, 55.0], ["M7", 173.880, 15.0], ["M7", 173.880, 35.0],
-  ["M7", 173.880, 55.0], ["M7", 181.980, 15.0], ["M7", 181.980, 35.0], ["M7", 181.980, 55.0],
-  ["M7", 190.080, 15.0], ["M7", 190.080, 35.0], ["M7", 190.080, 55.0], ["M7", 198.180, 15.0],
-  ["M7", 198.180, 35.0], ["M7", 198.180, 55.0], ["M7", 206.280, 15.0], ["M7", 206.280, 35.0],
-  ["M7", 206.280, 55.0], ["M7", 214.380, 15.0], ["M7", 214.380, 35.0], ["M7", 214.380, 55.0],
-  ["M7", 222.480, 15.0], ["M7", 222.480, 35.0], ["M7", 222.480, 55.0], ["M7", 230.580, 15.0],
-  ["M7", 230.580, 35.0], ["M7", 230.580, 55.0], ["M7", 238.680, 15.0], ["M7", 238.680, 35.0],
-  ["M7", 238.680, 55.0]
+  ["M7", 1.800, 15.0], ["M7", 1.800, 35.0], ["M7", 1.800, 55.0], ["M7", 1.800, 75.0],
+  ["M7", 1.800, 95.0], ["M7", 1.800, 115.0], ["M7", 7.200, 15.0], ["M7", 7.200, 35.0],
+  ["M7", 7.200, 55.0], ["M7", 7.200, 75.0], ["M7", 7.200, 95.0], ["M7", 7.200, 115.0],
+  ["M7", 12.600, 15.0], ["M7", 12.600, 35.0], ["M7", 12.600, 55.0], ["M7", 12.600, 75.0],
+  ["M7", 12.600, 95.0], ["M7", 12.600, 115.0], ["M7", 18.000, 15.0], ["M7", 18.000, 35.0],
+  ["M7", 18.000, 55.0], ["M7", 18.000, 75.0], ["M7", 18.000, 95.0], ["M7", 18.000, 115.0],
+  ["M7", 23.400, 15.0], ["M7", 23.400, 35.0], ["M7", 23.400, 55.0], ["M7", 23.400, 75.0],
+  ["M7", 23.400, 95.0], ["M7", 23.400, 115.0], ["M7", 28.800, 15.0], ["M7", 28.800, 35.0],
+  ["M7", 28.800, 55.0], ["M7", 28.800, 75.0], ["M7", 28.800, 95.0], ["M7", 28.800, 115.0],
+  ["M7", 34.200, 15.0], ["M7", 34.200, 35.0], ["M7", 34.200, 55.0], ["M7", 34.200, 75.0],
+  ["M7", 34.200, 95.0], ["M7", 34.200, 115.0], ["M7", 39.600, 15.0], ["M7", 39.600, 35.0],
+  ["M7", 39.600, 55.0], ["M7", 39.600, 75.0], ["M7", 39.600, 95.0], ["M7", 39.600, 115.0],
+  ["M7", 45.000, 15.0], ["M7", 45.000, 35.0], ["M7", 45.000, 55.0], ["M7", 45.000, 75.0],
+  ["M7", 45.000, 95.0], ["M7", 45.000, 115.0], ["M7", 50.400, 15.0], ["M7", 50.400, 35.0],
+  ["M7", 50.400, 55.0], ["M7", 50.400, 75.0], ["M7", 50.400, 95.0], ["M7", 50.400, 115.0],
+  ["M7", 55.800, 15.0], ["M7", 55.800, 35.0], ["M7", 55.800, 55.0], ["M7", 55.800, 75.0],
+  ["M7", 55.800, 95.0], ["M7", 55.800, 115.0], ["M7", 61.200, 15.0], ["M7", 61.200, 35.0],
+  ["M7", 61.200, 55.0], ["M7", 61.200, 75.0], ["M7", 61.200, 95.0], ["M7", 61.200, 115.0],
+  ["M7", 66.600, 15.0], ["M7", 66.600, 35.0], ["M7", 66.600, 55.0], ["M7", 66.600, 75.0],
+  ["M7", 66.600, 95.0], ["M7", 66.600, 115.0], ["M7", 72.000, 15.0], ["M7", 72.000, 35.0],
+  ["M7", 72.000, 55.0], ["M7", 72.000, 75.0], ["M7", 72.000, 95.0], ["M7", 72.000, 115.0],
+  ["M7", 77.400, 15.0], ["M7", 77.400, 35.0], ["M7", 77.400, 55.0], ["M7", 77.400, 75.0],
+  ["M7", 77.400, 95.0], ["M7", 77.400, 115.0], ["M7", 82.800, 15.0], ["M7", 82.800, 35.0],
+  ["M7", 82.800, 55.0], ["M7", 82.800, 75.0], ["M7", 82.800, 95.0], ["M7", 82.800, 115.0],
+  ["M7", 88.200, 15.0], ["M7", 88.200, 35.0], ["M7", 88.200, 55.0], ["M7", 88.200, 75.0],
+  ["M7", 88.200, 95.0], ["M7", 88.200, 115.0], ["M7", 93.600, 15.0], ["M7", 93.600, 35.0],
+  ["M7", 93.600, 55.0], ["M7", 93.600, 75.0], ["M7", 93.600, 95.0], ["M7", 93.600, 115.0],
+  ["M7", 99.000, 15.0], ["M7", 99.000, 35.0], ["M7", 99.000, 55.0], ["M7", 99.000, 75.0],
+  ["M7", 99.000, 95.0], ["M7", 99.000, 115.0], ["M7", 104.400, 15.0], ["M7", 104.400, 35.0],
+  ["M7", 104.400, 55.0], ["M7", 104.400, 75.0], ["M7", 104.400, 95.0], ["M7", 104.400, 115.0],
+  ["M7", 109.800, 15.0], ["M7", 109.800, 35.0], ["M7", 109.800, 55.0], ["M7", 109.800, 75.0],
+  ["M7", 109.800, 95.0], ["M7", 109.800, 115.0], ["M7", 115.200, 15.0], ["M7", 115.200, 35.0],
+  ["M7", 115.200, 55.0], ["M7", 115.200, 75.0], ["M7", 115.200, 95.0], ["M7", 115.200, 115.0],
+  ["M7", 120.600, 15.0], ["M7", 120.600, 35.0], ["M7", 120.600, 55.0], ["M7", 120.600, 75.0],
+  ["M7", 120.600, 95.0], ["M7", 120.600, 115.0], ["M7", 126.000, 15.0], ["M7", 126.000, 35.0],
+  ["M7", 126.000, 55.0], ["M7", 126.000, 75.0], ["M7", 126.000, 95.0], ["M7", 126.000, 115.0],
+  ["M7", 131.400, 15.0], ["M7", 131.400, 35.0], ["M7", 131.400, 55.0], ["M7", 131.400, 75.0],
+  ["M7", 131.400, 95.0], ["M7", 131.400, 115.0], ["M7", 136.800, 15.0], ["M7", 136.800, 35.0],
+  ["M7", 136.800, 55.0], ["M7", 142.200, 15.0], ["M7", 142.200, 35.0], ["M7", 142.200, 55.0],
+  ["M7", 147.600, 15.0], ["M7", 147.600, 35.0], ["M7", 147.600, 55.0], ["M7", 153.000, 15.0],
+  ["M7", 153.000, 35.0], ["M7", 153.000, 55.0], ["M7", 158.400, 15.0], ["M7", 158.400, 35.0],
+  ["M7", 158.400, 55.0], ["M7", 163.800, 15.0], ["M7", 163.800, 35.0], ["M7", 163.800, 55.0],
+  ["M7", 169.200, 15.0], ["M7", 169.200, 35.0], ["M7", 169.200, 55.0], ["M7", 174.600, 15.0],
+  ["M7", 174.600, 35.0], ["M7", 174.600, 55.0], ["M7", 180.000, 15.0], ["M7", 180.000, 35.0],
+  ["M7", 180.000, 55.0], ["M7", 185.400, 15.0], ["M7", 185.400, 35.0], ["M7", 185.400, 55.0],
+  ["M7", 190.800, 15.0], ["M7", 190.800, 35.0], ["M7", 190.800, 55.0], ["M7", 196.200, 15.0],
+  ["M7", 196.200, 35.0], ["M7", 196.200, 55.0], ["M7", 201.600, 15.0], ["M7", 201.600, 35.0],
+  ["M7", 201.600, 55.0], ["M7", 207.000, 15.0], ["M7", 207.000, 35.0], ["M7", 207.000, 55.0],
+  ["M7", 212.400, 15.0], ["M7", 212.400, 35.0], ["M7", 212.400, 55.0], ["M7", 217.800, 15.0],
+  ["M7", 217.800, 35.0], ["M7", 217.800, 55.0], ["M7", 223.200, 15.0], ["M7", 223.200, 35.0],
+  ["M7", 223.200, 55.0], ["M7", 228.600, 15.0], ["M7", 228.600, 35.0], ["M7", 228.600, 55.0],
+  ["M7", 234.000, 15.0], ["M7", 234.000, 35.0], ["M7", 234.000, 55.0], ["M7", 239.400, 15.0],
+  ["M7", 239.400, 35.0], ["M7", 239.400, 55.0], ["M7", 244.800, 15.0], ["M7", 244.800, 35.0],
+  ["M7", 244.800, 55.0]
 ]
 
 [[mode]]
