@@ -255,8 +255,8 @@ Supply
      - a VDD and VSS pair every 5.4 um, 0.288 um wide
    * - M7
      - vertical
-     - a VDD and VSS pair every 8.1 um, 0.544 um wide, over the whole core
-       (VSS at x = 3.78 um and VDD at x = 7.83 um, then every 8.1 um)
+     - a VDD and VSS pair every 5.4 um, 0.544 um wide, over the whole core
+       (VSS at x = 1.80 um and VDD at x = 4.50 um, then every 5.4 um)
 
 The M7 straps are the block's supply pins. The RAMs' supply pins are M4 bars,
 which the M5 straps cross and connect to with vias. The top connects its M8
@@ -275,11 +275,13 @@ The two levels' drops add. Of the 3% static IR limit per rail, the block's
 grid is designed for 1.5% from the M7 and M8 crossings, and the other 1.5% is
 left to the top's grid from its bumps down to M8. The block's own IR check
 fails above 1.5% on either rail, while the sign-off limit itself stays at 3%.
-The static drop with the testbench's activity has not been run yet. At the
-first placement a trial gave 0.6% (VDD) and 0.7% (VSS) with a uniform load of
-4 W/mm², and 2.4% and 3.1% under the router's default activity, with a hot
-spot at the reciprocal unit (run record First placement on the notched
-outline).
+With the testbench's workload activity, the sign-off's IR check gave VDD
+1.237% and VSS 1.536% on the first full pass, with M7 pairs every 8.1 um. The
+worst points were the factor RAMs, which draw about twice the core's power
+density, and nearly half of their drop lay along single M7 straps between
+the M8 crossings. With the M7 pairs every 5.4 um a trial layout gave VDD
+0.998% and VSS 1.103% (run record Static drop and the M7 strap pitch). These
+figures rest on the RAMs' stated power, so they are estimates.
 
 Reciprocal range at the detector
 --------------------------------

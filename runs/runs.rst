@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Figures are setup slack at SS
+One row for each run that decided something, named by the title of its
+record in this folder. Figures are setup slack at SS
 with 5% OCV and the locked uncertainty, unless a row says otherwise. A dash
 means the stage was not reached or the figure was not measured.
 
@@ -17,7 +18,7 @@ means the stage was not reached or the figure was not measured.
      - overflow
      - DRC
      - cell area (um²)
-   * - :doc:`r01_first_synthesis`
+   * - First synthesis and the lane count
      - 87a2dce
      - synthesis, LANES 3 to 6
      - -12 (estimate)
@@ -26,7 +27,7 @@ means the stage was not reached or the figure was not measured.
      - -
      - -
      - -
-   * - :doc:`r02_first_placement`
+   * - First placement on the notched outline
      - de8537c
      - global placement, ideal clocks
      - +7.9
@@ -35,7 +36,7 @@ means the stage was not reached or the figure was not measured.
      - -
      - -
      - 7,651 (before placement)
-   * - :doc:`r03_reset_crossings`
+   * - Raw resets reaching the core registers
      - 936339c
      - global placement, ideal clocks
      - +33.3
@@ -44,7 +45,7 @@ means the stage was not reached or the figure was not measured.
      - -
      - -
      - 8,047
-   * - :doc:`r04_first_full_pass`
+   * - First full pass to GDS and sign-off
      - d77772b
      - sign-off, every stage to GDS
      - +33.9
@@ -53,3 +54,12 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,207
+   * - Static drop and the M7 strap pitch
+     - 471b8c8
+     - sign-off, every stage to GDS (SIGNOFF PASS, recorded)
+     - +31.0
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 8,195

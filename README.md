@@ -15,37 +15,44 @@ left to the channel estimator's SRAM stack.
 
 ## Status
 
-The RTL is frozen at commit b93681e (see below). The first full pass runs
-from a clean checkout to GDS and the sign-off with `make signoff`. On that
-pass (commit d77772b) the sign-off command passed every check but `record`,
-which needed its first recorded row. Of the project's own checks, the static
-IR drop misses the block's 1.5% design share on VSS (1.536%), so the block is
-**not signed off**. That miss is listed in `signoff/pending`.
+The RTL is frozen at commit b93681e (see below). `make signoff` runs every
+stage to GDS, the sign-off and the project's own checks. On the layout of
+commit 471b8c8 the sign-off command gave **SIGNOFF PASS** (28 checks pass;
+frozen, antenna, rebuilt, levels and faults have nothing to judge, and the
+run wrote `runs/signoff.csv`), and every own check passed. That run was made
+on a build in a working tree, from committed files; a `make signoff` from a
+clean checkout is recorded in runs/runs.rst when it has been run.
 
 ## Targets and results
 
+All figures come from the layout of commit 471b8c8 and the sign-off run that
+recorded `runs/signoff.csv`, unless a row names another source.
+
 | target | specification | result | from |
 |---|---|---|---|
-| tone interval, four streams | at most 32 cycles | 32 cycles | bench workload run, d77772b |
-| eighth (512 tones) | at most 23,040 cycles (24 us) | 17,041 cycles (17.8 us) | bench workload run, d77772b |
-| logic cells at LANES = 4 | about 50,000 | 49,590 | sign-off size check, d77772b |
-| macro area | 5,359 um² | 5,359.4 um² | sign-off placement check, d77772b |
-| starting utilization | 54% | 54.5% at the floorplan, 56.6% final (over the L-shaped core) | layout flow, d77772b |
-| setup at SS, 5% OCV, 30 ps | slack >= 0 | +33.9 ps (func), +3.1 ns (shift) | sign-off, d77772b |
-| hold at SS and FF, 8 ps | slack >= 0 | +24.0 ps (SS), +9.8 ps (FF) | sign-off, d77772b |
-| DRC, LVS, routing | clean | 0 router and 0 DRC violations, LVS passes | sign-off, d77772b |
-| SLVT share | at most 35% of cells | 8.3% | `make check-slvt`, d77772b |
-| clock gating | at least 90% of flops | 97.7% | `make check-clock-gating`, d77772b |
-| static IR drop | 3% per rail | VDD 1.237%, VSS 1.536% | sign-off ir check, d77772b |
-| IR drop, block share | 1.5% per rail | VSS over by 0.036 points | `make check-ir-share`, d77772b |
+| tone interval, four streams | at most 32 cycles | 32 cycles | bench workload run |
+| eighth (512 tones) | at most 23,040 cycles (24 us) | 17,041 cycles (17.8 us) | bench workload run |
+| logic cells at LANES = 4 | about 50,000 | 49,590 | sign-off size check |
+| macro area | 5,359 um² | 5,359.4 um² | sign-off placement check |
+| starting utilization | 54% | 54.55% at the floorplan, 56.5% final (over the L-shaped core) | `make check-floorplan`, layout flow |
+| setup at SS, 5% OCV, 30 ps | slack >= 0 | +31.0 ps (func), +3.34 ns (shift) | sign-off slack |
+| hold at SS and FF, 8 ps | slack >= 0 | +24.9 ps (SS), +8.8 ps (FF) | sign-off slack |
+| clocks | built tree, clock slew at TT <= 60 ps | latency 229 ps, skew 28.3 ps, port skew 16.1 ps, slew 34.9 ps | sign-off clocks |
+| DRC, LVS, routing | clean | 0 router and 0 DRC violations, LVS passes | sign-off |
+| static IR drop | 3% per rail | VDD 0.998%, VSS 1.103% | sign-off ir |
+| IR drop, block share | 1.5% per rail | both rails within | `make check-ir-share` |
+| SLVT share | at most 35% of cells | 10.05% | `make check-slvt` |
+| clock gating | at least 90% of flops | 97.71% | `make check-clock-gating` |
+| idle standard-cell power | at most 15% of full load | 14.2% (2.17 of 15.27 mW) | `make check-power` |
+| two-stream standard-cell power | at most 45% of full load | 31.9% (4.88 of 15.27 mW) | `make check-power` |
 | pivot recurrence | at most 16 cycles | 15 cycles (worst pair) | schedule generator, 801d5d0 |
-| idle standard-cell power | at most 15% of full load | 13.3% (2.01 of 15.14 mW) | `make check-power`, d77772b |
-| two-stream standard-cell power | at most 45% of full load | 31.2% (4.72 of 15.14 mW) | `make check-power`, d77772b |
-| scan | 16 chains, full scan | 16 chains, 8,756 scan flops, flushed | `make check-scan`, d77772b |
+| scan | 16 chains, full scan | 16 chains, 8,756 scan flops, flushed | `make check-scan` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% and 98.9%; 93.3% and 100% | sign-off coverage and mutants |
 
-Power is at the typical corner with the testbench's activity. The RAMs have
-typical-only timing and power views, so every figure on a RAM path, the RAM
-power (75.8 mW of the 90.8 mW total) and the IR drop are estimates.
+Power is at the typical corner with the testbench's activity (91.1 mW in the
+workload run). The RAMs have typical-only timing and power views, so every
+figure on a RAM path, the RAM power (75.8 mW) and the IR drop are estimates.
+The idle share has little margin: 1.39 mW of its 2.17 mW is leakage.
 
 ## RTL freeze
 
@@ -59,7 +66,7 @@ netlist:
 | die bounding box | 246.780 x 123.390 um (2:1) |
 | notch (top right) | 111.078 x 49.410 um (45.0% x 40.0%) |
 | die area (L-shaped) | 24,962 um² |
-| core | die inset 1.08 um, 23,992 um² |
+| core | die inset 1.08 um, 24,167 um² |
 | cell area it was computed from | 7,718.4 um² (flops counted as scan flops) |
 | macro area | 5,359.4 um² |
 
