@@ -49,8 +49,8 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
 
-eqcheck: $(NETLIST)
+eqcheck equivalence: $(NETLIST)
 	$(EQUIV) --netlist $(NETLIST) --work $(EQUIV_DIR) --hints $(EQUIV_HINTS) --lanes $(LANES) \
 	    --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(RTL_FILES)
 
-.PHONY: synth synth-lanes eqcheck
+.PHONY: synth synth-lanes eqcheck equivalence
