@@ -1,8 +1,9 @@
 # Landing checks; scripts/ci.py runs them in order and prints the count
 
-.PHONY: ci check-generated signoff-bench eqcheck-placed signoff-early
+.PHONY: ci check-generated signoff-bench equivalence-placed signoff-early
 
 CI_DIR = build/ci
+RESULTS_DIR ?= build/flow
 
 ci:
 	python3 scripts/ci.py
@@ -22,8 +23,8 @@ signoff-bench:
 	signoff run signoff/ldl_preprocessor.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff
 
 # The placed netlist, its chains stitched, against the RTL
-eqcheck-placed: $(RESULTS_DIR)/3_place.odb
-	$(MAKE) eqcheck NETLIST=$(RESULTS_DIR)/3_place.v
+equivalence-placed: $(RESULTS_DIR)/3_place.odb
+	$(MAKE) equivalence NETLIST=$(RESULTS_DIR)/3_place.v
 
 # Constraints and taps on the placed layout
 signoff-early: $(RESULTS_DIR)/3_place.odb

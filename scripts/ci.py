@@ -12,7 +12,7 @@ CHECKS = [
     ("generated files current", ["make", "check-generated"]),
     ("sign-off lock, design, bench, mutants", ["make", "signoff-bench"]),
     ("flow through global placement", ["make", "place"]),
-    ("equivalence of the placed netlist", ["make", "eqcheck-placed"]),
+    ("equivalence of the placed netlist", ["make", "equivalence-placed"]),
     ("sign-off early on the placed DEF", ["make", "signoff-early"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
 ]
