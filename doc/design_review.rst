@@ -100,7 +100,9 @@ First round
      - The block's grid is designed for 1.5%, and the other 1.5% is left to the
        top.
      - sign-off ir check with sources at the M7 x M8 crossings, and the
-       project's IR share check against 1.5%
+       project's IR share check against 1.5%. The first full pass read 1.536%
+       on VSS and failed the share; with M7 straps every 5.4 um the sign-off
+       reads 0.998% (VDD) and 1.103% (VSS), and the share check passes.
    * - DR-12
      - A 6-cycle reciprocal cannot hold two dependent 2-cycle multiplies and a
        seed.
@@ -172,4 +174,6 @@ Second round
      - medium
      - A project script reads the sign-off's IR result and fails above 1.5% on
        either rail. The locked 3% limit stays.
-     - ``scripts/check_ir_share.py`` in ``make signoff``
+     - ``scripts/check_ir_share.py`` in ``make signoff``, shown failing on a
+       report over the share. It caught the first full pass (VSS 1.536%) and
+       passes on the signed-off layout (VSS 1.103%). Fixed.
