@@ -63,3 +63,12 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,195
+   * - Sign-off from a clean checkout
+     - 127d7af
+     - make signoff, clean checkout (SIGNOFF PASS, own checks pass)
+     - +31.0
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 8,195

@@ -15,18 +15,21 @@ left to the channel estimator's SRAM stack.
 
 ## Status
 
-The RTL is frozen at commit b93681e (see below). `make signoff` runs every
-stage to GDS, the sign-off and the project's own checks. On the layout of
-commit 471b8c8 the sign-off command gave **SIGNOFF PASS** (28 checks pass;
-frozen, antenna, rebuilt, levels and faults have nothing to judge, and the
-run wrote `runs/signoff.csv`), and every own check passed. That run was made
-on a build in a working tree, from committed files; a `make signoff` from a
-clean checkout is recorded in runs/runs.rst when it has been run.
+**Signed off.** The RTL is frozen at commit b93681e (see below). `make
+signoff` from a clean checkout of commit 127d7af rebuilt every stage to GDS
+and gave **SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt, levels
+and faults have nothing to judge), with figures equal to those recorded in
+`runs/signoff.csv`, and the project's own checks that it runs after the
+sign-off passed (floorplan, IR share, scan flush, SLVT share, clock gating,
+power figures, clock tree). The layout is the one of commit 471b8c8; the
+commits after it change documents and CI scripts only. No item is
+pending.
 
 ## Targets and results
 
-All figures come from the layout of commit 471b8c8 and the sign-off run that
-recorded `runs/signoff.csv`, unless a row names another source.
+All figures come from the layout of commit 471b8c8, its sign-off run that
+recorded `runs/signoff.csv` and the own checks on the same build, unless a
+row names another source.
 
 | target | specification | result | from |
 |---|---|---|---|
