@@ -134,7 +134,7 @@ handoff: $(VIEW_FILES) $(RESULTS_DIR)/6_final.gds
 # fails. OWN_CHECKS names further make targets of the project's own checks.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS ?= check-netlist check-power check-clock-tree
+OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
 
 signoff: $(RESULTS_DIR)/6_final.gds
 	status=0; \

@@ -79,3 +79,9 @@ test-checks:
 	python3 -m pytest -q tests/scripts/test_scan_flush.py tests/scripts/test_check_vt_share.py \
 	    tests/scripts/test_check_clock_gating.py tests/scripts/test_check_power.py \
 	    tests/scripts/test_clock_tree_report.py
+
+# Four-state run: no control output unknown after reset
+check-xstate:
+	@mkdir -p $(CHECKS_DIR)/xstate
+	$(XCHECK_SIMULATOR) > $(CHECKS_DIR)/xstate/run.log 2>&1; status=$$?; tail -2 $(CHECKS_DIR)/xstate/run.log; \
+	    grep -q '^XCHECK PASS' $(CHECKS_DIR)/xstate/run.log && [ $$status -eq 0 ]
