@@ -87,3 +87,8 @@ max = 32
 [[goal]]
 figure = "bench_eighth_cycles"
 max = 23040
+
+# Outline fixed at RTL freeze: an L in a 246.780 x 123.390 um box, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30451
