@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle and two-stream standard-cell power against the full-load run, from the sign-off's power check."""
+"""Idle and two-stream power against the full-load run, on standard cells and on the whole block."""
 import argparse
 import json
 import math
@@ -10,14 +10,17 @@ from pathlib import Path
 
 CONFIG = "signoff/ldl_preprocessor.toml"
 
-# Run folder, bench run and the largest share of full load's standard-cell power
+# Run folder, bench run, and the largest share of full load on standard cells and on the whole block
 RUNS = [
-    ("full_load", "test=workload", None),
-    ("two_stream", "test=two_stream", 45.0),
-    ("idle", "test=idle", 15.0),
+    ("full_load", "test=workload", None, None),
+    ("two_stream", "test=two_stream", 45.0, 45.0),
+    ("idle", "test=idle", 15.0, None),
 ]
 
 REQUIRED = ["power_mw", "macro_power_mw", "leakage_power_mw", "clock_power_mw"]
+HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+RAM_PREFIXES = ("fakeram7_", "fakeregfile_")
+RAM_COUNT = 10
 
 
 class PowerError(Exception):
@@ -51,6 +54,36 @@ def figure(power, report, name):
     return float(value)
 
 
+def read_instances(path):
+    """Power of each instance from the sign-off's table, in mW, split into RAMs and standard cells."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise PowerError(f"cannot read {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != HEADER:
+        raise PowerError(f"{path} does not start with the header {' '.join(HEADER)}")
+    split = {"ram": 0.0, "ram_leakage": 0.0, "cells": 0.0, "cell_leakage": 0.0, "rams": 0}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(HEADER):
+                raise ValueError
+            internal, switching, leakage, total = (float(value) * 1e3 for value in fields[2:])
+        except ValueError:
+            raise PowerError(f"{path} line {number} cannot be read: {line!r}")
+        if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
+            raise PowerError(f"{path} line {number} has a value that is not a number")
+        if fields[1].startswith(RAM_PREFIXES):
+            split["ram"] += total
+            split["ram_leakage"] += leakage
+            split["rams"] += 1
+        else:
+            split["cells"] += total
+            split["cell_leakage"] += leakage
+    return split
+
+
 def read_report(path, bench_run):
     try:
         with open(path) as handle:
@@ -69,9 +102,25 @@ def read_report(path, bench_run):
     if not any(re.search(rf"\brun {re.escape(bench_run)}(?![\w=+])", text) for text in texts):
         raise PowerError(f"{path} does not name the run {bench_run}")
     figures = {name: figure(power, report, name) for name in REQUIRED}
-    figures["cell_power_mw"] = figures["power_mw"] - figures["macro_power_mw"]
     if not isinstance(report.get("inputs"), dict):
         raise PowerError(f"{path} lists no inputs")
+
+    # The sign-off's macro figure holds each RAM's Liberty power plus the static-drop allowance
+    # of the limits, which is the same in every run. The shares take the RAMs at their Liberty
+    # power, and the table must add up to the sign-off's own figures.
+    split = read_instances(path.parent / "power" / "instances.tsv")
+    cells = figures["power_mw"] - figures["macro_power_mw"]
+    if abs(split["cells"] - cells) > 0.01 * max(cells, 1e-3):
+        raise PowerError(f"the instance table of {path.parent} gives {split['cells']:.3f} mW of standard cells, "
+                         f"the report {cells:.3f} mW")
+    if split["rams"] != RAM_COUNT:
+        raise PowerError(f"the instance table of {path.parent} has {split['rams']} RAMs, not {RAM_COUNT}")
+    figures["cell_power_mw"] = split["cells"]
+    figures["cell_leakage_mw"] = split["cell_leakage"]
+    figures["ram_power_mw"] = split["ram"]
+    figures["ram_leakage_mw"] = split["ram_leakage"]
+    figures["allowance_mw"] = figures["macro_power_mw"] - split["ram"]
+    figures["block_power_mw"] = split["cells"] + split["ram"]
     return figures, report["inputs"]
 
 
@@ -88,7 +137,7 @@ def main():
     results = {}
     inputs = {}
     try:
-        for folder, bench_run, _ in RUNS:
+        for folder, bench_run, _, _ in RUNS:
             out_dir = args.out / folder
             if not args.reports_only:
                 run_signoff(args.config, out_dir, bench_run, args.cores, args.timeout)
@@ -99,28 +148,35 @@ def main():
                           if inputs[folder].get(name) != reference.get(name)})
         if changed:
             raise PowerError(f"the runs read different inputs: {', '.join(changed)}")
-        full = results["full_load"]["cell_power_mw"]
-        if full <= 0:
-            raise PowerError(f"full-load standard-cell power is {full} mW")
+        full = results["full_load"]
+        if full["cell_power_mw"] <= 0 or full["block_power_mw"] <= 0:
+            raise PowerError(f"full-load power is {full['cell_power_mw']} mW of standard cells")
     except PowerError as error:
         print(f"POWER FIGURES FAIL: {error}")
         return 1
 
-    print(f"{'run':11s} {'bench run':16s} {'total':>9s} {'macros':>9s} {'cells':>9s} {'leakage':>9s} "
-          f"{'clock':>9s} {'share':>7s} {'limit':>6s}   (mW)")
+    print("Power at the typical corner, in mW. Whole block is standard cells plus the RAMs at their Liberty power;")
+    print("the sign-off's total also holds the static-drop allowance of the limits, the same in every run.")
+    print(f"{'run':11s} {'sign-off':>9s} {'allowance':>9s} {'block':>8s} {'RAMs':>8s} {'cells':>8s} "
+          f"{'leak RAM':>8s} {'leak std':>8s} {'clock':>8s} {'std share':>9s} {'block share':>11s}")
     failed = []
-    for folder, bench_run, limit in RUNS:
+    shares = {}
+    for folder, bench_run, cell_limit, block_limit in RUNS:
         figures = results[folder]
-        share = 100.0 * figures["cell_power_mw"] / full
-        print(f"{folder:11s} {bench_run:16s} {figures['power_mw']:9.3f} {figures['macro_power_mw']:9.3f} "
-              f"{figures['cell_power_mw']:9.3f} {figures['leakage_power_mw']:9.3f} {figures['clock_power_mw']:9.3f} "
-              f"{share:6.1f}% {'' if limit is None else f'{limit:.0f}%':>6s}")
-        if limit is not None and share > limit:
-            failed.append(f"{folder} {share:.1f}% over {limit:.0f}%")
+        cell_share = 100.0 * figures["cell_power_mw"] / full["cell_power_mw"]
+        block_share = 100.0 * figures["block_power_mw"] / full["block_power_mw"]
+        shares[folder] = (cell_share, block_share)
+        print(f"{folder:11s} {figures['power_mw']:9.3f} {figures['allowance_mw']:9.3f} "
+              f"{figures['block_power_mw']:8.3f} {figures['ram_power_mw']:8.3f} {figures['cell_power_mw']:8.3f} "
+              f"{figures['ram_leakage_mw']:8.3f} {figures['cell_leakage_mw']:8.3f} {figures['clock_power_mw']:8.3f} "
+              f"{cell_share:8.1f}% {block_share:10.1f}%")
+        if cell_limit is not None and cell_share > cell_limit:
+            failed.append(f"{folder} {cell_share:.1f}% of standard cells over {cell_limit:.0f}%")
+        if block_limit is not None and block_share > block_limit:
+            failed.append(f"{folder} {block_share:.1f}% of the whole block over {block_limit:.0f}%")
 
-    two_stream = 100.0 * results["two_stream"]["cell_power_mw"] / full
-    idle = 100.0 * results["idle"]["cell_power_mw"] / full
-    summary = f"idle {idle:.1f}% and two-stream {two_stream:.1f}% of full load's {full:.3f} mW of standard cells"
+    summary = (f"idle {shares['idle'][0]:.1f}% (standard cells), two-stream {shares['two_stream'][0]:.1f}% "
+               f"(standard cells) and {shares['two_stream'][1]:.1f}% (whole block) of full load")
     if failed:
         print(f"POWER FIGURES FAIL: {'; '.join(failed)}")
         return 1

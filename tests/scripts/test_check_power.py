@@ -20,19 +20,39 @@ def reports(name):
 def test_shares_within_limits_pass():
     result = reports("within")
     assert result.returncode == 0
-    assert "POWER FIGURES PASS: idle 10.0% and two-stream 40.0%" in result.stdout
+    assert ("POWER FIGURES PASS: idle 10.0% (standard cells), two-stream 40.0% (standard cells) and 42.6% "
+            "(whole block) of full load") in result.stdout
 
 
 def test_idle_over_fifteen_percent_fails():
     result = reports("idle_over")
     assert result.returncode == 1
-    assert "idle 17.3% over 15%" in result.stdout
+    assert "idle 17.3% of standard cells over 15%" in result.stdout
 
 
 def test_two_stream_over_forty_five_percent_fails():
     result = reports("two_stream_over")
     assert result.returncode == 1
-    assert "two_stream 47.0% over 45%" in result.stdout
+    assert "two_stream 47.0% of standard cells over 45%" in result.stdout
+
+
+def test_two_stream_whole_block_over_forty_five_percent_fails():
+    result = reports("block_over")
+    assert result.returncode == 1
+    assert "two_stream 46.8% of the whole block over 45%" in result.stdout
+    assert "of standard cells over" not in result.stdout
+
+
+def test_missing_instance_table_fails():
+    result = reports("table_missing")
+    assert result.returncode == 1
+    assert "instances.tsv" in result.stdout
+
+
+def test_instance_table_that_disagrees_with_the_report_fails():
+    result = reports("table_mismatch")
+    assert result.returncode == 1
+    assert "gives 10.800 mW of standard cells, the report 12.000 mW" in result.stdout
 
 
 def test_failed_power_check_fails():
