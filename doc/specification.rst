@@ -559,6 +559,14 @@ sets is reserved, so a tone in flight never stalls, and the reader never
 touches a reserved row. When the detector stops, the factor buffer fills, the
 engine stops admitting tones, both Gram banks fill and est_ready falls.
 
+Every RAM clock pin has a clock gate of its own, inside the RAM's wrapper.
+A Gram RAM's clock runs only in a cycle in which it is read or written, and a
+factor RAM's write and read clocks run only in a cycle in which that port is
+used. The gates take the same registered enables as the RAM pins (ce_in,
+wen_in, ren_in), so a RAM sees exactly the edges at which it works. Note that
+a RAM's read data then holds between reads, but no logic uses it outside the
+cycle after a read. In scan shift the gates are open.
+
 Clocks and resets
 -----------------
 
@@ -651,6 +659,40 @@ Every path between the clocks ends in a synchronizer or in data that a
 handshake holds stable. The constraints bound each such path to one core
 period, so a held bus settles long before its request has passed two
 synchronizer stages.
+
+Power
+-----
+
+Three figures are measured at the typical corner, with the activity of the
+testbench's runs on the final netlist and the extracted parasitics. Each is
+the mean power over the window that its run prints, and the sign-off's power
+check computes it (one run of that check for each figure).
+
+.. list-table:: Power figures
+   :header-rows: 1
+
+   * - Figure
+     - Bench run
+     - Limit
+   * - full load
+     - workload: four streams, one tone every 32 cycles, detector always ready
+     - reference for the two others
+   * - two-stream
+     - two_stream: two-stream packets at the full tone rate
+     - at most 45% of full load, on standard cells and on the whole block
+   * - idle
+     - idle: both clocks running, block enabled, no input
+     - standard cells at most 15% of full load's standard cells
+
+Standard-cell power is every instance but the ten RAMs, the clock tree
+included. Whole-block power is standard-cell power plus the RAMs at their
+Liberty power (clock-pin energy at each edge that reaches them, pin energy and
+leakage). The sign-off's total also holds an allowance of 4 mW for each 64x256
+RAM and 2.5 mW for each 128x64 RAM, 28 mW in all, which the specification
+gives for the static drop alone. That allowance does not change with activity,
+so it is left out of the shares, and the power check prints it beside them.
+The RAMs have typical-only views, so their part of every figure is an
+estimate.
 
 Floorplan
 ---------

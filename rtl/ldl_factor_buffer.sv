@@ -237,6 +237,7 @@ module ldl_factor_buffer (
     for (genvar k = 0; k < 4; k++) begin : g_slice
       ldl_factor_ram u_ram (
         .clk           (clk),
+        .scan_enable   (scan_en),
         .write_enable  (write_enable[b]),
         .write_address (write_row),
         .write_data    (write_word[64*k +: 64]),

@@ -108,6 +108,7 @@ module ldl_gram_buffer (
 
     ldl_gram_ram u_ram (
       .clk          (clk),
+      .scan_enable  (scan_en),
       .enable       (ram_enable),
       .write_enable (ram_write),
       .address      (ram_address),
