@@ -19,6 +19,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 
 # Floorplan
 export CORE_UTILIZATION = 54
+# Outline frozen with the RTL: the height that 54% gave for the frozen netlist
+export DIE_HEIGHT = 123.390
 export PLACE_SITE = asap7sc7p5t
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -47,10 +49,12 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_ROUTING_LAYERS = M4-M7
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SLEW = 60
-export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_R
 export MACRO_CLOCK_LEAD = 60
-export MACRO_BUFFER_DELAY = 30
-export MACRO_TAP_RADIUS = 30
+export MACRO_GATE_DELAY = 70
+export MACRO_WIRE_DELAY = 1.5
+export MACRO_TAP_RADIUS = 50
+export MACRO_TAP_GATES = 2
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
@@ -59,6 +63,10 @@ export RAM_PIN_VIA_KEEPOUT = 80
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SETUP_LIMIT = 20
 export DETAILED_ROUTE_ITERATIONS = 64
+# Pockets in the notch's obstructions in front of each est_ pin while the router works: deeper
+# than the M4 and M5 end-to-end spacing of 40 nm, and wider than the 40 nm end-of-line window
+export NOTCH_POCKET_DEPTH = 0.15
+export NOTCH_POCKET_SIDE = 0.1
 
 # ECO and final
 # The ECO mends only what misses, with a little hold in hand for the sign-off's extraction.

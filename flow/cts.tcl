@@ -20,15 +20,25 @@ foreach port {scan_en test_mode} {
     -net_name ${port}_buffered
 }
 
-# RAM clock pins off the tree
-# The tree builder would give the RAMs a tree of their own with its own arrival. Their clock
-# pins are taken off here and hung on the register tree once it stands.
-set macro_clocks [dict create]
+# RAM clock gates off the tree
+# Every RAM clock pin has a clock gate of its own, opened by that port's access enable. The
+# tree builder would treat the gates as sinks spread over the die, so each gate's clock input
+# is taken off here and hung on the register tree, beside its RAM, once the tree stands.
+set macro_gates [dict create]
 foreach inst [macro_instances] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-    dict lappend macro_clocks $inst $iterm
-    $iterm disconnect
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    dict set macro_gates $gate $iterm
+    [$gate findITerm CLK] disconnect
   }
 }
 
@@ -38,13 +48,14 @@ foreach inst [macro_instances] {
 set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end]
 
-# RAM clock pins on the tree
-# Each RAM gets a buffer of its own beside its clock pin, driven from an ungated core_clk tree
-# net within MACRO_TAP_RADIUS of the pin, since wires on this kit cost about 2 ps/um at SS
-# and the upper tree nets lie far away. Of those nets the one is taken whose arrival, plus
-# about MACRO_BUFFER_DELAY for the buffer, comes closest to MACRO_CLOCK_LEAD before the
-# registers' mean at SS. The RAMs then capture clear of their 50 ps hold time, at the cost of
-# setup slack on paths into them, which have over 600 ps to spare at placement.
+# RAM clock gates on the tree
+# Each RAM clock gate moves beside its RAM's clock pin, takes the drive that the pin's 25 fF
+# needs, and is fed from an ungated core_clk tree net within MACRO_TAP_RADIUS of the pin. Of
+# those nets the one is taken whose arrival, plus MACRO_WIRE_DELAY for each um of the way and
+# MACRO_GATE_DELAY for the gate, comes closest to MACRO_CLOCK_LEAD before the registers' mean at
+# SS. A tree net feeds at most MACRO_TAP_GATES gates, since each gate's clock input and wire slow
+# the net for every register on it. The RAMs then capture clear of their 50 ps hold time, at the
+# cost of setup slack on paths into them, which have over 600 ps to spare at placement.
 proc tree_root {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
@@ -67,7 +78,7 @@ proc tree_root {inst} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [mean [dict values [flop_arrivals core_clk]]]
-set target [expr {$mean - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_BUFFER_DELAY)}]
+set target [expr {$mean - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_GATE_DELAY)}]
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -81,10 +92,11 @@ foreach inst [$block getInsts] {
 puts [format "RAM clocks: %d ungated tree nets, register mean %.1f ps, tap target %.1f ps" \
   [llength $taps] $mean $target]
 
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set index 0
-dict for {inst iterms} $macro_clocks {
-  set pin [[lindex $iterms 0] getBBox]
+set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+set tap_gates [dict create]
+dict for {gate iterm} $macro_gates {
+  set inst [$iterm getInst]
+  set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
@@ -93,27 +105,26 @@ dict for {inst iterms} $macro_clocks {
       lassign $tap driver arrival x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
       if {$distance > $radius} continue
-      set cost [expr {abs($arrival - $target)}]
+      if {[dict exists $tap_gates $driver] && [dict get $tap_gates $driver] >= $::env(MACRO_TAP_GATES)} continue
+      set cost [expr {abs($arrival + $::env(MACRO_WIRE_DELAY) * $distance - $target)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $driver $arrival $distance]
       }
     }
   }
   lassign $best cost driver arrival distance
-  set buffer [odb::dbInst_create $block $buffer_master ram_clock_buffer_$index]
-  set net [odb::dbNet_create $block ram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+  dict incr tap_gates $driver
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect [[$driver findITerm Y] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$pin_x + $side * 2000}] [expr {$pin_y - $pin_y % 270}]
-  $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells ram_clock_buffer_$index]
-  puts [format "  %s from %s (%.1f ps), %.0f um away" [$inst getName] [$driver getName] $arrival $distance]
-  incr index
+  set width [[$gate getBBox] dx]
+  set gate_x [expr {$side > 0 ? $pin_x + 1000 : $pin_x - 1000 - $width}]
+  $gate setLocation $gate_x [expr {$pin_y - $pin_y % 270}]
+  $gate setPlacementStatus PLACED
+  set_dont_touch [get_cells [$gate getName]]
+  puts [format "  %s/%s from %s (%.1f ps), %.0f um away" [$inst getName] [[$iterm getMTerm] getName] \
+    [$driver getName] $arrival $distance]
 }
 global_connect
 detailed_placement

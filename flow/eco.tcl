@@ -47,6 +47,7 @@ set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [[$inst getMaster] getName]
 }
+set notch [open_notch]
 global_route -start_incremental
 set keepouts [add_ram_pin_keepouts]
 repair_design
@@ -89,6 +90,7 @@ if {$changed} {
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
 }
+close_notch $notch
 check_placement -verbose
 
 set figures [dict create changed_cells $changed]

@@ -21,7 +21,9 @@ check_endpoints
 check_macros
 check_supplies
 set scan_flops [check_scan_chains]
+set notch [open_notch]
 drt::check_drc -output_file $reports/6_drc.rpt
+close_notch $notch
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_stage 6_final
@@ -47,19 +49,13 @@ report_clock_skew -digits 1
 report_worst_slack -max
 report_worst_slack -min
 
-# The router counts the die's notch as an obstruction, so every est_ pin on the notch's edges
-# gives markers against it, though nothing is drawn there. Those are counted apart.
 set drc_markers 0
-set notch_markers 0
 set handle [open $reports/6_drc.rpt]
 foreach line [split [read $handle] \n] {
   if {[string match "violation type:*" $line]} {
     incr drc_markers
-  } elseif {[string match "*srcs: net:est_* obstruction:" $line]} {
-    incr notch_markers
   }
 }
 close $handle
 write_figures 6_final [dict merge [area_figures] [timing_figures] [clock_figures] \
-  [dict create router_violations [expr {$drc_markers - $notch_markers}] \
-  notch_markers $notch_markers scan_flops $scan_flops]]
+  [dict create router_violations $drc_markers scan_flops $scan_flops]]

@@ -44,6 +44,12 @@ set margin [expr {4 * $row}]
 set root [expr {sqrt(36 * $margin ** 2 - 4 * 1.64 * (4 * $margin ** 2 - $core_target))}]
 set height [expr {(6 * $margin + $root) / (2 * 1.64)}]
 set height [expr {2 * $margin + round(($height - 2 * $margin) / $row) * $row}]
+# The outline was fixed at RTL freeze. The height that the area asks for is still printed, so
+# that a netlist which outgrows the frozen outline shows.
+set area_height $height
+if {[info exists ::env(DIE_HEIGHT)]} {
+  set height $::env(DIE_HEIGHT)
+}
 set width [expr {2 * $height}]
 set notch_width [expr {round(0.45 * $width / $site) * $site}]
 set notch_height [expr {round(0.40 * $height / $row) * $row}]
@@ -64,8 +70,8 @@ source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 puts [format "Outline: die %.3f x %.3f um, notch %.3f x %.3f um, core target %.1f um2\
-  (cells %.1f, macros %.1f)" $width $height $notch_width $notch_height $core_target \
-  $cell_area $macro_area]
+  (cells %.1f, macros %.1f), height for %s%% %.3f um" $width $height $notch_width $notch_height \
+  $core_target $cell_area $macro_area $::env(CORE_UTILIZATION) $area_height]
 
 # Gram RAMs
 # Both RAMs take the same 256 write-data nets from the accumulator, so they sit flush with the

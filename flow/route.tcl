@@ -9,8 +9,9 @@ source $::env(SET_RC_TCL)
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
-# RAM pin keep-outs
+# RAM pin keep-outs and the notch
 set keepouts [add_ram_pin_keepouts]
+set notch [open_notch]
 
 # Global route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -47,6 +48,7 @@ check_placement -verbose
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
 }
+close_notch $notch
 
 set violations [drt::detailed_route_num_drvs]
 write_figures 5_route [dict merge [area_figures] [dict create router_violations $violations]]

@@ -79,6 +79,121 @@ proc add_ram_pin_keepouts {} {
   return $obstructions
 }
 
+# Notch for the router
+# The router takes all that lies outside the die polygon for an obstruction, and that
+# obstruction abuts every est_ pin on the notch's edges: each pin then shows a short and an
+# end-of-line fault, though the top's wire will run on into the notch. While the router works,
+# the die is its bounding box and the notch is blocked on every routing layer by obstructions of
+# the flow's own, which leave a pocket in front of each pin, as deep as NOTCH_POCKET_DEPTH and
+# NOTCH_POCKET_SIDE wider than the pin on each side, clear of the kit's end-of-line rules.
+# open_notch returns what close_notch needs to put the polygon back.
+proc open_notch {} {
+  set block [ord::get_db_block]
+  set polygon [$block getDieAreaPolygon]
+  set points [$polygon getPoints]
+  set box [$block getDieArea]
+  set depth [$block micronsToDbu $::env(NOTCH_POCKET_DEPTH)]
+  set side [$block micronsToDbu $::env(NOTCH_POCKET_SIDE)]
+  set notches {}
+  set xs [lsort -integer -unique [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      lassign [lrange $xs $i [expr {$i + 1}]] x0 x1
+      lassign [lrange $ys $j [expr {$j + 1}]] y0 y1
+      if {![inside_polygon $points [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} {
+        lappend notches [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  # Pockets, by layer, from the pins that touch a notch
+  set pockets [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin [$bpin getBoxes] {
+        set layer [[$pin getTechLayer] getName]
+        foreach notch $notches {
+          lassign $notch x0 y0 x1 y1
+          if {[$pin xMax] == $x0 && [$pin yMin] >= $y0 && [$pin yMax] <= $y1} {
+            dict lappend pockets $layer [list $x0 [expr {[$pin yMin] - $side}] \
+              [expr {$x0 + $depth}] [expr {[$pin yMax] + $side}]]
+          } elseif {[$pin yMax] == $y0 && [$pin xMin] >= $x0 && [$pin xMax] <= $x1} {
+            dict lappend pockets $layer [list [expr {[$pin xMin] - $side}] $y0 \
+              [expr {[$pin xMax] + $side}] [expr {$y0 + $depth}]]
+          } elseif {[$pin xMin] == $x1 || [$pin yMin] == $y1} {
+            error "[$bterm getName] touches a notch on an edge that the flow does not open"
+          }
+        }
+      }
+    }
+  }
+
+  $block setDieArea $box
+  set obstructions {}
+  foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_pockets [expr {[dict exists $pockets [$layer getName]] ? [dict get $pockets [$layer getName]] : {}}]
+    foreach notch $notches {
+      foreach piece [cut_pockets $notch $depth $layer_pockets] {
+        lappend obstructions [odb::dbObstruction_create $block $layer {*}$piece]
+      }
+    }
+  }
+  puts "Notch: [llength $obstructions] obstructions, [llength [concat {*}[dict values $pockets]]] pin pockets"
+  return [list $polygon $obstructions]
+}
+
+proc close_notch {state} {
+  lassign $state polygon obstructions
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  [ord::get_db_block] setDieArea $polygon
+}
+
+# A notch box less the pockets along its left and bottom edges, as rectangles
+proc cut_pockets {notch depth pockets} {
+  lassign $notch x0 y0 x1 y1
+  set left {}
+  set bottom {}
+  foreach pocket $pockets {
+    lassign $pocket px0 py0 px1 py1
+    if {$px0 == $x0} {
+      lappend left [list $py0 $py1]
+    } elseif {$py0 == $y0} {
+      lappend bottom [list $px0 $px1]
+    }
+  }
+  if {![llength $left] && ![llength $bottom]} {
+    return [list $notch]
+  }
+  set pieces [list [list [expr {$x0 + $depth}] [expr {$y0 + $depth}] $x1 $y1]]
+  set start [expr {$y0 + $depth}]
+  foreach span [lsort -integer -index 0 $left] {
+    lassign $span low high
+    if {$low > $start} {
+      lappend pieces [list $x0 $start [expr {$x0 + $depth}] $low]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $y1} {
+    lappend pieces [list $x0 $start [expr {$x0 + $depth}] $y1]
+  }
+  set start $x0
+  foreach span [lsort -integer -index 0 $bottom] {
+    lassign $span low high
+    if {$low > $start} {
+      lappend pieces [list $start $y0 $low [expr {$y0 + $depth}]]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $x1} {
+    lappend pieces [list $start $y0 $x1 [expr {$y0 + $depth}]]
+  }
+  return $pieces
+}
+
 # Scan chains
 # Each chain is followed from its scan_in port, flop by flop (SI in, QN out), through any
 # buffers and inverters that the tree and the repairs put in, to its own scan_out port. A

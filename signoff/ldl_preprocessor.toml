@@ -3,14 +3,16 @@ include = "signoff/ldl_preprocessor.limits.toml"
 design = "design.json"
 patience = 3
 
-# Bench run that gives the activity for power, set by the power figures check for each of its runs
+# Bench run that gives the activity for power, set by the power figures check for each of its
+# runs, and the folder of the layout, which a run on a copy of it can set
 [vars]
 power_run = "test=workload"
+layout = "build/flow"
 
 [files]
 synth = "build/synth/ldl_preprocessor.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [power]
 workload = "$power_run"
