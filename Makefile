@@ -134,11 +134,13 @@ handoff: $(VIEW_FILES) $(RESULTS_DIR)/6_final.gds
 # fails. OWN_CHECKS names further make targets of the project's own checks.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# For instance --record, or --release for a release
+SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
 
 signoff: $(RESULTS_DIR)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-ir-share $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -27,21 +27,34 @@ class PowerError(Exception):
     pass
 
 
-def run_signoff(config, out_dir, bench_run, cores, timeout):
-    command = ["signoff", "run", config, "--only", "power", "--out", str(out_dir), "-D", f"power_run={bench_run}",
-               "-j", str(cores)]
-    print("running: " + " ".join(command), flush=True)
-    log_path = out_dir.parent / f"{out_dir.name}.log"
-    out_dir.parent.mkdir(parents=True, exist_ok=True)
+def run_signoff(config, out_dir, bench_runs, cores, timeout):
+    """Runs the sign-off's power check once for each bench run, side by side, one folder each."""
+    out_dir.mkdir(parents=True, exist_ok=True)
+    started = []
     try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        for folder, bench_run in bench_runs:
+            command = ["signoff", "run", config, "--only", "power", "--out", str(out_dir / folder), "-D",
+                       f"power_run={bench_run}", "-j", str(cores)]
+            print("running: " + " ".join(command), flush=True)
+            log = open(out_dir / f"{folder}.log", "w")
+            started.append((bench_run, out_dir / f"{folder}.log", log,
+                            subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)))
     except FileNotFoundError:
         raise PowerError("the signoff command is not installed")
-    except subprocess.TimeoutExpired:
-        raise PowerError(f"the sign-off power run for {bench_run} ran past {timeout} s")
-    if result.returncode != 0:
-        raise PowerError(f"the sign-off power run for {bench_run} exited with {result.returncode}, see {log_path}")
+    finally:
+        failures = []
+        for bench_run, log_path, log, process in started:
+            try:
+                process.wait(timeout=timeout)
+            except subprocess.TimeoutExpired:
+                process.kill()
+                failures.append(f"the sign-off power run for {bench_run} ran past {timeout} s")
+            log.close()
+            if process.returncode != 0 and not failures:
+                failures.append(f"the sign-off power run for {bench_run} exited with {process.returncode}, "
+                                f"see {log_path}")
+    if failures:
+        raise PowerError("; ".join(failures))
 
 
 def figure(power, report, name):
@@ -130,18 +143,18 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/power"), help="one folder a run below this")
     parser.add_argument("--reports-only", action="store_true",
                         help="read the reports already in --out instead of running the sign-off")
-    parser.add_argument("--cores", type=int, default=4)
+    parser.add_argument("--cores", type=int, default=4, help="cores for each of the three runs")
     parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds a run")
     args = parser.parse_args()
 
     results = {}
     inputs = {}
     try:
+        if not args.reports_only:
+            run_signoff(args.config, args.out, [(folder, bench_run) for folder, bench_run, _, _ in RUNS],
+                        args.cores, args.timeout)
         for folder, bench_run, _, _ in RUNS:
-            out_dir = args.out / folder
-            if not args.reports_only:
-                run_signoff(args.config, out_dir, bench_run, args.cores, args.timeout)
-            results[folder], inputs[folder] = read_report(out_dir / "report.json", bench_run)
+            results[folder], inputs[folder] = read_report(args.out / folder / "report.json", bench_run)
         # A layout or bench that changed between the runs would make the shares meaningless.
         reference = inputs["full_load"]
         changed = sorted({name for folder in inputs for name in set(inputs[folder]) | set(reference)
