@@ -18,7 +18,7 @@ LOG_DIR = $(RESULTS_DIR)/logs
 PICTURE = doc/images/placed.png
 ROUTED_PICTURE = doc/images/routed.png
 
-.PHONY: synth floorplan place cts route eco final gds views handoff signoff ci-flow picture \
+.PHONY: synth floorplan place cts route eco final gds signoff ci-flow picture \
     check-floorplan check-ir-share clean FORCE
 
 synth: $(SYNTH_NETLIST_FILES)
@@ -101,33 +101,8 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
 
-# Hand-off views
-# Each timing view is written in a session of its own corner.
-VIEWS_DIR = $(RESULTS_DIR)/views
-VIEW_CORNERS = slow typical fast
-VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-HANDOFF_DIR = $(RESULTS_DIR)/handoff
-
-views: $(VIEW_FILES)
-
-$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(RESULTS_DIR)/6_final.odb flow/views.tcl
-	@mkdir -p $(LOG_DIR)
-	VIEW=lef $(PNR) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_lef.log
-
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/6_final.odb flow/views.tcl $(SDC_FILE)
-	@mkdir -p $(LOG_DIR)
-	VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*.log
-
-handoff: $(VIEW_FILES) $(RESULTS_DIR)/6_final.gds
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
-	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
-	cp $(RESULTS_DIR)/6_final_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
-	cp $(RESULTS_DIR)/6_final_shift.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc
-	cp $(VIEW_FILES) $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+# Hand-off views, trial top and read-back checks
+include handoff.mk
 
 # Sign-off
 # The own checks run after the sign-off whatever its verdict, and the target fails if either

@@ -1,0 +1,113 @@
+# Hand-off views, the trial top and the read-back checks
+
+VIEWS_DIR = $(RESULTS_DIR)/views
+HANDOFF_DIR ?= $(RESULTS_DIR)/handoff
+POWER_DIR ?= build/power
+VIEW_CORNERS = SS TT FF
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/$(1).spef
+
+.PHONY: views handoff trial-top check-views check-views-lef check-views-timing check-views-gds \
+    check-views-faults
+
+views: $(VIEW_FILES)
+
+# Abstract and netlists
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb flow/views.tcl flow/procs.tcl
+	@mkdir -p $(LOG_DIR)
+	VIEW=lef VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_lef.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v &: $(RESULTS_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(LOG_DIR)
+	VIEW=netlist VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_netlist.log
+
+# Timing views
+# One session a corner, each with the sign-off's parasitics of that corner, which must have
+# been extracted from this layout.
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def flow/views.tcl \
+    flow/procs.tcl $(SDC_FILE) $(SIGNOFF_DIR)/report.json $(call SIGNOFF_SPEF,%)
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/handoff.py match --def $(RESULTS_DIR)/6_final.def --report $(SIGNOFF_DIR)/report.json
+	VIEW=$* VIEW_SPEF=$(call SIGNOFF_SPEF,$*) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl 2>&1 \
+	    | tee $(LOG_DIR)/7_views_$*.log
+
+# Hand-off folder
+handoff: $(VIEW_FILES) $(RESULTS_DIR)/6_final.gds
+	$(PYTHON) scripts/handoff.py collect --design $(DESIGN_NAME) --results $(RESULTS_DIR) --views $(VIEWS_DIR) \
+	    --signoff $(SIGNOFF_DIR) --power $(POWER_DIR) --corners $(VIEW_CORNERS) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(HANDOFF_DIR)
+
+# Trial top
+# The abstract and the SS view in a small top with one RAM in the notch, routed to a few est_
+# pins from outside the block.
+export TRIAL_DIR ?= $(RESULTS_DIR)/trial_top
+export TRIAL_BLOCK_LEF ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
+export TRIAL_BLOCK_LIB ?= $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib
+export TRIAL_NETLIST ?= tests/cases/trial_top/ldl_trial_top.v
+export TRIAL_RAM ?= fakeram7_64x256
+export TRIAL_RAM_CHANNEL ?= 14
+export TRIAL_ROUTING_LAYERS ?= M2-M7
+
+trial-top: $(TRIAL_BLOCK_LEF) $(TRIAL_BLOCK_LIB) $(TRIAL_NETLIST) flow/trial_top.tcl
+	@mkdir -p $(TRIAL_DIR)
+	$(PNR) flow/trial_top.tcl > $(TRIAL_DIR)/trial_top.log 2>&1; status=$$?; \
+	    grep -E '^(Notch|RAM|Block pins|Liberty|Net |Routed|TRIAL TOP)' $(TRIAL_DIR)/trial_top.log; \
+	    grep -A20 'TRIAL TOP FAIL' $(TRIAL_DIR)/trial_top.log | tail -n +2; \
+	    grep -q '^TRIAL TOP PASS' $(TRIAL_DIR)/trial_top.log && [ $$status -eq 0 ] \
+	    || { echo "TRIAL TOP FAIL: see $(TRIAL_DIR)/trial_top.log"; exit 1; }
+
+# Read-back checks
+# The hand-off's netlist, SS SPEF and func SDC in a timing session of their own must give
+# the sign-off's setup slack at SS.
+VIEWS_SPEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.spef
+VIEWS_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_NAME).v
+VIEWS_SDC ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
+VIEWS_LEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+VIEWS_GDS ?= $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+VIEWS_TOLERANCE_PS ?= 2
+VIEWS_CHECK_DIR ?= $(RESULTS_DIR)/checks
+
+check-views: check-views-lef check-views-timing check-views-gds
+
+# The trial top on the hand-off's own abstract and SS view
+check-views-lef:
+	$(MAKE) --no-print-directory trial-top TRIAL_BLOCK_LEF=$(VIEWS_LEF) \
+	    TRIAL_BLOCK_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib TRIAL_DIR=$(VIEWS_CHECK_DIR)/trial_top
+
+check-views-timing:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/check_views_timing.py --pnr "$(PNR)" --script flow/check_views_timing.tcl \
+	    --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEF) --sdc $(VIEWS_SDC) --report $(SIGNOFF_DIR)/report.json \
+	    --tolerance-ps $(VIEWS_TOLERANCE_PS) --log $(VIEWS_CHECK_DIR)/timing.log
+
+check-views-gds:
+	$(PYTHON) scripts/check_views_gds.py --gds $(VIEWS_GDS) --lef $(VIEWS_LEF) --tech $(KLAYOUT_TECH_FILE) \
+	    --top-layer $(MAX_ROUTING_LAYER)
+
+# Each check must fail on a broken input, and for the reason that the input was broken: a pin
+# moved in the abstract, and the flow's own SPEF in place of the sign-off's.
+FAULT_DIR = $(VIEWS_CHECK_DIR)/faults
+MOVED_PIN ?= est_data[0]
+
+check-views-faults:
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/move_lef_pin.py $(VIEWS_LEF) $(FAULT_DIR)/moved_pin.lef --pin '$(MOVED_PIN)' --dx 0.5
+	@status=0; \
+	$(MAKE) --no-print-directory check-views-lef VIEWS_LEF=$(FAULT_DIR)/moved_pin.lef \
+	    VIEWS_CHECK_DIR=$(FAULT_DIR) > $(FAULT_DIR)/lef.log 2>&1 \
+	    && { echo "not failed: trial top with a moved pin"; status=1; }; \
+	grep -F 'pin $(MOVED_PIN) meets an obstruction' $(FAULT_DIR)/lef.log \
+	    || { echo "trial top did not fail on the moved pin, see $(FAULT_DIR)/lef.log"; status=1; }; \
+	$(MAKE) --no-print-directory check-views-gds VIEWS_LEF=$(FAULT_DIR)/moved_pin.lef > $(FAULT_DIR)/gds.log 2>&1 \
+	    && { echo "not failed: GDS against a moved pin"; status=1; }; \
+	grep -F 'pin $(MOVED_PIN): no GDS pin shape' $(FAULT_DIR)/gds.log \
+	    || { echo "the GDS check did not fail on the moved pin, see $(FAULT_DIR)/gds.log"; status=1; }; \
+	$(MAKE) --no-print-directory check-views-timing VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef \
+	    VIEWS_CHECK_DIR=$(FAULT_DIR) > $(FAULT_DIR)/timing.log 2>&1 \
+	    && { echo "not failed: timing with the flow's SPEF"; status=1; }; \
+	grep '^VIEWS TIMING FAIL: setup slack' $(FAULT_DIR)/timing.log \
+	    || { echo "the timing check did not fail on the slack, see $(FAULT_DIR)/timing.log"; status=1; }; \
+	if [ $$status = 0 ]; then echo "VIEWS FAULTS PASS: every check failed its broken input"; \
+	else echo "VIEWS FAULTS FAIL"; fi; \
+	exit $$status

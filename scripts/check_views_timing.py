@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Times the hand-off netlist with its SS parasitics and func constraints, and compares the worst
+setup slack with the sign-off's."""
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+FIGURE = "setup_slack_func_SS_ns"
+ITEM = "setup/func/SS"
+
+
+class TimingError(Exception):
+    pass
+
+
+def signoff_figure(path):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise TimingError(f"cannot read {path}: {error}")
+    value = report.get("figures", {}).get(FIGURE)
+    if not isinstance(value, (int, float)):
+        raise TimingError(f"{path} has no figure {FIGURE}")
+    items = report.get("checks", {}).get("slack", {}).get("items", [])
+    text = next((item.get("text", "") for item in items if item.get("name") == ITEM), None)
+    if text is None:
+        raise TimingError(f"{path} has no slack item {ITEM}")
+    match = re.search(r" to (\S+)$", text)
+    if match is None:
+        raise TimingError(f"cannot read the endpoint of {ITEM}: {text}")
+    return value * 1000.0, match.group(1), text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pnr", required=True, help="place-and-route command")
+    parser.add_argument("--script", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--report", required=True, help="the sign-off's report.json")
+    parser.add_argument("--tolerance-ps", type=float, default=2.0)
+    parser.add_argument("--log", required=True)
+    args = parser.parse_args()
+
+    try:
+        for path in [args.netlist, args.spef, args.sdc]:
+            if not Path(path).is_file():
+                raise TimingError(f"missing: {path}")
+        expected, expected_end, text = signoff_figure(args.report)
+        environment = dict(os.environ, VIEWS_NETLIST=args.netlist, VIEWS_SPEF=args.spef, VIEWS_SDC=args.sdc)
+        with open(args.log, "w") as log:
+            result = subprocess.run(shlex.split(args.pnr) + [args.script], stdout=log, stderr=subprocess.STDOUT,
+                                    env=environment)
+        output = Path(args.log).read_text()
+        if result.returncode != 0:
+            raise TimingError(f"the timing session exited with {result.returncode}, see {args.log}")
+        match = re.search(r"^WORST SETUP (\S+) ps from (\S+) to (\S+)$", output, re.MULTILINE)
+        if match is None:
+            raise TimingError(f"the timing session gave no worst setup path, see {args.log}")
+        slack = float(match.group(1))
+        end = match.group(3).replace("\\", "")
+    except TimingError as error:
+        print(f"VIEWS TIMING FAIL: {error}")
+        return 1
+
+    print(f"sign-off  {expected:9.3f} ps  {text}")
+    print(f"hand-off  {slack:9.3f} ps  from {match.group(2)} to {end}")
+    faults = []
+    if abs(slack - expected) > args.tolerance_ps:
+        faults.append(f"setup slack {slack:.3f} ps is {slack - expected:+.3f} ps from the sign-off's")
+    if end != expected_end:
+        faults.append(f"the worst path ends at {end}, the sign-off's at {expected_end}")
+    if faults:
+        print(f"VIEWS TIMING FAIL: {'; '.join(faults)}")
+        return 1
+    print(f"VIEWS TIMING PASS: {slack - expected:+.3f} ps from the sign-off's setup slack at SS, same endpoint")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
