@@ -1,12 +1,26 @@
 LDL preprocessor integration notes
 ==================================
 
-The block is a flat hard macro with an L-shaped outline. Its bounding box is
-twice as wide as it is high, and the top-right 45% of the width by 40% of the
-height is cut out for the channel estimator's SRAM stack. The channel
-estimator feeds the block across the two inner edges of that notch, and the
-detector takes its factors below the bottom edge of the arm under the notch.
-The register, clock, reset and test pins are on the left edge.
+The LDL preprocessor is a flat hard macro with an L-shaped outline. The
+top-right corner of its bounding box is cut out for the channel estimator's
+SRAM stack, and the estimator feeds the block across the two inner edges of
+that notch. The detector takes the factor sets below the bottom edge of the
+arm under the notch, and the register, clock, reset and test pins are on the
+left edge. The block routes its signals on M2 to M7. Its supply pins are the
+M7 straps of its power grid, and M8 and M9 belong to the top over the whole
+outline.
+
+The outline has been fixed since RTL freeze. Everything else that depends on
+the layout changes each time the layout is rebuilt, so such figures stand
+only in tables whose caption names the layout they come from. The figures
+given here are those of the layout of commit 471b8c8, which signed off as
+recorded in the run record Sign-off from a clean checkout. The outline, pin,
+supply and scan chain tables are generated from that layout's final DEF and
+netlist by ``python3 scripts/pin_table.py --def DEF --netlist NETLIST
+--layout "layout of commit ..." --doc doc/integration.rst``, which rewrites
+only the parts between the ``generated`` comments. The clock, IR drop and
+power tables are typed in from the sign-off's reports and the project's own
+clock tree report on the same layout.
 
 Outline
 -------
@@ -14,277 +28,758 @@ Outline
 The die is the L itself. With a bounding box of height h and width 2h, the
 notch is 0.9h wide and 0.4h high. The core lies a margin m = 1.08 um (four
 rows of 0.27 um) inside every edge of the die, the notch's edges included, so
-the core has a notch of the same size. Its area is then
+its area is
 
    (2h - 2m)(h - 2m) - 0.36h² = 1.64h² - 6mh + 4m²
 
-The floorplan script takes the cell area of the synthesized netlist, with
+The floorplan stage takes the cell area of the synthesized netlist, with
 every flop counted as its scan flop because the scan swap follows straight
-after the floorplan, adds the macro area and divides by the 54% utilization.
-It solves the formula for h, rounds the core height to whole rows and the
-notch to whole sites in width and whole rows in height.
+after the floorplan. It adds the macro area, divides by the 54% starting
+utilization and solves the formula for h. The core height is then rounded to
+whole rows, and the notch to whole sites in width and whole rows in height.
+At RTL freeze (commit b93681e) the cells took 7,718.4 um² counted this way
+and the macros 5,359.4 um², so the core needed 24,218 um². The formula gives
+h = 123.50 um, and a core height of 449 whole rows gives h = 123.39 um.
 
-For the first placement (run record First placement on the notched outline,
-commit de8537c) synthesis gave about 7,650 um² of cells counted this way. The
-macros take 5,359.4 um² (two 64x256 RAMs of 33.25 x 46.8 um and eight 128x64
-RAMs of 8.36 x 33.6 um), so the core needed 24,093 um² and h came to
-123.12 um (448 rows).
+.. generated outline begin
 
-.. list-table:: Outline of the first placement
+.. list-table:: Outline (layout of commit 471b8c8)
    :header-rows: 1
 
    * - Figure
      - Value
    * - die bounding box
-     - 246.24 x 123.12 um
-   * - die polygon, in um from the lower left corner
-     - (0, 0), (246.24, 0), (246.24, 73.98), (135.432, 73.98),
-       (135.432, 123.12), (0, 123.12)
-   * - notch
-     - 110.808 x 49.14 um, inner corner at (135.432, 73.98)
+     - 246.780 x 123.390 um
+   * - die polygon, counter-clockwise from the lower left corner (um)
+     - (0.000, 0.000), (246.780, 0.000), (246.780, 73.980), (135.702, 73.980), (135.702, 123.390), (0.000, 123.390)
+   * - notch (top right)
+     - 111.078 x 49.410 um (45.0% x 40.0%), inner corner at (135.702, 73.980)
+   * - die area
+     - 24,961.8 um²
+   * - core inset from every die edge
+     - 1.080 um
+   * - core polygon (um)
+     - (1.080, 1.080), (245.700, 1.080), (245.700, 72.900), (134.622, 72.900), (134.622, 122.310), (1.080, 122.310)
    * - core area
-     - 24,078.8 um²
-   * - utilization
-     - 54.47% at the floorplan, 55.43% after placement
+     - 24,166.9 um²
 
-The outline is recomputed from every synthesis until RTL freeze, when it is
-fixed, so these figures can still move by a row or two with the netlist.
-
-Macros
-------
-
-Both Gram RAMs take the same 256 write-data nets, so they sit flush with the
-top edge of the left part with their pin edges facing each other across a
-20 um channel, and the pair is centred on the left part. Their top edge is
-rounded down to the 48 nm M4 track grid and stands 24 nm below the core edge.
-The two factor RAMs that store the same slice of a set share their 64
-write-data nets, so each such pair faces across a 10 um channel. The four
-pairs stand back to back in the arm, the last flush with the right core edge,
-and leave a band of 52 rows (14.04 um) below them for the output skid. Rows
-stop 1.08 um short of every macro.
-
-.. list-table:: Macro placement of the first placement (lower left corner, um)
-   :header-rows: 1
-
-   * - Instance
-     - RAM
-     - Position
-     - Orientation
-   * - u_gram_buffer.g_bank[0].u_ram.u_macro
-     - 64x256
-     - (24.462, 75.216)
-     - MY
-   * - u_gram_buffer.g_bank[1].u_ram.u_macro
-     - 64x256
-     - (77.712, 75.216)
-     - R0
-   * - u_factor_buffer.g_bank[0].g_slice[0].u_ram.u_macro
-     - 128x64
-     - (138.280, 15.120)
-     - MY
-   * - u_factor_buffer.g_bank[1].g_slice[0].u_ram.u_macro
-     - 128x64
-     - (156.640, 15.120)
-     - R0
-   * - u_factor_buffer.g_bank[0].g_slice[1].u_ram.u_macro
-     - 128x64
-     - (165.000, 15.120)
-     - MY
-   * - u_factor_buffer.g_bank[1].g_slice[1].u_ram.u_macro
-     - 128x64
-     - (183.360, 15.120)
-     - R0
-   * - u_factor_buffer.g_bank[0].g_slice[2].u_ram.u_macro
-     - 128x64
-     - (191.720, 15.120)
-     - MY
-   * - u_factor_buffer.g_bank[1].g_slice[2].u_ram.u_macro
-     - 128x64
-     - (210.080, 15.120)
-     - R0
-   * - u_factor_buffer.g_bank[0].g_slice[3].u_ram.u_macro
-     - 128x64
-     - (218.440, 15.120)
-     - MY
-   * - u_factor_buffer.g_bank[1].g_slice[3].u_ram.u_macro
-     - 128x64
-     - (236.800, 15.120)
-     - R0
+.. generated outline end
 
 Pins
 ----
 
-The est\_ pins are placed one by one on tracks, 12 tracks (0.576 um) apart,
-starting 2 um from the notch's inner corner. The other pins are spread by the
-pin placer within their edges.
+The est\_ pins are placed one by one by the floorplan script, in bit order
+out from the notch's inner corner and 12 tracks (0.576 um) apart. The
+sideband and est_data[95:48] go up the vertical inner edge on M4, and
+est_data[47:0] run along the horizontal inner edge on M5. The fac\_ pins are
+spread by the pin placer along the bottom edge of the arm on M5, and the
+register, clock, reset and test pins along the left edge on M4, so their
+order and spacing can change with every layout. Note that scan_in and
+scan_out of one chain are not next to each other (section Scan chains).
 
-.. list-table:: Pins of the first placement
+.. generated pins begin
+
+.. list-table:: Signal pins (layout of commit 471b8c8), position along the edge (y on a vertical edge, x on a horizontal one) in um
    :header-rows: 1
 
-   * - Edge
-     - Pins, in order from the start
+   * - Pins
+     - Direction
+     - Edge
      - Layer
-     - Extent
-   * - vertical inner edge of the notch (x = 135.432 um), upward from the
-       inner corner
-     - est_valid, est_ready, est_streams[2:0], est_antenna[1:0], est_tone[8:0],
-       est_data[48] to est_data[95]
+     - Position
+   * - scan_in[15:0]
+     - input
+     - left (x = 0.000)
      - M4
-     - y = 76.0 to 112.3 um
-   * - horizontal inner edge of the notch (y = 73.98 um), rightward from the
-       inner corner
-     - est_data[0] to est_data[47]
-     - M5
-     - x = 137.4 to 164.5 um
-   * - bottom edge of the arm
-     - fac_valid, fac_ready, fac_data, fac_tone, fac_perm (269 pins)
-     - M5
-     - x = 158.8 to 233.1 um, inside the allowed 135.4 to 246.2 um
-   * - left edge
-     - core_clk, core_rst_n, fabric_clk, fabric_rst_n, ahb\_\*, scan\_\*,
-       test_mode (125 pins)
+     - 2.028 to 120.780
+   * - scan_en
+     - input
+     - left (x = 0.000)
      - M4
-     - y = 2.0 to 121.1 um
+     - 44.844
+   * - core_clk
+     - input
+     - left (x = 0.000)
+     - M4
+     - 49.356
+   * - scan_out[15:0]
+     - output
+     - left (x = 0.000)
+     - M4
+     - 55.020 to 69.708
+   * - ahb_hresp
+     - output
+     - left (x = 0.000)
+     - M4
+     - 60.396
+   * - ahb_hrdata[31:0]
+     - output
+     - left (x = 0.000)
+     - M4
+     - 65.676 to 82.380
+   * - ahb_haddr[11:0]
+     - input
+     - left (x = 0.000)
+     - M4
+     - 79.788 to 82.956
+   * - ahb_hsize[2:0]
+     - input
+     - left (x = 0.000)
+     - M4
+     - 81.036 to 81.420
+   * - ahb_htrans[1:0]
+     - input
+     - left (x = 0.000)
+     - M4
+     - 83.628 to 121.356
+   * - ahb_hready
+     - input
+     - left (x = 0.000)
+     - M4
+     - 83.724
+   * - ahb_hsel
+     - input
+     - left (x = 0.000)
+     - M4
+     - 83.820
+   * - ahb_hwrite
+     - input
+     - left (x = 0.000)
+     - M4
+     - 84.012
+   * - fabric_clk
+     - input
+     - left (x = 0.000)
+     - M4
+     - 84.780
+   * - ahb_hwdata[31:0]
+     - input
+     - left (x = 0.000)
+     - M4
+     - 85.260 to 121.260
+   * - ahb_irq
+     - output
+     - left (x = 0.000)
+     - M4
+     - 86.124
+   * - ahb_hreadyout
+     - output
+     - left (x = 0.000)
+     - M4
+     - 87.564
+   * - test_mode
+     - input
+     - left (x = 0.000)
+     - M4
+     - 88.140
+   * - fabric_rst_n
+     - input
+     - left (x = 0.000)
+     - M4
+     - 88.236
+   * - core_rst_n
+     - input
+     - left (x = 0.000)
+     - M4
+     - 89.388
+   * - est_valid
+     - input
+     - notch, vertical (x = 135.702)
+     - M4
+     - 75.996
+   * - est_ready
+     - output
+     - notch, vertical (x = 135.702)
+     - M4
+     - 76.572
+   * - est_streams[2:0]
+     - input
+     - notch, vertical (x = 135.702)
+     - M4
+     - 77.148 to 78.300
+   * - est_antenna[1:0]
+     - input
+     - notch, vertical (x = 135.702)
+     - M4
+     - 78.876 to 79.452
+   * - est_tone[8:0]
+     - input
+     - notch, vertical (x = 135.702)
+     - M4
+     - 80.028 to 84.636
+   * - est_data[95:48]
+     - input
+     - notch, vertical (x = 135.702)
+     - M4
+     - 85.212 to 112.284
+   * - est_data[47:0]
+     - input
+     - notch, horizontal (y = 73.980)
+     - M5
+     - 137.724 to 164.796
+   * - fac_data[255:0]
+     - output
+     - bottom (y = 0.000)
+     - M5
+     - 153.708 to 234.252
+   * - fac_valid
+     - output
+     - bottom (y = 0.000)
+     - M5
+     - 178.764
+   * - fac_ready
+     - input
+     - bottom (y = 0.000)
+     - M5
+     - 188.940
+   * - fac_tone[8:0]
+     - output
+     - bottom (y = 0.000)
+     - M5
+     - 202.188 to 204.780
+   * - fac_perm[1:0]
+     - output
+     - bottom (y = 0.000)
+     - M5
+     - 202.284 to 202.380
 
-Signals inside the block use M2 to M7. M8 and M9 are free for the top over the
-whole outline. The router reports an end-of-line fault between each est\_ pin
-and the notch, which it counts as an obstruction. This is still open and
-decides whether the pins must move in from the edge.
+Every signal pin is a rectangle 0.084 um deep and 0.024 um wide, with its
+outer side on the die edge. Of the 506 signal pins, 125 are on the left edge,
+64 on the notch's vertical inner edge, 48 on the notch's horizontal inner edge
+and 269 on the bottom edge.
 
-Clocks and port budgets
------------------------
+.. generated pins end
 
-.. list-table::
+The router's own checker marks an end-of-line fault at the est\_ pins,
+between each pin and the notch, which it treats as an obstruction (224
+markers on the layout of commit 471b8c8). The sign-off's routing and DRC
+checks found no fault there. The top should still check the spacing at
+these pins once its own shapes stand in the notch.
+
+Clocks
+------
+
+core_clk and fabric_clk are asynchronous. Every crossing between them lies
+inside the block, through two-flop synchronizers and request and acknowledge
+handshakes whose data is held stable, and the block bounds each such path to
+one core_clk period. The top must not time paths between the two clocks.
+
+.. list-table:: Clocks in the block's constraints
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, functional mode
+     - Period, scan shift
      - Setup uncertainty
      - Hold uncertainty
    * - core_clk
      - 1041.667 ps (960 MHz)
-     - 30 ps
+     - 10 ns (100 MHz)
+     - 30 ps, 75 ps in scan shift
      - 8 ps
    * - fabric_clk
      - 2500 ps (400 MHz)
-     - 75 ps
-     - 8 ps
-   * - both, scan shift
      - 10 ns (100 MHz)
      - 75 ps
      - 8 ps
 
-core_clk and fabric_clk are asynchronous. Every crossing between them is
-inside the block, through synchronizers and request and acknowledge
-handshakes, so the top must not time paths between the two clocks.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
+0 C), with 5% on-chip variation on every cell and wire delay. The insertion
+delay below runs from the clock pin to the clock pins of the registers. The
+mean is taken over the registers alone, as the port budgets count from it
+(section Port budgets), while the range covers every clock pin of the
+registers and the RAMs. The port-register skew is the largest distance of a
+register behind a port from that mean, and the sign-off limits it to 5% of
+the clock period (52.1 ps for core_clk and 125 ps for fabric_clk).
 
-Each port budget is the part of the clock period that the logic outside the
-block may use. It counts from the mean arrival of the port's clock at the
-block's registers, so the top should balance its clock tree to the block's
-clock pin with the insertion delay of the block's timing views.
+.. list-table:: Clock insertion delay and port-register skew in functional mode (layout of commit 471b8c8), in ps
+   :header-rows: 1
 
-.. list-table::
+   * - Corner
+     - core_clk mean
+     - core_clk range
+     - core_clk port skew
+     - fabric_clk mean
+     - fabric_clk range
+     - fabric_clk port skew
+   * - SS
+     - 228.7
+     - 169.7 to 264.9
+     - 10.2
+     - 87.2
+     - 75.1 to 102.9
+     - 5.4
+   * - TT
+     - 170.4
+     - 125.7 to 198.4
+     - 6.5
+     - 64.3
+     - 55.1 to 76.0
+     - 4.5
+   * - FF
+     - 138.0
+     - 101.2 to 161.3
+     - 6.1
+     - 51.5
+     - 43.8 to 60.9
+     - 4.0
+
+The means and the port skew come from the sign-off's clock check, the range
+from the project's clock tree report on the same database with the flow's
+own extraction. In scan shift the chain ends count as port registers too,
+and the core_clk port skew is then 16.1 ps at SS, 13.9 ps at TT and 12.6 ps
+at FF, against a limit of 500 ps.
+
+Port budgets
+------------
+
+A port budget is the part of the clock period that the logic outside the
+block may use. An input delay of 417 ps, for example, lets the top's
+launching flop and wire take 417 ps from the clock edge, and an output delay
+of 469 ps leaves the top 469 ps before the next edge at its capturing flop.
+Each budget counts from the mean arrival of the port's clock at the block's
+registers. For the budgets to hold, the top's flops on these interfaces must
+see their clock at the same time as the block's registers, so the top should
+feed core_clk and fabric_clk to the block's pins ahead of its own flops by
+the mean insertion delay of the table above. The minimum delay is 0 on every
+port. The block therefore meets hold on its inputs even if the data changes
+right at the clock edge as its registers see it, and the top checks hold into
+its own flops with the block's Liberty views.
+
+Every input is timed as driven by a BUFx2_ASAP7_75t_R and every output as
+loaded with 10 fF. The Liberty views are written without the input driver,
+so the top's own drivers apply.
+
+.. list-table:: Port budgets in functional mode
    :header-rows: 1
 
    * - Ports
+     - Direction
      - Clock
-     - Input delay, max
-     - Output delay, max
-   * - est\_\*
+     - Input or output delay, max
+   * - est_valid, est_data, est_tone, est_antenna, est_streams
+     - in
      - core_clk
      - 417 ps
+   * - est_ready
+     - out
+     - core_clk
      - 417 ps
-   * - fac\_\*
+   * - fac_ready
+     - in
      - core_clk
      - 469 ps
+   * - fac_valid, fac_data, fac_tone, fac_perm
+     - out
+     - core_clk
      - 469 ps
-   * - ahb\_\*
+   * - ahb_hsel, ahb_hwrite, ahb_hready, ahb_haddr, ahb_htrans, ahb_hsize,
+       ahb_hwdata
+     - in
      - fabric_clk
-     - 1.25 ns
-     - 1.25 ns
-   * - scan_in[14:0], scan_out[14:0], functional mode
+     - 1250 ps
+   * - ahb_hrdata, ahb_hreadyout, ahb_hresp, ahb_irq
+     - out
+     - fabric_clk
+     - 1250 ps
+   * - scan_in[14:0], scan_out[14:0]
+     - in, out
      - core_clk
      - 520.833 ps
-     - 520.833 ps
-   * - scan_in[15], scan_out[15], functional mode
+   * - scan_in[15], scan_out[15]
+     - in, out
      - fabric_clk
-     - 1.25 ns
-     - 1.25 ns
-   * - all, scan shift
-     - both
-     - 3 ns
-     - 3 ns
+     - 1250 ps
+   * - core_rst_n
+     - in
+     -
+     - at most 1041.667 ps to its synchronizers
+   * - fabric_rst_n
+     - in
+     -
+     - at most 2500 ps to its synchronizer and to ahb_hreadyout
+   * - scan_en, test_mode
+     - in
+     -
+     - held at 0
 
-The minimum delay is 0 on every port. The block is timed with each input
-driven by a BUFx2_ASAP7_75t_R and each output loaded with 10 fF. Every output
-comes from a flop, apart from est_ready, fac_valid and ahb_hreadyout, which
-are gated by a reset after their flop, and ahb_hresp, which is tied low (see
-the LDL preprocessor interface, sections Ports and Resets).
+The scan ports carry nothing in functional mode, and their budgets only keep
+the stitched chain ends timed. In scan shift every port has 3 ns each way at
+the 10 ns period, against core_clk or fabric_clk by the side of the block it
+serves, and the resets, scan_en and test_mode are timed as data inputs.
 
-The RAMs have a typical timing view only. The constraints use it at every
-corner with a 10% derate, so every slack on a path into or out of a RAM, in
-the block's reports and in its timing views, is an estimate. No port path
-passes through a RAM, because the factor outputs come from the output skid's
-flops.
+Every output comes from a flop, apart from these (LDL preprocessor
+interface, sections Ports and Resets):
 
-The resets are asserted asynchronously and released through synchronizers
-inside the block, so the top can drive core_rst_n and fabric_rst_n straight
-from its reset controller. Inside the block the path from core_rst_n to its
-synchronizers is bounded to one core_clk period, and the path from
-fabric_rst_n, which also raises ahb_hreadyout while it is low, to one
-fabric_clk period. scan_en and test_mode must be held at 0 in functional
-mode.
+* est_ready and fac_valid, each ANDed with a synchronized copy of the core
+  reset,
+* ahb_hreadyout, which fabric_rst_n raises through one gate,
+* ahb_hresp, which is tied low.
+
+Resets and test pins
+--------------------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers inside the block, so the top can drive them straight from its
+reset controller. The flops behind the synchronizers take the reset
+synchronously, so each clock must run while its reset is held.
+
+.. list-table:: Reset and test pins
+   :header-rows: 1
+
+   * - Pin
+     - Active
+     - Effect
+   * - core_rst_n
+     - low
+     - Resets the core through three synchronizers: the core logic
+       (core_clk), the gates on est_ready and fac_valid (core_clk) and the
+       configuration queue's view of the core (fabric_clk). est_ready and
+       fac_valid fall as soon as the pin falls.
+   * - fabric_rst_n
+     - low
+     - Resets the registers, the configuration queue and the fabric halves
+       of the crossings through one synchronizer on fabric_clk. It holds
+       ahb_hreadyout high while it is low.
+   * - scan_en
+     - high
+     - Every scan flop takes its scan input and every clock gate stays open.
+   * - test_mode
+     - high
+     - Each reset synchronizer is bypassed, so the reset pins drive the
+       resets directly.
+
+Either reset can be applied alone, and the LDL preprocessor interface
+(section Resets) gives the outcome of each. To start the block in functional
+mode:
+
+1. Hold scan_en and test_mode at 0, with both clocks running.
+2. Pull core_rst_n and fabric_rst_n low. The testbench holds them low for
+   eight fabric_clk cycles, releases fabric_rst_n and releases core_rst_n
+   three core_clk cycles later. It never held core_rst_n low for fewer than
+   four core_clk cycles or fabric_rst_n for fewer than six fabric_clk
+   cycles, so shorter pulses are untested.
+3. After fabric_rst_n rises, ahb_hreadyout stays low for two fabric_clk
+   edges, and an access started then waits for it.
+4. Firmware reads STATUS until bit 4 (core in reset) is 0, pushes one QUEUE
+   entry per packet and sets CONTROL.enable. The first beat of a packet may
+   be offered at any time, and it waits until both have happened.
+
+For scan shift, test_mode and scan_en are raised, both clocks run at
+100 MHz, and the resets are held high. Each chain shifts one bit per cycle
+from scan_in to scan_out on its own clock. Before functional use, scan_en and
+test_mode return to 0 and both resets are applied again, since shifting
+leaves every flop in an unknown state.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 16 scan chains, 15 on core_clk and one on fabric_clk. The
+chains are stitched by location after the first global placement, so their
+lengths and order are properties of the layout. The table below traces each
+chain in the final netlist from scan_in through buffers, inverters and the
+SI pins of the scan flops to scan_out, which is the same walk that the
+project's scan flush check makes. Chains marked as inverting deliver the
+complement of the shifted data at scan_out. The eight flops of the four
+reset synchronizers are the only flops on no chain.
+
+.. generated scan begin
+
+.. list-table:: Scan chains (layout of commit 471b8c8), port positions as y on the left edge in um
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan flops
+     - Inverts
+     - scan_in
+     - scan_out
+   * - 0
+     - core_clk
+     - 570
+     - no
+     - 120.780
+     - 69.708
+   * - 1
+     - core_clk
+     - 570
+     - no
+     - 119.532
+     - 60.780
+   * - 2
+     - core_clk
+     - 569
+     - yes
+     - 119.436
+     - 59.532
+   * - 3
+     - core_clk
+     - 570
+     - no
+     - 119.340
+     - 57.228
+   * - 4
+     - core_clk
+     - 570
+     - no
+     - 119.244
+     - 69.228
+   * - 5
+     - core_clk
+     - 570
+     - no
+     - 119.148
+     - 59.436
+   * - 6
+     - core_clk
+     - 569
+     - yes
+     - 2.316
+     - 57.516
+   * - 7
+     - core_clk
+     - 570
+     - no
+     - 2.220
+     - 61.068
+   * - 8
+     - core_clk
+     - 570
+     - no
+     - 2.124
+     - 60.876
+   * - 9
+     - core_clk
+     - 569
+     - yes
+     - 2.028
+     - 57.324
+   * - 10
+     - core_clk
+     - 570
+     - no
+     - 120.684
+     - 57.804
+   * - 11
+     - core_clk
+     - 570
+     - no
+     - 120.012
+     - 59.148
+   * - 12
+     - core_clk
+     - 569
+     - yes
+     - 119.916
+     - 55.020
+   * - 13
+     - core_clk
+     - 570
+     - no
+     - 119.820
+     - 57.420
+   * - 14
+     - core_clk
+     - 570
+     - no
+     - 119.724
+     - 69.420
+   * - 15
+     - fabric_clk
+     - 210
+     - no
+     - 119.628
+     - 57.900
+   * - all
+     -
+     - 8,756
+     -
+     -
+     -
+
+.. generated scan end
+
+A flush of a random pattern through every chain of the final netlist at
+100 MHz in simulation passed on this layout (run record Sign-off from a clean
+checkout). Capture with test_mode high and scan_en low is neither
+constrained nor simulated, and no test patterns or fault coverage exist.
 
 Supply
 ------
 
-.. list-table:: Power grid
+The power grid runs followpins on M1 and M2 along the rows, VDD and VSS pairs
+on M5 every 2.7 um and on M6 every 5.4 um, and vertical pairs on M7 every
+5.4 um over the whole core. The M7 straps are the block's supply pins. The
+RAMs' own supply pins are M4 bars, which the M5 straps cross and connect to.
+
+.. generated supply begin
+
+.. list-table:: Supply pins (layout of commit 471b8c8), in um
    :header-rows: 1
 
-   * - Layer
-     - Direction
+   * - Net
+     - Layer
      - Straps
-   * - M1, M2
-     - horizontal
-     - followpins on every row, 0.018 um wide
-   * - M5
-     - vertical
-     - a VDD and VSS pair every 2.7 um, 0.12 um wide
-   * - M6
-     - horizontal
-     - a VDD and VSS pair every 5.4 um, 0.288 um wide
-   * - M7
-     - vertical
-     - a VDD and VSS pair every 5.4 um, 0.544 um wide, over the whole core
-       (VSS at x = 1.80 um and VDD at x = 4.50 um, then every 5.4 um)
+     - Width
+     - Pitch
+     - Centres (x)
+     - Extent
+   * - VDD
+     - M7
+     - 45
+     - 0.544
+     - 5.400
+     - 4.500 to 242.100
+     - y = 1.071 to 122.319 for x = 4.500 to 134.100 (25 straps), and y = 1.071 to 73.908 for x = 139.500 to 242.100 (20 straps)
+   * - VSS
+     - M7
+     - 46
+     - 0.544
+     - 5.400
+     - 1.800 to 244.800
+     - y = 1.071 to 122.319 for x = 1.800 to 131.400 (25 straps), and y = 1.071 to 73.908 for x = 136.800 to 244.800 (21 straps)
 
-The M7 straps are the block's supply pins. The RAMs' supply pins are M4 bars,
-which the M5 straps cross and connect to with vias. The top connects its M8
-straps to the M7 straps where they cross.
+.. generated supply end
 
-We assume that the top runs a horizontal M8 strap of each net every 20 um
-over the block, VDD at y = 5 um and VSS at y = 15 um from the block's lower
-edge, and then every 20 um up the die. The block's static IR check puts its
-voltage sources at the crossings of those M8 straps with the M7 straps. It
-loads the grid with the standard-cell power of the testbench's workload run
-plus 4 mW per 64x256 RAM and 2.5 mW per 128x64 RAM (28 mW for the ten
-macros). A top with a wider M8 pitch or other offsets must either rerun the
-block's check with its own crossings or add straps over the block.
+The top connects its M8 straps to the M7 straps where they cross. The
+block's static IR check assumes a horizontal M8 strap of each net every
+20 um over the block, VDD at y = 5 um and VSS at y = 15 um from the block's
+lower edge and then every 20 um up the die. It puts ideal voltage sources at
+those crossings (230 for VDD and 213 for VSS) and loads the grid with the
+power of the testbench's full-load run at TT. A top with a wider M8 pitch
+or other offsets must either rerun the block's check with its own crossings
+or add straps over the block.
 
-The two levels' drops add. Of the 3% static IR limit per rail, the block's
-grid is designed for 1.5% from the M7 and M8 crossings, and the other 1.5% is
-left to the top's grid from its bumps down to M8. The block's own IR check
-fails above 1.5% on either rail, while the sign-off limit itself stays at 3%.
-With the testbench's workload activity, the sign-off's IR check gave VDD
-1.237% and VSS 1.536% on the first full pass, with M7 pairs every 8.1 um. The
-worst points were the factor RAMs, which draw about twice the core's power
-density, and nearly half of their drop lay along single M7 straps between
-the M8 crossings. With the M7 pairs every 5.4 um a trial layout gave VDD
-0.998% and VSS 1.103% (run record Static drop and the M7 strap pitch). These
-figures rest on the RAMs' stated power, so they are estimates.
+The drops of the two levels add up. Of the 3% static IR limit per rail, the
+block's grid is designed for 1.5% from the M8 crossings down, and the other
+1.5% is left to the top's grid from its bumps down to the M8 straps.
 
-Reciprocal range at the detector
---------------------------------
+.. list-table:: Static IR drop at TT, 0.7 V (layout of commit 471b8c8, estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Block, from the M8 crossings
+     - Block's share
+     - Worst point
+     - Left to the top
+   * - VDD
+     - 0.998% (6.99 mV)
+     - 1.5% (10.5 mV)
+     - u_factor_buffer.g_bank[1].g_slice[3].u_ram.u_macro at (241.52, 32.064)
+     - 1.5% (10.5 mV)
+   * - VSS
+     - 1.103% (7.72 mV)
+     - 1.5% (10.5 mV)
+     - u_factor_buffer.g_bank[0].g_slice[1].u_ram.u_macro at (169.72, 31.68)
+     - 1.5% (10.5 mV)
+
+The worst points lie at factor RAMs, each of which the check loads with
+7.8 mW on 281 um² (section Power gives how the RAM power is counted). The
+drop rests on that RAM power, which is an estimate (section Estimates).
+
+Power
+-----
+
+The power figures come from three sign-off power runs on the routed layout
+at TT in functional mode, each with the activity of one testbench run. The
+full-load run is one four-stream packet (an eighth's 512 tones) with the
+detector always ready. The two-stream run sends two-stream packets at the
+full tone rate. The idle run keeps both clocks running with CONTROL.enable
+set and one configuration entry queued, but offers no data. The
+specification limits the standard-cell power of the idle run to 15% and of
+the two-stream run to 45% of the full-load run.
+
+.. list-table:: Power at TT (layout of commit 471b8c8), in mW
+   :header-rows: 1
+
+   * - Run
+     - Whole block
+     - Standard cells
+     - Standard-cell leakage
+     - RAMs (estimate)
+     - Standard cells against full load
+   * - idle
+     - 77.92
+     - 2.17
+     - 0.10
+     - 75.75
+     - 14.2% (at most 15%)
+   * - two-stream
+     - 80.66
+     - 4.88
+     - 0.09
+     - 75.78
+     - 31.9% (at most 45%)
+   * - full load
+     - 91.07
+     - 15.27
+     - 0.08
+     - 75.80
+     - 100%
+
+The RAM column is what the sign-off counts for the ten macros. It adds the
+power of the RAMs' typical Liberty views (47.8 mW, nearly the same in all
+three runs) to the 4 mW per 64x256 RAM and 2.5 mW per 128x64 RAM that the
+specification states, 28 mW in all. The
+whole-block figures are therefore dominated by an estimate, and the standard
+cells are the part that the layout decides. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final database and collects them
+in one folder.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The final layout with the kit's standard-cell layouts merged in. The
+       ten RAM cells are empty, because the kit's RAMs are abstracts, so the
+       top must merge the RAM layouts in.
+   * - abstract LEF
+     - The L outline as an OVERLAP polygon, the signal pins of section Pins
+       and VDD and VSS as the M7 straps of section Supply. The notch is free
+       on every layer, and the abstract has no shape on M8 or M9.
+   * - Liberty
+     - Timing models of the block in functional mode at SS, TT and FF.
+   * - netlist
+     - The final netlist without fill and tap cells, and a copy with VDD and
+       VSS connected to every cell.
+   * - SPEF
+     - Parasitics at SS, TT and FF. The kit has one set of extraction rules,
+       so the three files hold the same wires (57.19 pF of wire capacitance
+       on the layout of commit 471b8c8).
+   * - SDC
+     - The constraints of the functional and the scan shift mode as the
+       final stage writes them.
+   * - power reports
+     - The idle, two-stream and full-load reports of section Power.
+   * - manifest
+     - The commit that the views were built from and the list of files.
+
+Estimates
+---------
+
+The two RAM types have typical views only, so these figures are estimates
+wherever they appear, in these notes, in the block's reports and in its
+views:
+
+* RAM-path timing. The constraints use the typical RAM view at every corner
+  with 10% derate, so every slack on a path into or out of a RAM is an
+  estimate, in the Liberty views at SS and FF too. No port path passes
+  through a RAM, because the factor outputs come from the output skid's
+  flops.
+* RAM power, and with it the whole-block power of all three runs.
+* The static IR drop, which loads the grid with that RAM power.
+
+DRC and LVS took the RAMs as their LEF pins, since they have no layout.
+
+Factor outputs at the detector
+------------------------------
 
 Each set carries the pivot reciprocals as unsigned Q4.12, which holds pivots
 over a 21 dB spread within a tone at a given packet shift (LDL preprocessor
