@@ -47,6 +47,19 @@ def scaled(channel, factor):
     return [[(channels.clip12(i * factor), channels.clip12(q * factor)) for i, q in row] for row in channel]
 
 
+def reciprocal_edge_tones():
+    """Two tones of orthogonal streams, one antenna each, at shift 0 and noise 0.
+
+    Every pivot of the first is 256, whose reciprocal 16.0 is one LSB above the
+    largest word and saturates to 0xFFFF. Every pivot of the second is 257,
+    which gives 0xFF00, the largest reciprocal word that any pivot reaches
+    without saturating."""
+    return [
+        [[entry if stream == antenna else (0, 0) for stream in range(4)] for antenna in range(4)]
+        for entry in ((64, 0), (64, 4))
+    ]
+
+
 def extreme_tones(rng, shift):
     """Review matrices, range corners and their random variants for one packet.
 
@@ -94,6 +107,11 @@ def extreme_tones(rng, shift):
         else:
             signs = rng.choice([-1, 1], size=(4, 4))
             tones.append(channels.from_complex(signs * complex(2047, -2047) * rng.uniform(0.5, 1.0, size=(4, 4))))
+
+    # The edge tones replace the last two drawn ones rather than shorten the
+    # draw, which keeps the second packet's random tones independent of them.
+    if shift == 0:
+        tones[-2:] = reciprocal_edge_tones()
     return tones
 
 

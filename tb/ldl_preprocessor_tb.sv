@@ -289,8 +289,12 @@ module ldl_preprocessor_tb;
   end
 
   // Time helpers
+  // The time goes through a real first: Verilator truncates $realtime to whole
+  // nanoseconds inside an expression that is cast to an integer.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic longint gcd(input longint a, input longint b);
@@ -979,10 +983,109 @@ module ldl_preprocessor_tb;
     end
   endtask
 
+  // A drive point in mid-traffic where the next edge would take a beat and no
+  // tone has ended in the last 16 cycles, so that TONES stays exact across a
+  // reset. One where a factor beat moves as well is preferred.
+  task automatic wait_reset_point(output bit fac_moving);
+    int tries;
+    tries = 0;
+    fac_moving = 1'b0;
+    forever begin
+      @(posedge core_drive_tick);
+      tries++;
+      if (est_valid === 1'b1 && est_ready === 1'b1 && core_cycle - last_tone_cycle > 16) begin
+        fac_moving = fac_valid === 1'b1 && fac_ready === 1'b1;
+        if (fac_moving || tries > 400) begin
+          return;
+        end
+      end
+      if (tries > 4000) begin
+        abort_run("est_ready never high in mid-traffic");
+      end
+    end
+  endtask
+
+  // core_rst_n falls and rises between two edges, with a beat offered and an
+  // entry queued. The synchronized reset then holds the logic behind the ports
+  // for the next two edges, and the skid's ready flop is low at the third.
+  task automatic short_core_reset();
+    longint pulse_cycle;
+    bit fac_moving;
+    string fac_state;
+    int ready_low_edges;
+    bit saw_ready;
+    int errors_before;
+    errors_before = errors;
+
+    ahb_write(REG_QUEUE, cfg_mem[0]);
+    expect_register(REG_STATUS, 32'h3, 32'h1, "STATUS with one entry queued in mid-packet");
+    wait (est_count >= 300 && tones_done >= 2);
+    wait_reset_point(fac_moving);
+
+    // A quarter period low, timed from the drive point
+    pulse_cycle = core_cycle;
+    #((core_period_ps / 4) / 1000.0);
+    core_rst_n = 1'b0;
+    #0.020;
+    if (est_ready !== 1'b0 || fac_valid !== 1'b0) begin
+      fail("est_ready or fac_valid not low at once when a short core_rst_n pulse fell");
+    end
+    #((core_period_ps / 4 - 20) / 1000.0);
+    core_rst_n = 1'b1;
+    est_abort = 1'b1;
+    if (core_cycle != pulse_cycle) begin
+      abort_run("the short core_rst_n pulse met a core_clk edge");
+    end
+    fac_state = fac_moving ? "high" : "not both high";
+    $display("core_rst_n pulsed low between two edges with est_valid and est_ready high, fac_valid and fac_ready %s, after %0d beats and %0d tones",
+             fac_state, est_count, tones_done);
+
+    // The beat stays offered until est_ready has been low for three edges
+    ready_low_edges = 0;
+    saw_ready = 1'b0;
+    for (int edge_count = 0; edge_count < 8 && !saw_ready; edge_count++) begin
+      @(posedge core_sample_tick);
+      if (fac_valid !== 1'b0) begin
+        fail($sformatf("fac_valid high at edge %0d after a short core_rst_n pulse", edge_count + 1));
+      end
+      if (est_ready === 1'b1) begin
+        saw_ready = 1'b1;
+      end else begin
+        ready_low_edges++;
+        if (ready_low_edges == 3) begin
+          @(posedge core_drive_tick);
+          est_valid = 1'b0;
+        end
+      end
+    end
+    @(posedge core_drive_tick);
+    est_valid = 1'b0;
+    wait (!est_busy);
+    est_abort = 1'b0;
+    if (ready_low_edges != 3) begin
+      fail($sformatf("est_ready low for %0d edges after a short core_rst_n pulse, expected 3", ready_low_edges));
+    end
+
+    // The queue loses its entry, the other registers keep their values
+    fabric_cycles(8);
+    wait_core_reset_seen(1'b0);
+    expect_register(REG_STATUS, 32'h1F, 32'h0, "STATUS after a short core reset pulse");
+    expect_register(REG_INT_STATUS, '1, 32'h0, "INT_STATUS after a short core reset pulse");
+    expect_register(REG_CONTROL, '1, 32'h1, "CONTROL kept through a short core reset pulse");
+    expect_register(REG_PACKETS, '1, pulls_expected, "PACKETS kept through a short core reset pulse");
+    expect_register(REG_TONES, '1, tones_done, "TONES kept through a short core reset pulse");
+    if (out_index >= out_limit) begin
+      fail("the packet ended before the short core reset pulse");
+    end
+    if (errors == errors_before) begin
+      $display("CHECKED short core reset pulse: est_ready low for %0d edges with the beat offered, fac_valid low, the queue emptied, the other registers kept",
+               ready_low_edges);
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] status;
     int tones_before;
-    int tries;
     bit fac_moving;
     string fac_state;
     load_case("workload");
@@ -999,6 +1102,18 @@ module ldl_preprocessor_tb;
     ahb_write(REG_INT_STATUS, INT_PULLED);
     pulls_expected++;
 
+    // A pulse shorter than a cycle, then the packet again from its first beat
+    short_core_reset();
+    prepare_outputs(0, 1);
+    prepare_estimates(0);
+    fork
+      drive_estimates(0, BEATS_PER_PACKET);
+    join_none
+    ahb_write(REG_QUEUE, cfg_mem[0]);
+    wait_irq();
+    ahb_write(REG_INT_STATUS, INT_PULLED);
+    pulls_expected++;
+
     // Two entries queued and a third lost ahead of the reset
     ahb_write(REG_QUEUE, cfg_mem[0]);
     ahb_write(REG_QUEUE, cfg_mem[0]);
@@ -1009,21 +1124,7 @@ module ldl_preprocessor_tb;
     // Reset 300 ps ahead of an edge that would otherwise take a beat. No
     // tone may have ended in the last 16 cycles, so that TONES is exact.
     wait (est_count >= 600 && tones_done >= 4);
-    tries = 0;
-    fac_moving = 1'b0;
-    forever begin
-      @(posedge core_drive_tick);
-      tries++;
-      if (est_valid === 1'b1 && est_ready === 1'b1 && core_cycle - last_tone_cycle > 16) begin
-        fac_moving = fac_valid === 1'b1 && fac_ready === 1'b1;
-        if (fac_moving || tries > 400) begin
-          break;
-        end
-      end
-      if (tries > 4000) begin
-        abort_run("est_ready never high in mid-traffic");
-      end
-    end
+    wait_reset_point(fac_moving);
     #((core_period_ps - 350) / 1000.0);
     core_rst_n = 1'b0;
     tones_before = tones_done;
@@ -1046,7 +1147,7 @@ module ldl_preprocessor_tb;
     expect_register(REG_INT_STATUS, '1, INT_PUSH_LOST, "INT_STATUS kept through the core reset");
     expect_register(REG_CONTROL, '1, 32'h1, "CONTROL kept through the core reset");
     expect_register(REG_INT_ENABLE, '1, INT_PULLED, "INT_ENABLE kept through the core reset");
-    expect_register(REG_PACKETS, '1, 32'd1, "PACKETS kept through the core reset");
+    expect_register(REG_PACKETS, '1, pulls_expected, "PACKETS kept through the core reset");
     expect_register(REG_TONES, '1, tones_before, "TONES kept through the core reset");
     ahb_write(REG_INT_STATUS, INT_PUSH_LOST);
     ahb_write(REG_QUEUE, cfg_mem[0]);
