@@ -79,7 +79,10 @@ First round
      - medium
      - est_ready and fac_valid are a flop ANDed with the synchronized reset.
      - bench runs ``core_reset`` and ``fabric_reset``, which fail on any
-       handshake while a reset is asserted. Both pass.
+       handshake while a reset is asserted. ``core_reset`` also drops
+       core_rst_n for a quarter cycle between two edges, with a beat and a set
+       offered, and expects est_ready and fac_valid low at the three edges
+       after it. Both pass.
    * - DR-9
      - The engine does not fit between the two RAM bands of the left part.
      - high
@@ -177,3 +180,79 @@ Second round
      - ``scripts/check_ir_share.py`` in ``make signoff``, shown failing on a
        report over the share. It caught the first full pass (VSS 1.536%) and
        passes on the signed-off layout (VSS 1.103%). Fixed.
+
+Closure review
+--------------
+
+A review of the signed-off first layout (commit 471b8c8) raised the cases
+below against the RTL, the flow and the records. R3-1 to R3-7 follow the
+order of the findings. Figures after a fix come from the closure sign-off run
+(run record Closure sign-off and release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The outline is fixed at RTL freeze, but the floorplan stage still
+       derives it from the netlist, so any added cell could move it by a row.
+     - medium
+     - The frozen die height (123.390 um) is a flow setting, and the stage
+       prints the height that 54% would ask for. The locked limits hold the die
+       area at most 30,451 um².
+     - sign-off goals check (die area 24,962 um²). Fixed.
+   * - R3-2
+     - The eighteen RAM clock pins take every core_clk edge, so the RAMs draw
+       their clock-pin energy at idle and the two-stream share of the whole
+       block is 83.5% (88.6% on the sign-off's total).
+     - high
+     - Each RAM clock pin has its own clock gate in the RAM's wrapper, opened by
+       that port's registered enable. The clock tree stage puts each gate
+       beside its RAM's pin in place of the old buffer. The power check now
+       holds the two-stream run to 45% on the whole block as well.
+     - bench (all runs), sign-off slack at FF for the RAM inputs, and
+       ``make check-power``: see the figures in the closure record. Fixed.
+   * - R3-3
+     - The idle margin is thin (14.2% against 15%), and the leakage in it was
+       read as 1.39 mW of 2.17 mW.
+     - medium
+     - That leakage figure holds the RAMs' 1.29 mW; standard-cell leakage is
+       0.10 mW at TT. The idle standard-cell power is mostly the clock tree,
+       and the RAM clock gates took the RAM clock buffers out of it. A
+       leakage-recovery stage after routing is recorded in its own run record.
+     - ``make check-power``, which prints leakage apart for RAMs and cells.
+   * - R3-4
+     - The abstract obstructs the notch on M1 to M7, so the top can neither
+       place its SRAM stack there nor reach the est\_ pins. The router leaves
+       224 markers between the est\_ pins and the notch.
+     - high
+     - The abstract is written from the database with the notch free, the L
+       outline as an OVERLAP polygon and the pins open toward the notch. While
+       the router works, the flow blocks the notch with its own obstructions,
+       with a pocket in front of each pin, in place of the router's own
+       obstruction outside the die polygon, which touched every pin.
+     - ``make trial-top`` (a kit RAM in the notch, ten est\_ nets routed to the
+       block with no violation) and the router's count of 0 markers in route,
+       ECO and final. Fixed.
+   * - R3-5
+     - A mutant that inverts a bit of the lane's reciprocal saturation compare
+       survives.
+     - medium
+     - A directed case from the model that reaches that compare.
+     - sign-off mutants check.
+   * - R3-6
+     - No run record shows a path.
+     - low
+     - The closure record quotes the worst setup, hold and port paths.
+     - run record Closure sign-off and release.
+   * - R3-7
+     - The sign-off must pass again after these changes, with the lock copied
+       in.
+     - high
+     - A clean-checkout ``make signoff`` with ``--release --record``.
+     - run record Closure sign-off and release.

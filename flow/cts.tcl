@@ -19,6 +19,17 @@ foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) -buffer_name ${port}_buffer \
     -net_name ${port}_buffered
 }
+# test_mode is held in both modes, so no repair sees the slew on its net, and the resizer once
+# shrank its second buffer to a delay cell that drove the reset bypasses at 580 ps. Both
+# buffers keep their size.
+foreach buffer [get_cells test_mode_buffer*] {
+  set_dont_touch $buffer
+  foreach iterm [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
 
 # RAM clock gates off the tree
 # Every RAM clock pin has a clock gate of its own, opened by that port's access enable. The
