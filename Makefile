@@ -18,7 +18,7 @@ LOG_DIR = $(RESULTS_DIR)/logs
 PICTURE = doc/images/placed.png
 ROUTED_PICTURE = doc/images/routed.png
 
-.PHONY: synth floorplan place cts route eco final gds signoff ci-flow picture \
+.PHONY: synth floorplan place cts route eco leakage final gds signoff ci-flow picture \
     check-floorplan check-ir-share clean FORCE
 
 synth: $(SYNTH_NETLIST_FILES)
@@ -27,6 +27,7 @@ place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 route: $(RESULTS_DIR)/5_route.odb
 eco: $(RESULTS_DIR)/5_eco.odb
+leakage: $(RESULTS_DIR)/5_leakage.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 ci-flow: place
@@ -44,7 +45,8 @@ CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(STAGE_INPUTS) flow/cts.tcl
 ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(STAGE_INPUTS) flow/route.tcl
 ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(STAGE_INPUTS) flow/eco.tcl \
     $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef)
-FINAL_INPUTS = $(RESULTS_DIR)/5_eco.odb $(STAGE_INPUTS) flow/final.tcl
+LEAKAGE_INPUTS = $(RESULTS_DIR)/5_eco.odb $(STAGE_INPUTS) flow/leakage.tcl
+FINAL_INPUTS = $(RESULTS_DIR)/5_leakage.odb $(STAGE_INPUTS) flow/final.tcl
 
 define hash_inputs
 	@mkdir -p $(@D)
@@ -73,6 +75,9 @@ $(RESULTS_DIR)/5_route.inputs: $(ROUTE_INPUTS) FORCE
 $(RESULTS_DIR)/5_eco.inputs: $(ECO_INPUTS) FORCE
 	$(hash_inputs)
 
+$(RESULTS_DIR)/5_leakage.inputs: $(LEAKAGE_INPUTS) FORCE
+	$(hash_inputs)
+
 $(RESULTS_DIR)/6_final.inputs: $(FINAL_INPUTS) FORCE
 	$(hash_inputs)
 
@@ -91,6 +96,9 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
 
 $(RESULTS_DIR)/5_eco.odb: $(RESULTS_DIR)/5_eco.inputs
 	$(call run_stage,flow/eco.tcl)
+
+$(RESULTS_DIR)/5_leakage.odb: $(RESULTS_DIR)/5_leakage.inputs
+	$(call run_stage,flow/leakage.tcl)
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.inputs
 	$(call run_stage,flow/final.tcl)

@@ -75,6 +75,14 @@ export ECO_HOLD_MARGIN = 2
 export SIGNOFF_DIR = build/signoff/$(DESIGN_NAME)
 export FILL_CELLS = $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 
+# Leakage recovery
+# Cells move to a higher threshold while every setup endpoint at SS keeps 20 ps by the router's
+# extraction (about 26 ps by the sign-off's), twice the repair margin of the earlier stages, as
+# a reserve for a later hold ECO. Hold endpoints may fall only to 10 ps, and one under that may
+# not fall at all.
+export LEAKAGE_SETUP_FLOOR = 20
+export LEAKAGE_HOLD_FLOOR = 10
+
 # GDS
 # The RAMs are abstracts with no layout, so their cells stay empty.
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt

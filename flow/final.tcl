@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] procs.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 set_thread_count $::env(NUM_CORES)
 
-read_db $::env(RESULTS_DIR)/5_eco.odb
+read_db $::env(RESULTS_DIR)/5_leakage.odb
 read_timing
 read_modes 1
 source $::env(SET_RC_TCL)
