@@ -243,8 +243,17 @@ order of the findings. Figures after a fix come from the closure sign-off run
      - A mutant that inverts a bit of the lane's reciprocal saturation compare
        survives.
      - medium
-     - A directed case from the model that reaches that compare.
-     - sign-off mutants check.
+     - None in the design. The compare sees only reciprocal-unit results, and
+       the mutant differs from the design only at a rounded value of 65534,
+       which needs exponent 6 and mantissa 32767. Pivots of 256 to 511 give
+       mantissas of 32768 or at most 32640, and a run of the RTL unit over all
+       65,536 operands gave no formatted value of 65534 or 65535. The extremes
+       run now carries pivots of 256 and 257, the nearest reachable values on
+       each side of the limit (0xFFFF and 0xFF00). A second survivor, test_mode
+       inverted at the port reset's bypass, is caught by a new short core reset
+       pulse in the core_reset run.
+     - sign-off mutants check: 29 of 30 and 20 of 20 caught. The compare's
+       mutant is still listed as a survivor in the README.
    * - R3-6
      - No run record shows a path.
      - low
