@@ -8,7 +8,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIE
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/$(1).spef
 
-.PHONY: views handoff trial-top check-views check-views-lef check-views-timing check-views-gds \
+.PHONY: views handoff trial-top report-ports check-views check-views-lef check-views-timing check-views-gds \
     check-views-faults
 
 views: $(VIEW_FILES)
@@ -111,3 +111,11 @@ check-views-faults:
 	if [ $$status = 0 ]; then echo "VIEWS FAULTS PASS: every check failed its broken input"; \
 	else echo "VIEWS FAULTS FAIL"; fi; \
 	exit $$status
+
+# Worst setup path of each port interface on the final netlist at SS, for the run record
+report-ports:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	PORTS_NETLIST=$(RESULTS_DIR)/6_final.v PORTS_SDC=$(RESULTS_DIR)/6_final_func.sdc \
+	    PORTS_SPEF=$(call SIGNOFF_SPEF,SS) $(PNR) flow/report_ports.tcl > $(VIEWS_CHECK_DIR)/ports.log 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK_DIR)/ports.log; exit 1; }
+	grep '^PORT PATH' $(VIEWS_CHECK_DIR)/ports.log
