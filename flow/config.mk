@@ -63,10 +63,12 @@ export RAM_PIN_VIA_KEEPOUT = 80
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SETUP_LIMIT = 20
 export DETAILED_ROUTE_ITERATIONS = 64
-# Pockets in the notch's obstructions in front of each est_ pin while the router works: deeper
-# than the M4 and M5 end-to-end spacing of 40 nm, and wider than the 40 nm end-of-line window
+# Pockets in the notch's obstructions in front of each est_ pin while the router works, and the
+# guards beside each pin: the router treats an obstruction as wide metal, which needs 72 nm on
+# M4 and M5, and the pockets are deeper than the 40 nm end-to-end spacing
 export NOTCH_POCKET_DEPTH = 0.15
 export NOTCH_POCKET_SIDE = 0.1
+export NOTCH_GUARD_GAP = 0.072
 
 # ECO and final
 # The ECO mends only what misses, with a little hold in hand for the sign-off's extraction.

@@ -85,7 +85,10 @@ proc add_ram_pin_keepouts {} {
 # end-of-line fault, though the top's wire will run on into the notch. While the router works,
 # the die is its bounding box and the notch is blocked on every routing layer by obstructions of
 # the flow's own, which leave a pocket in front of each pin, as deep as NOTCH_POCKET_DEPTH and
-# NOTCH_POCKET_SIDE wider than the pin on each side, clear of the kit's end-of-line rules.
+# NOTCH_POCKET_SIDE wider than the pin on each side, clear of the kit's end-of-line rules. Two
+# guards inside the die flank each pin, NOTCH_GUARD_GAP from it, since without them another
+# net's wire could end beside the pin as close to the notch as the pocket lets it, and the
+# sign-off's checker, which takes the notch as an obstruction, finds the spacing short.
 # open_notch returns what close_notch needs to put the polygon back.
 proc open_notch {} {
   set block [ord::get_db_block]
@@ -94,6 +97,8 @@ proc open_notch {} {
   set box [$block getDieArea]
   set depth [$block micronsToDbu $::env(NOTCH_POCKET_DEPTH)]
   set side [$block micronsToDbu $::env(NOTCH_POCKET_SIDE)]
+  set gap [$block micronsToDbu $::env(NOTCH_GUARD_GAP)]
+  set guards [dict create]
   set notches {}
   set xs [lsort -integer -unique [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer -unique [lmap point $points {lindex $point 1}]]
@@ -118,9 +123,15 @@ proc open_notch {} {
           if {[$pin xMax] == $x0 && [$pin yMin] >= $y0 && [$pin yMax] <= $y1} {
             dict lappend pockets $layer [list $x0 [expr {[$pin yMin] - $side}] \
               [expr {$x0 + $depth}] [expr {[$pin yMax] + $side}]]
+            dict lappend guards $layer \
+              [list [expr {$x0 - $depth}] [expr {[$pin yMin] - $side}] $x0 [expr {[$pin yMin] - $gap}]] \
+              [list [expr {$x0 - $depth}] [expr {[$pin yMax] + $gap}] $x0 [expr {[$pin yMax] + $side}]]
           } elseif {[$pin yMax] == $y0 && [$pin xMin] >= $x0 && [$pin xMax] <= $x1} {
             dict lappend pockets $layer [list [expr {[$pin xMin] - $side}] $y0 \
               [expr {[$pin xMax] + $side}] [expr {$y0 + $depth}]]
+            dict lappend guards $layer \
+              [list [expr {[$pin xMin] - $side}] [expr {$y0 - $depth}] [expr {[$pin xMin] - $gap}] $y0] \
+              [list [expr {[$pin xMax] + $gap}] [expr {$y0 - $depth}] [expr {[$pin xMax] + $side}] $y0]
           } elseif {[$pin xMin] == $x1 || [$pin yMin] == $y1} {
             error "[$bterm getName] touches a notch on an edge that the flow does not open"
           }
@@ -137,6 +148,11 @@ proc open_notch {} {
     foreach notch $notches {
       foreach piece [cut_pockets $notch $depth $layer_pockets] {
         lappend obstructions [odb::dbObstruction_create $block $layer {*}$piece]
+      }
+    }
+    if {[dict exists $guards [$layer getName]]} {
+      foreach guard [dict get $guards [$layer getName]] {
+        lappend obstructions [odb::dbObstruction_create $block $layer {*}$guard]
       }
     }
   }

@@ -1,18 +1,18 @@
 name,figure,value
 ldl_preprocessor,bench_eighth_cycles,17041
 ldl_preprocessor,bench_tone_interval_cycles,32
-ldl_preprocessor,bench_window_end_ns,18271
+ldl_preprocessor,bench_window_end_ns,18272
 ldl_preprocessor,bench_window_start_ns,66
-ldl_preprocessor,cell_area_um2,8195.43
+ldl_preprocessor,cell_area_um2,8317.66
 ldl_preprocessor,core_area_um2,29655.3
 ldl_preprocessor,die_area_um2,30450.2
 ldl_preprocessor,excepted_endpoints,448
 ldl_preprocessor,exceptions,16
-ldl_preprocessor,hold_slack_ns,0.008845
+ldl_preprocessor,hold_slack_ns,0.009473
 ldl_preprocessor,max_delays_ns,13.5417
 ldl_preprocessor,period_ns,1.04167
-ldl_preprocessor,power_mw,91.0671
-ldl_preprocessor,setup_slack_ns,0.030956
-ldl_preprocessor,synth_cells,49745
-ldl_preprocessor,timed_endpoints,38470
-ldl_preprocessor,wire_length_um,363300
+ldl_preprocessor,power_mw,46.4562
+ldl_preprocessor,setup_slack_ns,0.02393
+ldl_preprocessor,synth_cells,49755
+ldl_preprocessor,timed_endpoints,38506
+ldl_preprocessor,wire_length_um,366926
