@@ -215,8 +215,10 @@ order of the findings. Figures after a fix come from the closure sign-off run
        that port's registered enable. The clock tree stage puts each gate
        beside its RAM's pin in place of the old buffer. The power check now
        holds the two-stream run to 45% on the whole block as well.
-     - bench (all runs), sign-off slack at FF for the RAM inputs, and
-       ``make check-power``: see the figures in the closure record. Fixed.
+     - bench (all runs), sign-off slack at FF (RAM inputs included), and
+       ``make check-power``: two-stream 38.1% of full load on the whole block
+       and 30.0% on standard cells, idle 11.8% of standard cells, on the
+       release layout. Fixed.
    * - R3-3
      - The idle margin is thin (14.2% against 15%), and the leakage in it was
        read as 1.39 mW of 2.17 mW.
@@ -224,8 +226,12 @@ order of the findings. Figures after a fix come from the closure sign-off run
      - That leakage figure holds the RAMs' 1.29 mW; standard-cell leakage is
        0.10 mW at TT. The idle standard-cell power is mostly the clock tree,
        and the RAM clock gates took the RAM clock buffers out of it. A
-       leakage-recovery stage after routing is recorded in its own run record.
-     - ``make check-power``, which prints leakage apart for RAMs and cells.
+       leakage-recovery stage after the ECO swaps cells to a higher threshold
+       where setup keeps 20 ps, which halves standard-cell leakage (92.6 to
+       46.4 uW in the idle run, SLVT 68.7 to 26.5 uW) for 14 ps of setup
+       slack.
+     - ``make check-power``, which prints leakage apart for RAMs and cells:
+       idle 11.8% against 15% on the release layout. Fixed.
    * - R3-4
      - The abstract obstructs the notch on M1 to M7, so the top can neither
        place its SRAM stack there nor reach the est\_ pins. The router leaves
@@ -263,5 +269,6 @@ order of the findings. Figures after a fix come from the closure sign-off run
      - The sign-off must pass again after these changes, with the lock copied
        in.
      - high
-     - A clean-checkout ``make signoff`` with ``--release --record``.
+     - A clean-checkout ``make signoff`` with ``--release``, after a run in
+       the working tree that recorded runs/signoff.csv.
      - run record Closure sign-off and release.

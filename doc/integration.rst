@@ -13,8 +13,8 @@ outline.
 The outline has been fixed since RTL freeze. Everything else that depends on
 the layout changes each time the layout is rebuilt, so such figures stand
 only in tables whose caption names the layout they come from. The figures
-given here are those of the layout of commit 471b8c8, which signed off as
-recorded in the run record Sign-off from a clean checkout. The outline, pin,
+given here are those of release 1.0 (commit 48cd9a1), which signed off as
+recorded in the run record Closure sign-off and release. The outline, pin,
 supply and scan chain tables are generated from that layout's final DEF and
 netlist by ``python3 scripts/pin_table.py --def DEF --netlist NETLIST
 --layout "layout of commit ..." --doc doc/integration.rst``, which rewrites
@@ -43,7 +43,7 @@ h = 123.50 um, and a core height of 449 whole rows gives h = 123.39 um.
 
 .. generated outline begin
 
-.. list-table:: Outline (layout of commit 471b8c8)
+.. list-table:: Outline (release 1.0 (commit 48cd9a1))
    :header-rows: 1
 
    * - Figure
@@ -79,7 +79,7 @@ scan_out of one chain are not next to each other (section Scan chains).
 
 .. generated pins begin
 
-.. list-table:: Signal pins (layout of commit 471b8c8), position along the edge (y on a vertical edge, x on a horizontal one) in um
+.. list-table:: Signal pins (release 1.0 (commit 48cd9a1)), position along the edge (y on a vertical edge, x on a horizontal one) in um
    :header-rows: 1
 
    * - Pins
@@ -96,92 +96,92 @@ scan_out of one chain are not next to each other (section Scan chains).
      - input
      - left (x = 0.000)
      - M4
-     - 44.844
+     - 51.180
    * - core_clk
      - input
      - left (x = 0.000)
      - M4
-     - 49.356
+     - 56.172
    * - scan_out[15:0]
      - output
      - left (x = 0.000)
      - M4
-     - 55.020 to 69.708
+     - 57.708 to 61.548
    * - ahb_hresp
      - output
      - left (x = 0.000)
      - M4
-     - 60.396
-   * - ahb_hrdata[31:0]
-     - output
-     - left (x = 0.000)
-     - M4
-     - 65.676 to 82.380
-   * - ahb_haddr[11:0]
-     - input
-     - left (x = 0.000)
-     - M4
-     - 79.788 to 82.956
-   * - ahb_hsize[2:0]
-     - input
-     - left (x = 0.000)
-     - M4
-     - 81.036 to 81.420
-   * - ahb_htrans[1:0]
-     - input
-     - left (x = 0.000)
-     - M4
-     - 83.628 to 121.356
-   * - ahb_hready
-     - input
-     - left (x = 0.000)
-     - M4
-     - 83.724
-   * - ahb_hsel
-     - input
-     - left (x = 0.000)
-     - M4
-     - 83.820
-   * - ahb_hwrite
-     - input
-     - left (x = 0.000)
-     - M4
-     - 84.012
-   * - fabric_clk
-     - input
-     - left (x = 0.000)
-     - M4
-     - 84.780
-   * - ahb_hwdata[31:0]
-     - input
-     - left (x = 0.000)
-     - M4
-     - 85.260 to 121.260
-   * - ahb_irq
-     - output
-     - left (x = 0.000)
-     - M4
-     - 86.124
-   * - ahb_hreadyout
-     - output
-     - left (x = 0.000)
-     - M4
-     - 87.564
-   * - test_mode
-     - input
-     - left (x = 0.000)
-     - M4
-     - 88.140
-   * - fabric_rst_n
-     - input
-     - left (x = 0.000)
-     - M4
-     - 88.236
+     - 60.684
    * - core_rst_n
      - input
      - left (x = 0.000)
      - M4
-     - 89.388
+     - 86.604
+   * - test_mode
+     - input
+     - left (x = 0.000)
+     - M4
+     - 86.892
+   * - fabric_rst_n
+     - input
+     - left (x = 0.000)
+     - M4
+     - 87.468
+   * - ahb_hwdata[31:0]
+     - input
+     - left (x = 0.000)
+     - M4
+     - 88.236 to 121.260
+   * - ahb_hreadyout
+     - output
+     - left (x = 0.000)
+     - M4
+     - 88.332
+   * - ahb_haddr[11:0]
+     - input
+     - left (x = 0.000)
+     - M4
+     - 90.636 to 98.700
+   * - ahb_hsize[2:0]
+     - input
+     - left (x = 0.000)
+     - M4
+     - 94.188 to 94.572
+   * - fabric_clk
+     - input
+     - left (x = 0.000)
+     - M4
+     - 95.244
+   * - ahb_hwrite
+     - input
+     - left (x = 0.000)
+     - M4
+     - 97.260
+   * - ahb_htrans[1:0]
+     - input
+     - left (x = 0.000)
+     - M4
+     - 97.356 to 121.356
+   * - ahb_hready
+     - input
+     - left (x = 0.000)
+     - M4
+     - 97.452
+   * - ahb_hsel
+     - input
+     - left (x = 0.000)
+     - M4
+     - 97.548
+   * - ahb_irq
+     - output
+     - left (x = 0.000)
+     - M4
+     - 97.740
+   * - ahb_hrdata[31:0]
+     - output
+     - left (x = 0.000)
+     - M4
+     - 99.564 to 112.332
    * - est_valid
      - input
      - notch, vertical (x = 135.702)
@@ -221,27 +221,27 @@ scan_out of one chain are not next to each other (section Scan chains).
      - output
      - bottom (y = 0.000)
      - M5
-     - 153.708 to 234.252
+     - 152.556 to 234.156
    * - fac_valid
      - output
      - bottom (y = 0.000)
      - M5
-     - 178.764
+     - 179.052
    * - fac_ready
      - input
      - bottom (y = 0.000)
      - M5
-     - 188.940
+     - 201.996
    * - fac_tone[8:0]
      - output
      - bottom (y = 0.000)
      - M5
-     - 202.188 to 204.780
+     - 202.092 to 209.196
    * - fac_perm[1:0]
      - output
      - bottom (y = 0.000)
      - M5
-     - 202.284 to 202.380
+     - 203.724 to 204.972
 
 Every signal pin is a rectangle 0.084 um deep and 0.024 um wide, with its
 outer side on the die edge. Of the 506 signal pins, 125 are on the left edge,
@@ -250,10 +250,11 @@ and 269 on the bottom edge.
 
 .. generated pins end
 
-The router's own checker marks an end-of-line fault at the est\_ pins,
-between each pin and the notch, which it treats as an obstruction (224
-markers on the layout of commit 471b8c8). The sign-off's routing and DRC
-checks found no fault there. The top should still check the spacing at
+Inside the block, no wire of another net comes within 72 nm of the notch
+edge beside an est\_ pin, and the pins are open toward the notch in the
+abstract. The trial top of the run record Hand-off views and the trial top
+placed a kit RAM in the notch and routed ten est\_ nets to the block from
+outside with no router violation. The top should still check the spacing at
 these pins once its own shapes stand in the notch.
 
 Clocks
@@ -292,7 +293,7 @@ registers and the RAMs. The port-register skew is the largest distance of a
 register behind a port from that mean, and the sign-off limits it to 5% of
 the clock period (52.1 ps for core_clk and 125 ps for fabric_clk).
 
-.. list-table:: Clock insertion delay and port-register skew in functional mode (layout of commit 471b8c8), in ps
+.. list-table:: Clock insertion delay and port-register skew in functional mode (release 1.0), in ps
    :header-rows: 1
 
    * - Corner
@@ -303,32 +304,36 @@ the clock period (52.1 ps for core_clk and 125 ps for fabric_clk).
      - fabric_clk range
      - fabric_clk port skew
    * - SS
-     - 228.7
-     - 169.7 to 264.9
-     - 10.2
-     - 87.2
-     - 75.1 to 102.9
-     - 5.4
+     - 237.9
+     - 141.9 to 298.9
+     - 28.4
+     - 94.3
+     - 81.2 to 109.7
+     - 4.8
    * - TT
-     - 170.4
-     - 125.7 to 198.4
-     - 6.5
-     - 64.3
-     - 55.1 to 76.0
-     - 4.5
+     - 177.2
+     - 102.8 to 220.5
+     - 21.2
+     - 69.2
+     - 59.5 to 80.3
+     - 3.8
    * - FF
-     - 138.0
-     - 101.2 to 161.3
-     - 6.1
-     - 51.5
-     - 43.8 to 60.9
-     - 4.0
+     - 143.2
+     - 80.9 to 177.2
+     - 17.1
+     - 55.1
+     - 47.4 to 63.7
+     - 3.6
 
 The means and the port skew come from the sign-off's clock check, the range
 from the project's clock tree report on the same database with the flow's
 own extraction. In scan shift the chain ends count as port registers too,
-and the core_clk port skew is then 16.1 ps at SS, 13.9 ps at TT and 12.6 ps
-at FF, against a limit of 500 ps.
+and the core_clk port skew is then 28.8 ps at SS, 21.6 ps at TT and 17.4 ps
+at FF, against a limit of 500 ps. The RAM clock pins sit behind their own
+clock gates, which the clock tree stage places beside each RAM and feeds from
+a tree net chosen for an arrival about 60 ps ahead of the registers' mean.
+Where no such net lies near a RAM, its clock arrives up to 45 ps after the
+mean, and hold buffers on its inputs cover the RAM's 50 ps hold time.
 
 Port budgets
 ------------
@@ -485,7 +490,7 @@ reset synchronizers are the only flops on no chain.
 
 .. generated scan begin
 
-.. list-table:: Scan chains (layout of commit 471b8c8), port positions as y on the left edge in um
+.. list-table:: Scan chains (release 1.0 (commit 48cd9a1)), port positions as y on the left edge in um
    :header-rows: 1
 
    * - Chain
@@ -499,97 +504,97 @@ reset synchronizers are the only flops on no chain.
      - 570
      - no
      - 120.780
-     - 69.708
+     - 61.548
    * - 1
      - core_clk
      - 570
      - no
      - 119.532
-     - 60.780
+     - 60.588
    * - 2
      - core_clk
      - 569
      - yes
      - 119.436
-     - 59.532
+     - 60.396
    * - 3
      - core_clk
      - 570
      - no
      - 119.340
-     - 57.228
+     - 58.188
    * - 4
      - core_clk
      - 570
      - no
      - 119.244
-     - 69.228
+     - 61.356
    * - 5
      - core_clk
      - 570
      - no
      - 119.148
-     - 59.436
+     - 60.204
    * - 6
      - core_clk
      - 569
      - yes
      - 2.316
-     - 57.516
+     - 60.300
    * - 7
      - core_clk
      - 570
      - no
      - 2.220
-     - 61.068
+     - 61.260
    * - 8
      - core_clk
      - 570
      - no
      - 2.124
-     - 60.876
+     - 61.068
    * - 9
      - core_clk
      - 569
      - yes
      - 2.028
-     - 57.324
+     - 58.092
    * - 10
      - core_clk
      - 570
      - no
      - 120.684
-     - 57.804
+     - 60.108
    * - 11
      - core_clk
      - 570
      - no
      - 120.012
-     - 59.148
+     - 60.492
    * - 12
      - core_clk
      - 569
      - yes
      - 119.916
-     - 55.020
+     - 57.708
    * - 13
      - core_clk
      - 570
      - no
      - 119.820
-     - 57.420
+     - 58.476
    * - 14
      - core_clk
      - 570
      - no
      - 119.724
-     - 69.420
+     - 61.452
    * - 15
      - fabric_clk
      - 210
      - no
      - 119.628
-     - 57.900
+     - 58.572
    * - all
      -
      - 8,756
@@ -614,7 +619,7 @@ RAMs' own supply pins are M4 bars, which the M5 straps cross and connect to.
 
 .. generated supply begin
 
-.. list-table:: Supply pins (layout of commit 471b8c8), in um
+.. list-table:: Supply pins (release 1.0 (commit 48cd9a1)), in um
    :header-rows: 1
 
    * - Net
@@ -654,7 +659,7 @@ The drops of the two levels add up. Of the 3% static IR limit per rail, the
 block's grid is designed for 1.5% from the M8 crossings down, and the other
 1.5% is left to the top's grid from its bumps down to the M8 straps.
 
-.. list-table:: Static IR drop at TT, 0.7 V (layout of commit 471b8c8, estimate)
+.. list-table:: Static IR drop at TT, 0.7 V (release 1.0, estimate)
    :header-rows: 1
 
    * - Rail
@@ -663,19 +668,20 @@ block's grid is designed for 1.5% from the M8 crossings down, and the other
      - Worst point
      - Left to the top
    * - VDD
-     - 0.998% (6.99 mV)
+     - 0.377% (2.64 mV)
      - 1.5% (10.5 mV)
      - u_factor_buffer.g_bank[1].g_slice[3].u_ram.u_macro at (241.52, 32.064)
      - 1.5% (10.5 mV)
    * - VSS
-     - 1.103% (7.72 mV)
+     - 0.423% (2.96 mV)
      - 1.5% (10.5 mV)
      - u_factor_buffer.g_bank[0].g_slice[1].u_ram.u_macro at (169.72, 31.68)
      - 1.5% (10.5 mV)
 
-The worst points lie at factor RAMs, each of which the check loads with
-7.8 mW on 281 um² (section Power gives how the RAM power is counted). The
-drop rests on that RAM power, which is an estimate (section Estimates).
+The worst points lie at factor RAMs, each of which the check loads with its
+Liberty power and the specification's 2.5 mW on 281 um² (section Power gives
+how the RAM power is counted). The drop rests on that RAM power, which is an
+estimate (section Estimates).
 
 Power
 -----
@@ -686,10 +692,11 @@ full-load run is one four-stream packet (an eighth's 512 tones) with the
 detector always ready. The two-stream run sends two-stream packets at the
 full tone rate. The idle run keeps both clocks running with CONTROL.enable
 set and one configuration entry queued, but offers no data. The
-specification limits the standard-cell power of the idle run to 15% and of
-the two-stream run to 45% of the full-load run.
+specification limits the standard-cell power of the idle run to 15% of the
+full-load run's, and the two-stream run to 45% of the full-load run on the
+whole block and on the standard cells.
 
-.. list-table:: Power at TT (layout of commit 471b8c8), in mW
+.. list-table:: Power at TT (release 1.0), in mW
    :header-rows: 1
 
    * - Run
@@ -697,33 +704,38 @@ the two-stream run to 45% of the full-load run.
      - Standard cells
      - Standard-cell leakage
      - RAMs (estimate)
+     - Whole block against full load
      - Standard cells against full load
    * - idle
-     - 77.92
-     - 2.17
-     - 0.10
-     - 75.75
-     - 14.2% (at most 15%)
+     - 3.01
+     - 1.72
+     - 0.046
+     - 1.29
+     - 16.3%
+     - 11.8% (at most 15%)
    * - two-stream
-     - 80.66
-     - 4.88
-     - 0.09
-     - 75.78
-     - 31.9% (at most 45%)
+     - 7.03
+     - 4.37
+     - 0.041
+     - 2.66
+     - 38.1% (at most 45%)
+     - 30.0% (at most 45%)
    * - full load
-     - 91.07
-     - 15.27
-     - 0.08
-     - 75.80
+     - 18.46
+     - 14.57
+     - 0.037
+     - 3.88
+     - 100%
      - 100%
 
-The RAM column is what the sign-off counts for the ten macros. It adds the
-power of the RAMs' typical Liberty views (47.8 mW, nearly the same in all
-three runs) to the 4 mW per 64x256 RAM and 2.5 mW per 128x64 RAM that the
-specification states, 28 mW in all. The
-whole-block figures are therefore dominated by an estimate, and the standard
-cells are the part that the layout decides. The activity comes from a
-simulation without cell delays, so glitch power is left out.
+Whole block is the standard cells plus the ten RAMs at the power of their
+typical Liberty views, whose clock pins now see only the edges of their own
+accesses. The sign-off's power check adds to the RAMs the 4 mW per 64x256
+RAM and 2.5 mW per 128x64 RAM that the specification gives for the static
+drop, 28 mW in all and the same in every run, so its totals read 46.46,
+35.03 and 31.01 mW. The static IR check loads the grid with those
+totals. The activity comes from a simulation without cell delays, so glitch
+power is left out.
 
 Hand-off views
 --------------
@@ -750,16 +762,18 @@ in one folder.
      - The final netlist without fill and tap cells, and a copy with VDD and
        VSS connected to every cell.
    * - SPEF
-     - Parasitics at SS, TT and FF. The kit has one set of extraction rules,
-       so the three files hold the same wires (57.19 pF of wire capacitance
-       on the layout of commit 471b8c8).
+     - Parasitics at SS, TT and FF, the sign-off's own extraction. The kit
+       has one set of extraction rules, so the three files hold the same wires
+       (58.09 pF of wire capacitance in release 1.0).
    * - SDC
      - The constraints of the functional and the scan shift mode as the
        final stage writes them.
    * - power reports
-     - The idle, two-stream and full-load reports of section Power.
+     - The idle, two-stream and full-load reports of section Power, each with
+       a summary of whole-block and standard-cell figures.
    * - manifest
-     - The commit that the views were built from and the list of files.
+     - The commit that the views were built from, and each file's size and
+       checksum.
 
 Estimates
 ---------

@@ -72,3 +72,39 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,195
+   * - Hand-off views and the trial top
+     - d425cd2 (uncommitted scripts)
+     - views and trial top on the layout of 471b8c8, no layout stage
+     - +31.0 (views' own session)
+     - 0
+     - -
+     - 0 (trial top)
+     - 0 (trial top)
+     - -
+   * - Leakage recovery by threshold swaps
+     - 46d2295 (stage on the layout of 471b8c8)
+     - leakage stage and final, sign-off slack, power, electrical, clocks
+     - +24.7
+     - 0
+     - +8.8 (FF)
+     - -
+     - -
+     - 8,195
+   * - Closure sign-off and release (candidate)
+     - 46d2295
+     - make signoff with --record (routing failed on one marker)
+     - +23.9
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,318
+   * - Closure sign-off and release
+     - 48cd9a1
+     - make signoff --release, clean checkout
+     - +23.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 8,318

@@ -15,52 +15,78 @@ left to the channel estimator's SRAM stack.
 
 ## Status
 
-**Signed off.** The RTL is frozen at commit b93681e (see below). `make
-signoff` from a clean checkout of commit 127d7af rebuilt every stage to GDS
-and gave **SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt, levels
-and faults have nothing to judge), with figures equal to those recorded in
-`runs/signoff.csv`, and the project's own checks that it runs after the
-sign-off passed (floorplan, IR share, scan flush, SLVT share, clock gating,
-power figures, clock tree). The layout is the one of commit 471b8c8; the
-commits after it change documents and CI scripts only. No item is
-pending.
+**Release 1.0 is commit 48cd9a1, and it is signed off.** `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
+stage to GDS and gave **SIGNOFF PASS** with the release bars (29 checks
+pass; frozen, antenna, rebuilt, levels and faults have nothing to judge), and
+every own check that it runs after the sign-off passed (floorplan, IR share, scan flush, SLVT share, clock
+gating, four-state reset check, power figures, clock tree). The release note
+is doc/release.rst and the run record is runs/r09_closure_signoff.rst. The
+commits after 48cd9a1 change only documents and run records. Nothing is
+pending in signoff/pending.
+
+The closure work after the first signed-off layout (commit 471b8c8) gated
+every RAM clock pin, added a leakage-recovery stage after the ECO, wrote the
+abstract with the notch free, cleared the router's markers at the notch,
+and added the hand-off views and their read-back checks.
+
+Open points, none of them a miss against a target:
+
+- The RAMs have typical-only views, so RAM-path timing, the RAMs' power and
+  the IR drop are estimates.
+- One mutant survives: bit 1 of the constant in the lane's reciprocal
+  saturation compare (`rtl/ldl_update_lane.sv`, `rounded_re > 65535` made
+  `> 65533`). It differs from the design only at a formatted reciprocal of
+  65534, which no pivot can produce (exponent 6 needs mantissa 32767, and an
+  exhaustive run of the reciprocal unit gives none). The extremes run carries
+  the nearest reachable values on each side of the limit.
+- The kit's technology LEF has no OVERLAP layer, so the router's LEF reader
+  drops the abstract's L outline and a top built with it places the notch's
+  RAMs by hand (run record Hand-off views and the trial top).
+- No [[fault]] or [[rebuilt]] entries exist, so those sign-off checks are
+  N/A. Capture-mode test patterns are not generated or simulated.
 
 ## Targets and results
 
-All figures come from the layout of commit 471b8c8, its sign-off run that
-recorded `runs/signoff.csv` and the own checks on the same build, unless a
-row names another source.
+All figures come from the release run on commit 48cd9a1 (a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release`, figures equal to `runs/signoff.csv`
+within its 2%) and the own checks of that run, unless a row names another
+source.
 
 | target | specification | result | from |
 |---|---|---|---|
 | tone interval, four streams | at most 32 cycles | 32 cycles | bench workload run |
 | eighth (512 tones) | at most 23,040 cycles (24 us) | 17,041 cycles (17.8 us) | bench workload run |
-| logic cells at LANES = 4 | about 50,000 | 49,590 | sign-off size check |
+| logic cells at LANES = 4 | about 50,000 | 49,600 | sign-off size check |
 | macro area | 5,359 um² | 5,359.4 um² | sign-off placement check |
-| starting utilization | 54% | 54.55% at the floorplan, 56.5% final (over the L-shaped core) | `make check-floorplan`, layout flow |
-| setup at SS, 5% OCV, 30 ps | slack >= 0 | +31.0 ps (func), +3.34 ns (shift) | sign-off slack |
-| hold at SS and FF, 8 ps | slack >= 0 | +24.9 ps (SS), +8.8 ps (FF) | sign-off slack |
-| clocks | built tree, clock slew at TT <= 60 ps | latency 229 ps, skew 28.3 ps, port skew 16.1 ps, slew 34.9 ps | sign-off clocks |
+| outline | fixed at RTL freeze, die area at most 30,451 um² | 246.780 x 123.390 um box, L-shaped die of 24,962 um² | sign-off goals, floorplan |
+| starting utilization | 54% | 54.57% at the floorplan (over the L-shaped core) | `make check-floorplan` |
+| setup at SS, 5% OCV, 30 ps | slack >= 0 | +23.9 ps (func), +3.36 ns (shift) | sign-off slack |
+| hold at SS and FF, 8 ps | slack >= 0 | +25.2 ps (SS), +9.5 ps (FF) | sign-off slack |
+| clocks | built tree, clock slew at TT <= 60 ps | latency 238 ps, skew 42.5 ps, port skew 28.8 ps, slew 33.1 ps | sign-off clocks |
 | DRC, LVS, routing | clean | 0 router and 0 DRC violations, LVS passes | sign-off |
-| static IR drop | 3% per rail | VDD 0.998%, VSS 1.103% | sign-off ir |
+| static IR drop | 3% per rail | VDD 0.377%, VSS 0.423% | sign-off ir |
 | IR drop, block share | 1.5% per rail | both rails within | `make check-ir-share` |
-| SLVT share | at most 35% of cells | 10.05% | `make check-slvt` |
-| clock gating | at least 90% of flops | 97.71% | `make check-clock-gating` |
-| idle standard-cell power | at most 15% of full load | 14.2% (2.17 of 15.27 mW) | `make check-power` |
-| two-stream standard-cell power | at most 45% of full load | 31.9% (4.88 of 15.27 mW) | `make check-power` |
+| SLVT share | at most 35% of cells | 2.09% of 56,210 cells | `make check-slvt` |
+| clock gating | at least 90% of flops | 97.71% of 8,764 flops | `make check-clock-gating` |
+| idle power | standard cells at most 15% of full load | 11.8% (1.72 of 14.57 mW) | `make check-power` |
+| two-stream power | at most 45% of full load | 30.0% of standard cells (4.37 of 14.57 mW), 38.1% of the whole block (7.03 of 18.46 mW) | `make check-power` |
 | pivot recurrence | at most 16 cycles | 15 cycles (worst pair) | schedule generator, 801d5d0 |
 | scan | 16 chains, full scan | 16 chains, 8,756 scan flops, flushed | `make check-scan` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% and 98.9%; 93.3% and 100% | sign-off coverage and mutants |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% and 98.9%; 96.7% and 100% | sign-off coverage and mutants |
 
-Power is at the typical corner with the testbench's activity (91.1 mW in the
-workload run). The RAMs have typical-only timing and power views, so every
-figure on a RAM path, the RAM power (75.8 mW) and the IR drop are estimates.
-The idle share has little margin: 1.39 mW of its 2.17 mW is leakage.
+Power is at the typical corner with the testbench's activity. Whole block
+means standard cells plus the RAMs at their Liberty power; the sign-off's own
+total (46.46 mW in the workload run) also holds the limits' 28 mW
+static-drop allowance for the RAMs, which does not change with activity and
+is left out of the shares (specification, section Power).
 
 ## RTL freeze
 
 The RTL is frozen at commit b93681e with LANES = 4. From here on an RTL
-change needs a reason from a report, a review or a failing test. The outline
+change needs a reason from a report, a review or a failing test. The one
+change since is the clock gate on every RAM clock pin (commit bb6ed7c, design
+review R3-2), inside the RAM wrappers. The outline
 that 54% utilization gives, computed by the floorplan stage from the frozen
 netlist:
 
@@ -73,15 +99,35 @@ netlist:
 | cell area it was computed from | 7,718.4 um² (flops counted as scan flops) |
 | macro area | 5,359.4 um² |
 
-The sign-off reports utilization over the core's bounding box (46.1%), which
-includes the notch.
+The sign-off reports utilization over the core's bounding box (46.5% at
+release), which includes the notch. The gated RAM clocks added eighteen clock
+gates after the freeze, and the floorplan stage now keeps the frozen height
+of 123.390 um and prints the height that 54% would ask for (the same).
 
 ## Building and testing
 
     make ci          # the landing checks, as CI runs them (about 8 minutes)
     make place       # synthesis and layout through placement
     make signoff     # every stage to GDS, then the sign-off and the own checks
-    make handoff     # GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC
+    make handoff     # the hand-off folder, after make signoff (see below)
+    make check-views # read-back checks of the hand-off views
+
+`make signoff` takes about 20 minutes of layout (the leakage stage is 12 of
+them), 25 of sign-off and 12 of own checks on 8 threads.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars.
+
+`make handoff` runs after `make signoff`, whose parasitics and power runs it
+takes, and fills `build/flow/handoff/` with the GDS (kit cells merged, the
+RAMs left without layout as the kit ships them), the abstract LEF (notch free
+on every layer, L outline as an OVERLAP polygon, supply pins on M7 and nothing
+on M8 or M9), Liberty at SS, TT and FF, the final netlist and a copy with
+supply pins, the SPEF of each corner, the SDC of each mode, the power reports
+of the idle, two-stream and full-load runs, and a manifest with each file's
+commit and checksum. `make check-views` reads the abstract and the SS view in
+a trial top with a kit RAM in the notch, times the netlist with the SPEF and
+SDC against the sign-off's setup slack, and compares the GDS's outline and
+pins with the abstract.
 
 The landing checks run the model and script tests, compare generated files
 with their generators, run the sign-off command's lock, design, bench and
@@ -101,7 +147,8 @@ and equivalence tools, their versions and which step each runs are in
 |---|---|
 | doc/specification.rst | the design: formats, Gram-form LDL and swaps, schedule, buffers, clocks and resets, floorplan |
 | doc/interface.rst | ports, protocols, register map, configuration queue, resets, outcomes of meeting requests |
-| doc/integration.rst | outline, pins, clocks and budgets, power grid and the IR split |
+| doc/integration.rst | outline, pins, clocks and budgets, resets and test, supply and the IR split, power, scan chains, hand-off views |
+| doc/release.rst | release 1.0: commit, contents and what was run on it |
 | doc/engine.rst | the update engine's structure |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | runs/runs.rst | the run table and the record of each run that decided something |
