@@ -112,6 +112,9 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
 # Hand-off views, trial top and read-back checks
 include handoff.mk
 
+# Release 1.1, as an ECO on the 1.0 database
+include eco.mk
+
 # Sign-off
 # The own checks run after the sign-off whatever its verdict, and the target fails if either
 # fails. OWN_CHECKS names further make targets of the project's own checks.
