@@ -36,3 +36,82 @@ $(ECO_DIR)/synth.inputs: $(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl F
 
 $(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth.inputs
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+
+# Functional patch
+# The endpoints whose logic the patch changes, and their cones in the patched netlist, found by
+# comparing the two syntheses; the cones reuse nets of the start database where they can.
+ECO_RESULTS = $(ECO_DIR)/flow
+ECO_PATCH = $(ECO_DIR)/patch/patch.tcl
+ECO_START_DB = $(RESULTS_DIR)/6_final.odb
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz)) \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+$(ECO_DIR)/patch.inputs: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(RESULTS_DIR)/6_final.v scripts/eco_patch.py \
+    scripts/netlist.py FORCE
+	$(hash_inputs)
+
+$(ECO_PATCH): $(ECO_DIR)/patch.inputs
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --before $(SYNTH_NETLIST) --after $(ECO_SYNTH_NETLIST) \
+	    --database $(RESULTS_DIR)/6_final.v --liberty $(ECO_LIBERTY) --out $@ | tee $(@D)/patch.log
+
+# ECO stages on the 1.0 database
+# Import, legalization and the incremental route are the ECO's own steps. The repair and the
+# final step are those of release 1.0, run in the ECO's folder; the ECO has no leakage step, so
+# its repaired database goes to the final step as it is. The repair times on the router's own
+# extraction alone, so that a run after a sign-off gives the same database as a clean one.
+ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) SIGNOFF_DIR=$(ECO_DIR)/no_signoff_parasitics \
+    ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH)
+ECO_STAGE_INPUTS = $(STAGE_INPUTS) flow/eco_procs.tcl
+
+define eco_stage
+	$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))
+	@mkdir -p $(ECO_RESULTS)/logs
+	$(ECO_ENV) $(PNR) $(1) 2>&1 | tee $(ECO_RESULTS)/logs/$(notdir $(basename $@)).log
+endef
+
+.PHONY: eco1 eco1-patch eco1-import eco1-place eco1-route eco1-repair eco1-final
+
+eco1-patch: $(ECO_PATCH)
+eco1-import: $(ECO_RESULTS)/eco_1_import.odb
+eco1-place: $(ECO_RESULTS)/eco_2_place.odb
+eco1-route: $(ECO_RESULTS)/5_route.odb
+eco1-repair: $(ECO_RESULTS)/5_eco.odb
+eco1-final: $(ECO_RESULTS)/6_final.odb
+eco1: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/eco_1_import.inputs: $(ECO_PATCH) $(ECO_START_DB) $(ECO_STAGE_INPUTS) flow/eco_import.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_RESULTS)/eco_2_place.inputs: $(ECO_RESULTS)/eco_1_import.odb $(ECO_STAGE_INPUTS) flow/eco_place.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_RESULTS)/5_route.inputs: $(ECO_RESULTS)/eco_2_place.odb $(ECO_STAGE_INPUTS) flow/eco_route.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_RESULTS)/5_eco.inputs: $(ECO_RESULTS)/5_route.odb $(ECO_STAGE_INPUTS) flow/eco.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_RESULTS)/6_final.inputs: $(ECO_RESULTS)/5_eco.odb $(ECO_STAGE_INPUTS) flow/final.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_RESULTS)/eco_1_import.odb: $(ECO_RESULTS)/eco_1_import.inputs
+	$(call eco_stage,flow/eco_import.tcl)
+
+$(ECO_RESULTS)/eco_2_place.odb: $(ECO_RESULTS)/eco_2_place.inputs
+	$(call eco_stage,flow/eco_place.tcl)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route.inputs
+	$(call eco_stage,flow/eco_route.tcl)
+
+$(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/5_eco.inputs
+	$(call eco_stage,flow/eco.tcl)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.inputs
+	cp $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_leakage.odb
+	$(call eco_stage,flow/final.tcl)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(ECO_RESULTS)/6_final.def --tech $(KLAYOUT_TECH_FILE) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(ECO_RESULTS)/logs/6_gds.log
