@@ -272,3 +272,73 @@ order of the findings. Figures after a fix come from the closure sign-off run
      - A clean-checkout ``make signoff`` with ``--release``, after a run in
        the working tree that recorded runs/signoff.csv.
      - run record Closure sign-off and release.
+
+Release 1.1 review
+------------------
+
+The release 1.1 change, the Gram saturation event built as a functional ECO,
+changes the architecture and was reviewed in the same way. The review saw the
+requirements, the plan's release 1.1 part, the release 1.0 specification and
+interface, and the three RTL units that the change touches. Each case below
+was worked through that plan, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The plan masked the words of absent streams out of the event. With
+       n = 1, shift 0, N = 2\ :sup:`24` - 1 and an all-zero channel, every
+       absent diagonal is N and clamps at 0x7FFF, and the mask hides it. G00 is
+       also exactly N and clamps, so the event is raised anyway. A used
+       diagonal is never below an absent one and absent off-diagonals are zero,
+       so the mask can never change the event. A bench case written from the
+       plan expects no event and reads one, and a mutant of the mask survives
+       every run.
+     - medium
+     - No mask. The event is any of the sixteen written words at a bound, and
+       the specification gives the monotonic argument (section Gram
+       saturation event).
+     - bench run ``saturation`` of release 1.1 (n = 1 and N = 2\ :sup:`24` - 1,
+       event at shift 0 and none at shift 7) and the model tests of the event.
+       Not run yet.
+   * - DR-14
+     - The new batch bit sits behind the batch gate, whose enable is
+       batch_start, and INT_STATUS[4] behind the INT_STATUS gate, whose enable
+       is a write or one of the 1.0 events. Neither enable is in a register's D
+       cone, and the plan's ECO copied register cones only. In the first packet
+       after a reset, at shift 0 and saturating from tone 0, the 1.0 batch_due
+       stays low for over 512 cycles, since no tone has been sent yet. The copied cone raises the request and clears
+       the pending flag, the batch bit is never loaded, and the fabric takes a
+       batch without the event. A batch that carries only bit 4 leaves the
+       INT_STATUS gate shut.
+     - medium
+     - Every clock-gate enable whose cone changes is an ECO endpoint, like a
+       register.
+     - equivalence of the ECO netlist with the synthesis of the patched RTL
+       (clock gates proved as enables), the sign-off's gate-level simulation of
+       the ECO netlist, the case of bench run ``saturation`` in which the
+       saturation event is the only event in its batch, and a planted fault of
+       the ECO's sign-off that leaves the batch gate's enable on its 1.0 logic.
+       Not run yet.
+   * - DR-15
+     - The plan took the flag from the sum registers, which needs 28 clamp
+       compares over 384 sum bits behind the eight-way shift select, none of
+       them shared with the 1.0 netlist. That is several hundred to a thousand
+       cells and 384 rerouted sum nets, where the plan counted about 100 cells.
+       A nets-rerouted goal set from the event's fan-out, a few tens of nets,
+       then fails.
+     - medium
+     - The event is taken from the registered Gram words (16 compares against
+       0x7FFF and 0x8000, a load added to each of the 256 gram_write_data
+       nets). The ECO's targets are set from a synthesis of the patched RTL and
+       stated before the run, with a cone of 288 cells to build, at most 576
+       cells added and at most 1,200 nets rerouted.
+     - goals of the ECO's sign-off configuration (ldl_preprocessor_eco1) on
+       cells added, cells moved and nets rerouted, with the targets of the
+       specification (section ECO targets). Not run yet.

@@ -7,6 +7,13 @@ are asynchronous. The arithmetic behind the data, and the layout of the Gram
 and factor sets, are given in the LDL preprocessor specification (sections
 Formats and Factor sets).
 
+Two releases are described. Release 1.0 is what the committed RTL builds, and
+release 1.1 is the same block with the patches in eco/ applied, built as a
+functional ECO on the 1.0 layout. Release 1.1 adds one event, the Gram
+saturation flag in INT_STATUS[4], and changes the ID. The ports, their timing
+and everything else below are the same in both, and the text names a release
+only where they differ.
+
 Ports
 -----
 
@@ -226,10 +233,23 @@ preprocessor specification, section Crossings). In the fabric_clk cycle in
 which a batch is taken, INT_STATUS[2] and INT_STATUS[3] are set for the flags
 in it and its count is added to TONES.
 
-A batch takes a few cycles of each clock to cross, so the two bits and TONES
-follow the ports by that much, and events close together arrive in one batch.
-A testbench should compare the event bits per packet and read TONES once the
-output has been idle for a few fabric_clk cycles.
+Release 1.1 adds gram_saturated. A tone raises it when any of the sixteen
+words of its Gram set is at a bound (0x7FFF or 0x8000), whether the word was
+clamped or rounded exactly onto the bound. The words are those that the
+accumulator writes to the Gram buffer, absent streams included (LDL
+preprocessor specification, section Gram saturation event). The flag is a
+one-cycle pulse on core_clk, one cycle after the tone's Gram write, once for
+each tone that has a word at a bound. It then takes the path of
+pivot_nonpositive. The core holds it in a sticky flag until a batch starts,
+the batch carries it, and INT_STATUS[4] is set in the fabric_clk cycle in
+which that batch is taken. A reset loses or drops it, and a batch carries it
+together with other events, exactly as for the two older flags. At shift 7 no
+input reaches a bound, so the event is never raised there.
+
+A batch takes a few cycles of each clock to cross, so the event bits and
+TONES follow the ports by that much, and events close together arrive in one
+batch. A testbench should compare the event bits per packet and read TONES
+once the output has been idle for a few fabric_clk cycles.
 
 Registers
 ---------
@@ -250,8 +270,8 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4C444C01
-     - block identifier
+     - 0x4C444C01 (1.0), 0x4C444C02 (1.1)
+     - block identifier, which tells the releases apart
    * - 0x004
      - CONTROL
      - RW
@@ -272,12 +292,12 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
      - RW1C
      - 0
      - [0] configuration pulled, [1] push lost, [2] pivot_nonpositive,
-       [3] sequence_error
+       [3] sequence_error, [4] gram_saturated (1.1)
    * - 0x014
      - INT_ENABLE
      - RW
      - 0
-     - [3:0], one enable per INT_STATUS bit
+     - [3:0] in 1.0 and [4:0] in 1.1, one enable per INT_STATUS bit
    * - 0x018
      - PACKETS
      - RO
@@ -289,11 +309,14 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
      - 0
      - tones whose sets have all been sent, 32 bits, wraps
 
-ahb_irq is high while any bit of INT_STATUS & INT_ENABLE is set, and it
-changes at the same edge as those bits. A write takes effect at the end of its
-data phase. A read returns the value that the register takes at the end of the
-read's address phase, so a read right after a write to the same register
-returns the written value.
+In release 1.0, bit 4 of INT_STATUS and of INT_ENABLE reads 0 and ignores
+writes. In release 1.1 it is a register bit like bits 0 to 3.
+
+ahb_irq is high while any bit of INT_STATUS & INT_ENABLE is set, bit 4
+included in release 1.1, and it changes at the same edge as those bits. A
+write takes effect at the end of its data phase. A read returns the value that
+the register takes at the end of the read's address phase, so a read right
+after a write to the same register returns the written value.
 
 Configuration queue
 ~~~~~~~~~~~~~~~~~~~
@@ -325,6 +348,21 @@ Meeting requests
      - the read returns the written value
    * - read of INT_STATUS, PACKETS or TONES in the cycle of an event
      - the read includes the event
+   * - a batch that sets INT_STATUS[4] and a write of 1 to INT_STATUS[4]
+       (1.1)
+     - bit 4 stays set, and so does ahb_irq if INT_ENABLE[4] is set
+   * - read of INT_STATUS in the cycle in which a batch sets INT_STATUS[4]
+       (1.1)
+     - the read returns bit 4 set
+   * - write of 1 to INT_STATUS[4] in the cycle in which a batch sets
+       INT_STATUS[2] or INT_STATUS[3] (1.1)
+     - bit 4 is cleared and the other bit is set
+   * - gram_saturated together with pivot_nonpositive or sequence_error in one
+       batch (1.1)
+     - all of their bits are set at the same fabric_clk edge
+   * - pivot_nonpositive, sequence_error or gram_saturated (1.1) in the
+       core_clk cycle in which a batch starts
+     - the flag is kept and sent with the next batch
    * - accumulator and engine on one Gram bank
      - never, only the bank's owner drives it
    * - factor writer and output reader on one factor-buffer row

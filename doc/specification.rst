@@ -18,6 +18,11 @@ L = g·(1/d) only when it packs a set. Ports, registers and the handshakes are
 given in the LDL preprocessor interface. Pin edges, clocks and the supply feed
 seen from the top are given in the LDL preprocessor integration notes.
 
+Release 1.0 is the block as the committed RTL builds it. Release 1.1 adds one
+function, the Gram saturation event, and is built from the patches in eco/ as
+a functional ECO on the 1.0 layout (section Release 1.1 as an ECO). Both are
+described here, and a section or row that holds for one release only says so.
+
 Data flow
 ---------
 
@@ -31,9 +36,10 @@ Data flow
 A beat carries one antenna row of one tone. The accumulator adds the row's
 outer product to the tone's sixteen Gram components in two cycles, so it takes
 at most one beat every two cycles. After antenna 3 it rounds the tone into a
-256-bit Gram set and writes it to the Gram buffer. The engine takes one tone
-per frame into the context file, runs the base factor and the swaps on it,
-and hands each set to the factor writer, which packs it into the factor
+256-bit Gram set and writes it to the Gram buffer. In release 1.1 it also
+flags a tone whose written set holds a word at a bound. The engine takes one
+tone per frame into the context file, runs the base factor and the swaps on
+it, and hands each set to the factor writer, which packs it into the factor
 buffer. The output sends complete tones in tone order.
 
 Each packet uses its own noise term and shift, which firmware pushes into a
@@ -184,6 +190,60 @@ half-scale inputs now give G00 = 4096 (1.0) at shift 7.
      - G30
      - G31
      - G32
+
+Gram saturation event (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Firmware chooses each packet's shift (0 to 7) so that the strongest stream's
+Gram words fit 16 bits. In release 1.0 nothing tells it when they did not.
+pivot_nonpositive shows only the worst outcome, and a clamped Gram word that
+still leaves every pivot positive raises nothing, while the factor sets are
+wrong. Release 1.1 therefore flags the tones whose Gram words hit a bound, so
+that firmware can run a shift-control loop across packets.
+
+A tone raises gram_saturated when any of the sixteen words of its Gram set is
+0x7FFF or 0x8000. That covers every word that sat16 clamped, and also a word
+that rounds exactly onto a bound, which firmware cannot tell apart from a
+clamped one and treats the same way. The compare reads the registered words
+of the accumulator's output stage (gram_write_data), so the 1.0 shift,
+round and saturate logic and its paths stay as they are. The event is a
+one-cycle pulse on core_clk, one cycle after the tone's Gram write, and there
+is one pulse for each tone that has a word at a bound. It reaches
+INT_STATUS[4] through the status crossing (section Crossings).
+
+All sixteen words count, those of absent streams too, and no mask is needed
+for them. An absent stream's diagonal holds only the noise term N, while
+G00 holds N plus a sum of squares, and the off-diagonals of an absent stream
+are zero. An absent word can thus be at a bound only as a diagonal at
+0x7FFF, and RNE and the clamp are monotonic, so G00 is then at 0x7FFF too. A
+mask could never change the event.
+For example, take n = 1, N = 2\ :sup:`24` - 1 and an all-zero channel, so that
+every diagonal sum is N. At shift 0, RNE(N, 4) = 2\ :sup:`20` clamps to
+0x7FFF in all four diagonal words, G00 among them, and the event is raised.
+At shift 7, RNE(N, 11) = 8,192 (2.0) in each of them, and no event is raised.
+A large N alone thus raises the event, which is correct, because the used
+diagonal has lost its range as well.
+
+The off-diagonal words hardly ever decide the event. For the exact sums the
+Cauchy-Schwarz inequality gives \|G[i][j]\|² ≤ G[i][i]·G[j][j], so the real
+and the imaginary part of G[i][j] are each at most the larger of the two
+diagonals. An off-diagonal word at 0x8000 needs a part at or below -32,767.5
+in word units, and a diagonal of the same tone is then at least 32,767.5,
+rounds to 32,768 or more and clamps at 0x7FFF. In the same way, an
+off-diagonal word at 0x7FFF comes with a diagonal word at 0x7FFF. This is a
+property of the data, not of the logic, so in practice the diagonal words and
+the positive bound decide the event. The compare against 0x8000 is kept,
+because the event is defined on the words.
+
+No input raises the event at shift 7, since the largest diagonal then gives
+24,576 (section Gram accumulator), so some shift always keeps the Gram in
+range. When INT_STATUS[4] is set after a packet, firmware clears it
+and raises the shift of the next entry that it pushes. The factor sets of that
+packet came from a clamped Gram and may be wrong. After a run of packets
+without the event, firmware can lower the shift again, to keep the weaker
+streams' pivots inside the 4.12 window. Note that the queue may already hold
+the next packet's entry, so a new shift takes effect with the first entry
+pushed after the event.
 
 Reciprocal
 ~~~~~~~~~~
@@ -642,11 +702,20 @@ flags and counts the tones sent in an 8-bit count that saturates at 255. At
 most 64 tones can wait in the factor buffer and a batch takes a few fabric
 cycles, so the count never nears that limit. While the handshake is idle the
 core moves flags and count into the batch registers, clears them and raises
-the request. The fabric takes
-the batch once it sees the request, sets INT_STATUS[2] and INT_STATUS[3] from
-the flags, adds the count to TONES and acknowledges. Events are not sent as
-toggles, because a core reset clears a toggle flop, and the fabric would read
-the cleared toggle as one more event.
+the request. A flag that arrives in the cycle in which a batch starts is kept
+for the next batch. The fabric takes the batch once it sees the request, sets
+INT_STATUS[2] and INT_STATUS[3] from the flags, adds the count to TONES and
+acknowledges. Events are not sent as toggles, because a core reset clears a
+toggle flop, and the fabric would read the cleared toggle as one more event.
+
+In release 1.1 gram_saturated takes the same path as pivot_nonpositive. The
+core half holds it in a sticky flag (saturation_pending) beside the other two,
+with the same rules for setting, clearing and dropping, and a pending
+saturation flag also makes a batch due. The batch holds one more bit
+(batch_saturation), loaded under the batch clock gate with the others, and
+the fabric sets INT_STATUS[4] from it when it takes the batch. A core reset
+or a fabric reset therefore loses or drops the saturation flag exactly as it
+does the other two.
 
 After a reset of either side, the fabric half of each handshake raises its
 ready only once it has seen the request low, and the core half raises a
@@ -770,3 +839,104 @@ The 27 dB stream-spread case is wider than the 4.12 reciprocal covers
 (section Formats). The weakest stream's pivot then lies below 1/16 at any
 shift that keeps the strongest in range, so its R saturates to 0xFFFF while
 the engine's own pivot words stay accurate.
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.0 is signed off and integrated in the top, so release 1.1 changes
+the 1.0 routed database instead of building a new one. The committed RTL,
+scripts and testbench stay those of 1.0, and make still rebuilds the 1.0
+database, which is where the ECO starts. The change is kept in eco/ as
+patches to the RTL, the model, the testbench and the vectors.
+``make eco1-tree`` applies them in that order to a copy of the sources under
+build/eco1/tree, and a synthesis of that copy with the settings of 1.0 gives
+the netlist from which the ECO takes its logic.
+
+The patch adds five flops: gram_saturated in the accumulator,
+saturation_pending and batch_saturation in the status crossing, and
+INT_STATUS[4] and INT_ENABLE[4] in the registers. Around them come sixteen
+16-bit compares against 0x7FFF and 0x8000 with an OR of sixteen, the decode
+of bit 4, bit 4 in ahb_irq and the new ID in the read multiplexer. Each of the
+256 gram_write_data nets gains a load. The patch also changes the enables of
+two clock gates. The batch gate opens on batch_start, which now includes the
+pending saturation flag, and the INT_STATUS gate opens on an event term that
+now includes bit 4. An ECO that copied only the D cones of registers would
+leave both gates on their 1.0 logic, and a batch that carries only the
+saturation flag would then never be loaded (design review, DR-14). The ECO's
+endpoints are therefore the D inputs of the new and changed registers and
+every clock-gate enable whose cone changes.
+
+The ECO brings in the fan-in cones of those endpoints from the patched
+synthesis and places the new cells next to their fan-in, the compares beside
+the accumulator's output stage near the Gram RAMs and the crossing and
+register bits near the left edge. The new flops are stitched into scan chains
+near them, so the chain lengths change while the 16 chains and their ports
+stay. Start cells keep their places, and every port, pin and the outline stay
+as they are. Only the touched nets are repaired and routed again, and the
+database is then filled and written to GDS. The hand-off views of release 1.1
+come from this database.
+
+ECO targets
+~~~~~~~~~~~
+
+The targets of the ECO are set from a synthesis of the patched RTL and are
+stated here before the ECO is run. That synthesis (``make eco1-synth``, with
+the synthesis script, constraints and cell set of release 1.0) gives 49,905
+logic cells and 8,769 registers, against 49,600 and 8,764 for release 1.0.
+Synthesis optimizes the whole netlist at once, so unrelated logic also comes
+out a little different, and the whole-netlist difference of 305 cells is not
+the size of the change.
+
+The change's endpoints are found by comparing the two synthesized netlists.
+``scripts/eco_patch.py`` simulates both netlists from the same random register
+and port values, and it also counts as changed every endpoint that reads a new
+flop. Besides the 5 new flops it finds 17 changed endpoints:
+
+* the D inputs of request, pivot_pending, sequence_pending and
+  tones_pending[7:0] in the status crossing, which all read batch_start, whose
+  batch_due gains the new pending flag,
+* the D inputs of ahb_irq and of ahb_hrdata[0], [1] and [4], the read data of
+  ID and of the new bits,
+* the enables of the status batch gate (u_status_cdc.u_batch_gate) and of the
+  INT_STATUS gate (u_ahb_regs.u_int_status_gate).
+
+The fan-in of those endpoints in the patched netlist holds 602 combinational
+cells and the 5 new flops, 607 cells in all. Of the 602, 319 compute a net
+that the 1.0 database already has (the same function of the same registers
+and ports, found by the same comparison), and the sign-off's equivalence
+check proves each reuse. The cone to build is therefore 283 combinational
+cells and 5 flops, 288 cells. Its largest part is the saturation compare in
+the accumulator (153 cells), which reads the registered Gram words
+(gram_write_data) and inverted copies of them that release 1.0 already has.
+
+.. list-table:: ECO targets, set as goals of the sign-off configuration ldl_preprocessor_eco1
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Basis
+   * - cells added (cells_added)
+     - at most 576
+     - twice the 288-cell cone, the rest for buffers and delay cells that the
+       repair of the touched paths may add
+   * - cells moved (cells_moved)
+     - 0
+     - no start cell moves, only new cells are placed
+   * - nets rerouted (nets_rerouted)
+     - at most 1,200
+     - the 918 nets that gain or lose a pin, and 282 nets (about 30%) for the
+       router's neighbours and for the nets of repair buffers
+
+The 918 nets that gain or lose a pin were counted on the 1.0 database for
+this patch. They are the 288 new nets, the 582 existing nets that gain a load
+(most of them the register outputs of the Gram words and their inverted
+copies), the 17 nets that the changed endpoints leave, and the nets of the 54
+cells that the sweep removes.
+
+Every figure of release 1.0 stays met on the ECO database, against the same
+limits: setup and hold in the functional and scan shift modes, static IR
+drop, the power shares of the idle and two-stream runs, the SLVT share, the
+clock-gating share, and the scan flush through every chain with the new chain
+lengths. The sign-off configuration ldl_preprocessor_eco1 includes the locked
+limits of 1.0 and holds ports, pins, pin order, outline and placement to the
+1.0 routed database.
