@@ -124,10 +124,11 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
 
-signoff: $(RESULTS_DIR)/6_final.gds
+signoff: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_TREE)/applied
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-ir-share $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 check-ir-share:

@@ -7,6 +7,7 @@ CHECK_NETLIST ?= $(RESULTS_DIR)/6_final.v
 CLOCK_TREE_DBS ?= $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/6_final.odb
 CLOCK_TREE_SDC ?= constraints/func.sdc
 POWER_DIR ?= build/power
+POWER_CONFIG ?= signoff/ldl_preprocessor.toml
 MACRO_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv
 CHECK_THREADS ?= 4
 
@@ -47,7 +48,7 @@ check-scan-faults:
 # Power figures
 # Three sign-off power runs, one after the other, on the routed database.
 check-power:
-	python3 scripts/check_power.py --config signoff/ldl_preprocessor.toml --out $(POWER_DIR)
+	python3 scripts/check_power.py --config $(POWER_CONFIG) --out $(POWER_DIR)
 
 # Clock tree
 # One session for each database and corner. A session that stops before its verdict fails.

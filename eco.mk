@@ -18,7 +18,7 @@ eco1-synth: $(ECO_SYNTH_NETLIST)
 # Patched copy
 # The copy is made again whenever a source or a patch changes. Later steps depend on the hash of
 # what they read from it, so a new copy with the same content redoes nothing.
-$(ECO_TREE)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
+$(ECO_TREE)/applied: $(ECO_PATCHES) $(ECO_SOURCES) eco.mk
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cp -r rtl tb model tests design.json $(ECO_TREE)/
@@ -26,6 +26,8 @@ $(ECO_TREE)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
 	    patch -d $(ECO_TREE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	find $(ECO_TREE) -name '*.orig' -o -name '*.rej' | { ! grep .; }
+	sed -e 's#^\(-[yv] \)\?\(rtl\|tb\)/#\1$(ECO_TREE)/\2/#' -e 's#^\(-y \)\(rtl\|tb/models\)$$#\1$(ECO_TREE)/\2#' \
+	    tb/xcheck.f > $(ECO_TREE)/tb/xcheck_tree.f
 	touch $@
 
 $(ECO_RTL_FILES): $(ECO_TREE)/applied ;
@@ -115,3 +117,41 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds.py
 	$(PYTHON) flow/gds.py --def $(ECO_RESULTS)/6_final.def --tech $(KLAYOUT_TECH_FILE) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(ECO_RESULTS)/logs/6_gds.log
+
+# Picture of the ECO, its cells and nets marked
+ECO_PICTURE = doc/images/eco1.png
+
+$(ECO_PICTURE): $(ECO_RESULTS)/6_final.odb flow/eco_picture.tcl
+	@mkdir -p $(@D) $(ECO_RESULTS)/logs
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=720 ECO_ADDED=$(ECO_RESULTS)/eco_added.txt \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/eco_picture.tcl 2>&1 \
+	    | tee $(ECO_RESULTS)/logs/eco_picture.log
+
+eco1-picture: $(ECO_PICTURE)
+
+# Sign-off of release 1.1
+# The sign-off of ldl_preprocessor_eco1, then the project's own checks on the ECO database and the
+# patched sources, each against the same limits as release 1.0.
+ECO_SIGNOFF_DIR = build/signoff/ldl_preprocessor_eco1
+ECO_CHECKS = check-ir-share check-netlist check-xstate check-power check-clock-tree
+ECO_CHECK_VARS = RESULTS_DIR=$(ECO_RESULTS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
+    POWER_DIR=$(ECO_DIR)/power POWER_CONFIG=signoff/ldl_preprocessor_eco1.toml \
+    CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_TREE_DBS=$(ECO_RESULTS)/6_final.odb \
+    XCHECK_SIMULATOR='$(SIM) -f $(ECO_TREE)/tb/xcheck_tree.f --top ldl_xcheck_tb --timescale 1ns/1ps'
+
+.PHONY: eco1-signoff eco1-checks eco1-check-floorplan
+
+eco1-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_TREE)/applied
+	status=0; \
+	$(SIGNOFF) run signoff/ldl_preprocessor_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
+	exit $$status
+
+eco1-checks: eco1-check-floorplan
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) $(ECO_CHECKS)
+
+# The floorplan is that of 1.0, and the ECO's final layout is held to it
+eco1-check-floorplan: $(ECO_RESULTS)/6_final.odb
+	python3 scripts/check_floorplan.py --floorplan $(RESULTS_DIR)/2_floorplan.def \
+	    --placed $(ECO_RESULTS)/6_final.def --metrics $(ECO_RESULTS)/eco_2_place.json \
+	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))

@@ -39,6 +39,18 @@ foreach flop [dict get $patch flops] {
 
 # Cells of the cones
 # A new cell keeps its place in the module's path and gets eco1 in its own name.
+# An input port reaches the logic through its port buffer, which new loads share
+proc port_net {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 set nets [dict create]
 proc reference {ref} {
   upvar #0 block block flops flops nets nets
@@ -52,7 +64,7 @@ proc reference {ref} {
   if {[dict exists $ref database]} {
     set net [$block findNet [db_name [dict get $ref database]]]
   } elseif {[dict exists $ref port]} {
-    set net [[$block findBTerm [dict get $ref port]] getNet]
+    set net [port_net [[$block findBTerm [dict get $ref port]] getNet]]
   } elseif {[dict exists $ref flop]} {
     set net [[[dict get $flops [dict get $ref flop]] findITerm [dict get $ref pin]] getNet]
   } elseif {[dict exists $ref instance]} {

@@ -5,6 +5,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(RESULTS_DIR)/eco_1_import.odb
 set block [ord::get_db_block]
+set tech [$block getTech]
 set handle [open $::env(RESULTS_DIR)/eco_added.txt]
 set added [split [string trim [read $handle]] \n]
 close $handle
@@ -39,5 +40,8 @@ dict for {name target} $targets {
 }
 write_figures eco_2_place [dict create cells_placed [llength $added] \
   displacement_mean_um [format %.2f [expr {[tcl::mathop::+ {*}$displacements] / [llength $displacements]}]] \
-  displacement_max_um [format %.2f [tcl::mathfunc::max {*}$displacements]]]
+  displacement_max_um [format %.2f [tcl::mathfunc::max {*}$displacements]] \
+  min_routing_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] \
+  max_routing_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName] \
+  threads [thread_count]]
 write_db $::env(RESULTS_DIR)/eco_2_place.odb
