@@ -155,3 +155,9 @@ eco1-check-floorplan: $(ECO_RESULTS)/6_final.odb
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS_DIR)/2_floorplan.def \
 	    --placed $(ECO_RESULTS)/6_final.def --metrics $(ECO_RESULTS)/eco_2_place.json \
 	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+
+# Worst paths through the ECO's cells, for the run record
+eco1-report: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ENV) $(PNR) flow/eco_report.tcl > $(ECO_RESULTS)/logs/eco_report.log 2>&1 \
+	    || { tail -20 $(ECO_RESULTS)/logs/eco_report.log; exit 1; }
+	grep '^ECO PATH' $(ECO_RESULTS)/logs/eco_report.log

@@ -39,12 +39,13 @@ foreach flop [dict get $patch flops] {
 
 # Cells of the cones
 # A new cell keeps its place in the module's path and gets eco1 in its own name.
-# An input port reaches the logic through its port buffer, which new loads share
+# An input port reaches the logic through its port buffer (or a hold buffer in its place), which
+# new loads share
 proc port_net {net} {
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return [[$inst findITerm Y] getNet]
     }
   }
@@ -159,25 +160,90 @@ while {[llength $queue]} {
 }
 
 # Places
-# A new cell starts at the mean place of the cells that drive it and of the cells that it drives
-# and are placed. Cells that touch only new cells take the mean of their neighbours, repeated
-# until the places settle. The legalizer then moves them onto free sites.
-set placed_net_limit 24
+# A new flop starts at the mean place of the placed cells and ports in its fan-in cone, so that it
+# sits with the logic that feeds it, and a flop that only new flops feed starts at its clock gate.
+# A new gate starts at the mean place of the placed cells that drive it or that it drives and of
+# its new neighbours, repeated until the places settle. The legalizer then moves them onto free
+# sites.
+proc mean_point {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc fanin_points {inst} {
+  set points {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set small [expr {[llength [$net getITerms]] <= $::placed_net_limit}]
+    foreach bterm [$net getBTerms] {
+      if {$small} {
+        lappend points [pin_location $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver getPlacementStatus] ne "NONE"} {
+        if {$small} {
+          lappend points [pin_location $iterm]
+        }
+      } elseif {![is_flop_master [$driver getMaster]]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend queue [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $points
+}
+
+set placed_net_limit 8
 set location [dict create]
+foreach entry $new_flops {
+  lassign $entry inst flop
+  set points [fanin_points $inst]
+  if {![llength $points] && [regexp {^pin (\S+) GCLK$} [dict get $flop clock] -> gate]} {
+    set points [list [pin_location [[$block findInst [db_name $gate]] findITerm GCLK]]]
+  }
+  if {![llength $points]} {
+    error "[$inst getName] has no placed cell in its fan-in and no clock gate"
+  }
+  dict set location $inst [mean_point $points]
+}
+
+set gates {}
 set anchors [dict create]
 foreach inst $created {
+  if {[dict exists $location $inst]} continue
+  lappend gates $inst
   set points {}
   set neighbours {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
     foreach other [$net getITerms] {
       set inst_other [$other getInst]
       if {$inst_other eq $inst} continue
       if {[$inst_other getPlacementStatus] ne "NONE"} {
-        # Large nets pull only through their driver
-        if {[llength [$net getITerms]] <= $placed_net_limit || [$other isOutputSignal]} {
+        # Large nets such as resets and enables span the block and do not pull
+        if {[llength [$net getITerms]] <= $placed_net_limit} {
           lappend points [pin_location $other]
         }
       } else {
@@ -185,28 +251,25 @@ foreach inst $created {
       }
     }
     foreach bterm [$net getBTerms] {
-      lappend points [pin_location $bterm]
+      if {[llength [$net getITerms]] <= $placed_net_limit} {
+        lappend points [pin_location $bterm]
+      }
     }
   }
   dict set anchors $inst [list $points $neighbours]
   dict set location $inst ""
 }
 for {set round 0} {$round < 40} {incr round} {
-  foreach inst $created {
+  foreach inst $gates {
     lassign [dict get $anchors $inst] points neighbours
     foreach other $neighbours {
-      if {[dict exists $location $other] && [dict get $location $other] ne ""} {
+      if {[dict get $location $other] ne ""} {
         lappend points [dict get $location $other]
       }
     }
-    if {![llength $points]} continue
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
+    if {[llength $points]} {
+      dict set location $inst [mean_point $points]
     }
-    dict set location $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
   }
 }
 foreach inst $created {
