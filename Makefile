@@ -109,11 +109,11 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
 
-# Hand-off views, trial top and read-back checks
-include handoff.mk
-
 # Release 1.1, as an ECO on the 1.0 database
 include eco.mk
+
+# Hand-off views, trial top and read-back checks, of release 1.1 unless RELEASE=1.0
+include handoff.mk
 
 # Sign-off
 # The own checks run after the sign-off whatever its verdict, and the target fails if either

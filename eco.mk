@@ -133,9 +133,10 @@ eco1-picture: $(ECO_PICTURE)
 # The sign-off of ldl_preprocessor_eco1, then the project's own checks on the ECO database and the
 # patched sources, each against the same limits as release 1.0.
 ECO_SIGNOFF_DIR = build/signoff/ldl_preprocessor_eco1
+ECO_POWER_DIR = $(ECO_DIR)/power
 ECO_CHECKS = check-ir-share check-netlist check-xstate check-power check-clock-tree
 ECO_CHECK_VARS = RESULTS_DIR=$(ECO_RESULTS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
-    POWER_DIR=$(ECO_DIR)/power POWER_CONFIG=signoff/ldl_preprocessor_eco1.toml \
+    POWER_DIR=$(ECO_POWER_DIR) POWER_CONFIG=signoff/ldl_preprocessor_eco1.toml \
     CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_TREE_DBS=$(ECO_RESULTS)/6_final.odb \
     XCHECK_SIMULATOR='$(SIM) -f $(ECO_TREE)/tb/xcheck_tree.f --top ldl_xcheck_tb --timescale 1ns/1ps'
 
@@ -161,3 +162,18 @@ eco1-report: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ENV) $(PNR) flow/eco_report.tcl > $(ECO_RESULTS)/logs/eco_report.log 2>&1 \
 	    || { tail -20 $(ECO_RESULTS)/logs/eco_report.log; exit 1; }
 	grep '^ECO PATH' $(ECO_RESULTS)/logs/eco_report.log
+
+# Landing checks of release 1.1 on the patched copy: its model tests, its vectors against the
+# patched generator, and the sign-off's lock, design, bench and mutants checks
+.PHONY: eco1-model-tests eco1-check-generated eco1-signoff-bench
+
+eco1-model-tests: $(ECO_TREE)/applied
+	python3 -m pytest -q $(ECO_TREE)/tests/model
+
+eco1-check-generated: $(ECO_TREE)/applied
+	mkdir -p $(ECO_DIR)/generated/cases
+	python3 $(ECO_TREE)/model/gen_cases.py --out $(ECO_DIR)/generated/cases
+	for file in $(ECO_DIR)/generated/cases/*; do cmp $$file $(ECO_TREE)/tests/cases/$$(basename $$file) || exit 1; done
+
+eco1-signoff-bench: $(ECO_TREE)/applied
+	signoff run signoff/ldl_preprocessor_eco1.toml --only lock,design,bench,mutants -j 8 --out $(ECO_DIR)/ci_signoff

@@ -1,47 +1,66 @@
 # Hand-off views, the trial top and the read-back checks
 
-VIEWS_DIR = $(RESULTS_DIR)/views
-HANDOFF_DIR ?= $(RESULTS_DIR)/handoff
-POWER_DIR ?= build/power
+# Release
+# Release 1.1 hands off the ECO's database with its own sign-off and power runs, and RELEASE=1.0
+# the database of the stages above. Make keeps RESULTS_DIR on the 1.0 folder, and the recipes
+# give the tools the hand-off's layout folder instead, so that the 1.0 stage rules never match
+# the ECO's files.
+RELEASE = 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_LAYOUT = $(RESULTS_DIR)
+HANDOFF_SIGNOFF = $(SIGNOFF_DIR)
+HANDOFF_POWER = $(POWER_DIR)
+else ifeq ($(RELEASE),1.1)
+HANDOFF_LAYOUT = $(ECO_RESULTS)
+HANDOFF_SIGNOFF = $(ECO_SIGNOFF_DIR)
+HANDOFF_POWER = $(ECO_POWER_DIR)
+else
+$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+endif
+
+VIEWS_DIR = $(HANDOFF_LAYOUT)/views
+VIEWS_LOG_DIR = $(HANDOFF_LAYOUT)/logs
+VIEWS_ENV = RESULTS_DIR=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR)
+HANDOFF_DIR ?= $(HANDOFF_LAYOUT)/handoff
 VIEW_CORNERS = SS TT FF
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/$(1).spef
+SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/parasitics/$(1).spef
 
-.PHONY: views handoff trial-top report-ports check-views check-views-lef check-views-timing check-views-gds \
-    check-views-faults
+.PHONY: views handoff trial-top report-ports port-timing check-views check-views-lef check-views-timing \
+    check-views-gds check-views-faults
 
 views: $(VIEW_FILES)
 
 # Abstract and netlists
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb flow/views.tcl flow/procs.tcl
-	@mkdir -p $(LOG_DIR)
-	VIEW=lef VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_lef.log
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_LAYOUT)/6_final.odb flow/views.tcl flow/procs.tcl
+	@mkdir -p $(VIEWS_LOG_DIR)
+	$(VIEWS_ENV) VIEW=lef $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_LOG_DIR)/7_views_lef.log
 
-$(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v &: $(RESULTS_DIR)/6_final.odb flow/views.tcl
-	@mkdir -p $(LOG_DIR)
-	VIEW=netlist VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_netlist.log
+$(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v &: $(HANDOFF_LAYOUT)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_LOG_DIR)
+	$(VIEWS_ENV) VIEW=netlist $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_LOG_DIR)/7_views_netlist.log
 
 # Timing views
 # One session a corner, each with the sign-off's parasitics of that corner, which must have
 # been extracted from this layout.
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def flow/views.tcl \
-    flow/procs.tcl $(SDC_FILE) $(SIGNOFF_DIR)/report.json $(call SIGNOFF_SPEF,%)
-	@mkdir -p $(LOG_DIR)
-	python3 scripts/handoff.py match --def $(RESULTS_DIR)/6_final.def --report $(SIGNOFF_DIR)/report.json
-	VIEW=$* VIEW_SPEF=$(call SIGNOFF_SPEF,$*) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl 2>&1 \
-	    | tee $(LOG_DIR)/7_views_$*.log
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def flow/views.tcl \
+    flow/procs.tcl $(SDC_FILE) $(HANDOFF_SIGNOFF)/report.json $(call SIGNOFF_SPEF,%)
+	@mkdir -p $(VIEWS_LOG_DIR)
+	python3 scripts/handoff.py match --def $(HANDOFF_LAYOUT)/6_final.def --report $(HANDOFF_SIGNOFF)/report.json
+	$(VIEWS_ENV) VIEW=$* VIEW_SPEF=$(call SIGNOFF_SPEF,$*) $(PNR) flow/views.tcl 2>&1 \
+	    | tee $(VIEWS_LOG_DIR)/7_views_$*.log
 
 # Hand-off folder
-handoff: $(VIEW_FILES) $(RESULTS_DIR)/6_final.gds
-	$(PYTHON) scripts/handoff.py collect --design $(DESIGN_NAME) --results $(RESULTS_DIR) --views $(VIEWS_DIR) \
-	    --signoff $(SIGNOFF_DIR) --power $(POWER_DIR) --corners $(VIEW_CORNERS) \
+handoff: $(VIEW_FILES) $(HANDOFF_LAYOUT)/6_final.gds
+	$(PYTHON) scripts/handoff.py collect --design $(DESIGN_NAME) --release $(RELEASE) --results $(HANDOFF_LAYOUT) \
+	    --views $(VIEWS_DIR) --signoff $(HANDOFF_SIGNOFF) --power $(HANDOFF_POWER) --corners $(VIEW_CORNERS) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(HANDOFF_DIR)
 
 # Trial top
 # The abstract and the SS view in a small top with one RAM in the notch, routed to a few est_
 # pins from outside the block.
-export TRIAL_DIR ?= $(RESULTS_DIR)/trial_top
+export TRIAL_DIR ?= $(HANDOFF_LAYOUT)/trial_top
 export TRIAL_BLOCK_LEF ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
 export TRIAL_BLOCK_LIB ?= $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib
 export TRIAL_NETLIST ?= tests/cases/trial_top/ldl_trial_top.v
@@ -66,7 +85,7 @@ VIEWS_SDC ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
 VIEWS_LEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 VIEWS_GDS ?= $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 VIEWS_TOLERANCE_PS ?= 2
-VIEWS_CHECK_DIR ?= $(RESULTS_DIR)/checks
+VIEWS_CHECK_DIR ?= $(HANDOFF_LAYOUT)/checks
 
 check-views: check-views-lef check-views-timing check-views-gds
 
@@ -78,7 +97,7 @@ check-views-lef:
 check-views-timing:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	python3 scripts/check_views_timing.py --pnr "$(PNR)" --script flow/check_views_timing.tcl \
-	    --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEF) --sdc $(VIEWS_SDC) --report $(SIGNOFF_DIR)/report.json \
+	    --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEF) --sdc $(VIEWS_SDC) --report $(HANDOFF_SIGNOFF)/report.json \
 	    --tolerance-ps $(VIEWS_TOLERANCE_PS) --log $(VIEWS_CHECK_DIR)/timing.log
 
 check-views-gds:
@@ -103,7 +122,7 @@ check-views-faults:
 	    && { echo "not failed: GDS against a moved pin"; status=1; }; \
 	grep -F 'pin $(MOVED_PIN): no GDS pin shape' $(FAULT_DIR)/gds.log \
 	    || { echo "the GDS check did not fail on the moved pin, see $(FAULT_DIR)/gds.log"; status=1; }; \
-	$(MAKE) --no-print-directory check-views-timing VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef \
+	$(MAKE) --no-print-directory check-views-timing VIEWS_SPEF=$(HANDOFF_LAYOUT)/6_final.spef \
 	    VIEWS_CHECK_DIR=$(FAULT_DIR) > $(FAULT_DIR)/timing.log 2>&1 \
 	    && { echo "not failed: timing with the flow's SPEF"; status=1; }; \
 	grep '^VIEWS TIMING FAIL: setup slack' $(FAULT_DIR)/timing.log \
@@ -115,7 +134,18 @@ check-views-faults:
 # Worst setup path of each port interface on the final netlist at SS, for the run record
 report-ports:
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	PORTS_NETLIST=$(RESULTS_DIR)/6_final.v PORTS_SDC=$(RESULTS_DIR)/6_final_func.sdc \
+	PORTS_NETLIST=$(HANDOFF_LAYOUT)/6_final.v PORTS_SDC=$(HANDOFF_LAYOUT)/6_final_func.sdc \
 	    PORTS_SPEF=$(call SIGNOFF_SPEF,SS) $(PNR) flow/report_ports.tcl > $(VIEWS_CHECK_DIR)/ports.log 2>&1 \
 	    || { tail -20 $(VIEWS_CHECK_DIR)/ports.log; exit 1; }
 	grep '^PORT PATH' $(VIEWS_CHECK_DIR)/ports.log
+
+# Worst arcs of each port interface in the Liberty views of both releases' hand-off folders, for
+# the integration notes; PORT_TIMING_DOC=doc/integration.rst writes the table there
+PORT_TIMING_BEFORE ?= $(RESULTS_DIR)/handoff
+PORT_TIMING_AFTER ?= $(ECO_RESULTS)/handoff
+
+port-timing:
+	python3 scripts/port_timing.py --names 1.0 1.1 \
+	    --before $(foreach corner,$(VIEW_CORNERS),$(PORT_TIMING_BEFORE)/$(DESIGN_NAME)_$(corner).lib) \
+	    --after $(foreach corner,$(VIEW_CORNERS),$(PORT_TIMING_AFTER)/$(DESIGN_NAME)_$(corner).lib) \
+	    $(if $(PORT_TIMING_DOC),--doc $(PORT_TIMING_DOC))

@@ -20,7 +20,9 @@ netlist by ``python3 scripts/pin_table.py --def DEF --netlist NETLIST
 --layout "layout of commit ..." --doc doc/integration.rst``, which rewrites
 only the parts between the ``generated`` comments. The clock, IR drop and
 power tables are typed in from the sign-off's reports and the project's own
-clock tree report on the same layout.
+clock tree report on the same layout. Release 1.1 keeps the outline, pins,
+supply and budgets of release 1.0, and section Release 1.1 says what changes
+for the top.
 
 Outline
 -------
@@ -740,8 +742,11 @@ power is left out.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database and collects them
-in one folder.
+``make handoff`` builds the views of release 1.1 from the ECO's final
+database, with the parasitics of its sign-off and its own power runs, and
+collects them in build/eco1/flow/handoff. ``make handoff RELEASE=1.0`` does
+the same for release 1.0 from the database of the 1.0 stages, in
+build/flow/handoff.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -769,11 +774,73 @@ in one folder.
      - The constraints of the functional and the scan shift mode as the
        final stage writes them.
    * - power reports
-     - The idle, two-stream and full-load reports of section Power, each with
-       a summary of whole-block and standard-cell figures.
+     - The idle, two-stream and full-load reports of section Power. Each
+       summary leads with the two figures that the specification judges, the
+       whole block with the RAMs at their Liberty power and the standard
+       cells, with their shares of full load, and gives the sign-off's total
+       and its 28 mW static-drop allowance beside them.
    * - manifest
-     - The commit that the views were built from, and each file's size and
-       checksum.
+     - The release and the commit that the views were built from, and each
+       file's size and checksum.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the Gram saturation event to release 1.0 as a functional
+ECO on the 1.0 routed database (LDL preprocessor specification, section
+Release 1.1 as an ECO). No pin, port or budget changes. The outline, the pins
+with their layers and positions, the supply straps, the clocks, the port
+budgets and the IR split are those of the sections above, so the top keeps
+its floorplan, wiring and constraints. The ECO's sign-off holds the ports,
+the pins, their order and the outline to those of the 1.0 database.
+
+The top sees the change in the registers (LDL preprocessor interface, section
+Registers):
+
+.. list-table:: Register changes in release 1.1
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - ID
+     - 0x4C444C01
+     - 0x4C444C02
+   * - INT_STATUS[4]
+     - reads 0, ignores writes
+     - gram_saturated, write 1 to clear, like bits 0 to 3
+   * - INT_ENABLE[4]
+     - reads 0, ignores writes
+     - enable of INT_STATUS[4], reset 0
+   * - ahb_irq
+     - any bit of INT_STATUS[3:0] & INT_ENABLE[3:0]
+     - any bit of INT_STATUS[4:0] & INT_ENABLE[4:0]
+
+INT_STATUS[4] is set when a tone's Gram set holds a word at 0x7FFF or
+0x8000, which tells firmware that the packet's shift was too small. Because
+INT_ENABLE resets to 0, ahb_irq behaves as in release 1.0 until firmware sets
+INT_ENABLE[4]. The bit is set whether it is enabled or not, so firmware that
+compares the whole of INT_STATUS must mask bit 4 or clear it.
+
+The five new flops join scan chains near them. The 16 chains and their ports
+stay, but the length of a chain, and whether it inverts, can differ from the
+table in section Scan chains, which is that of release 1.0. Test patterns for
+release 1.1 must therefore come from its own netlist, and ``pin_table.py``
+with the ECO's DEF and netlist prints its chain table.
+
+The Liberty views of both releases are compared below by interface. For each
+port interface and corner the table gives the worst setup and hold
+constraint at the inputs, the latest and earliest clock to output at the
+outputs and the delay from fabric_rst_n to ahb_hreadyout. The arcs are taken
+at 0 ps transitions at the pins and 10 fF on every output, the load of the
+block's constraints, and count from the clock edge at the block's clock pin. ``make port-timing PORT_TIMING_DOC=doc/integration.rst``
+writes the table from the Liberty views in the hand-off folders of both
+releases (``scripts/port_timing.py``), and without PORT_TIMING_DOC it prints
+each corner with the port that sets each figure.
+
+.. generated port timing begin
+
+.. generated port timing end
 
 Estimates
 ---------

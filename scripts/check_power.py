@@ -137,6 +137,21 @@ def read_report(path, bench_run):
     return figures, report["inputs"]
 
 
+def shares(results):
+    """Standard-cell and whole-block power of each run as a percentage of the full-load run's."""
+    full = results["full_load"]
+    if full["cell_power_mw"] <= 0 or full["block_power_mw"] <= 0:
+        raise PowerError(f"full-load power is {full['cell_power_mw']} mW of standard cells")
+    return {folder: (100.0 * figures["cell_power_mw"] / full["cell_power_mw"],
+                     100.0 * figures["block_power_mw"] / full["block_power_mw"])
+            for folder, figures in results.items()}
+
+
+def share_summary(run_shares):
+    return (f"idle {run_shares['idle'][0]:.1f}% (standard cells), two-stream {run_shares['two_stream'][0]:.1f}% "
+            f"(standard cells) and {run_shares['two_stream'][1]:.1f}% (whole block) of full load")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default=CONFIG)
@@ -161,9 +176,7 @@ def main():
                           if inputs[folder].get(name) != reference.get(name)})
         if changed:
             raise PowerError(f"the runs read different inputs: {', '.join(changed)}")
-        full = results["full_load"]
-        if full["cell_power_mw"] <= 0 or full["block_power_mw"] <= 0:
-            raise PowerError(f"full-load power is {full['cell_power_mw']} mW of standard cells")
+        run_shares = shares(results)
     except PowerError as error:
         print(f"POWER FIGURES FAIL: {error}")
         return 1
@@ -173,12 +186,9 @@ def main():
     print(f"{'run':11s} {'sign-off':>9s} {'allowance':>9s} {'block':>8s} {'RAMs':>8s} {'cells':>8s} "
           f"{'leak RAM':>8s} {'leak std':>8s} {'clock':>8s} {'std share':>9s} {'block share':>11s}")
     failed = []
-    shares = {}
     for folder, bench_run, cell_limit, block_limit in RUNS:
         figures = results[folder]
-        cell_share = 100.0 * figures["cell_power_mw"] / full["cell_power_mw"]
-        block_share = 100.0 * figures["block_power_mw"] / full["block_power_mw"]
-        shares[folder] = (cell_share, block_share)
+        cell_share, block_share = run_shares[folder]
         print(f"{folder:11s} {figures['power_mw']:9.3f} {figures['allowance_mw']:9.3f} "
               f"{figures['block_power_mw']:8.3f} {figures['ram_power_mw']:8.3f} {figures['cell_power_mw']:8.3f} "
               f"{figures['ram_leakage_mw']:8.3f} {figures['cell_leakage_mw']:8.3f} {figures['clock_power_mw']:8.3f} "
@@ -188,12 +198,10 @@ def main():
         if block_limit is not None and block_share > block_limit:
             failed.append(f"{folder} {block_share:.1f}% of the whole block over {block_limit:.0f}%")
 
-    summary = (f"idle {shares['idle'][0]:.1f}% (standard cells), two-stream {shares['two_stream'][0]:.1f}% "
-               f"(standard cells) and {shares['two_stream'][1]:.1f}% (whole block) of full load")
     if failed:
         print(f"POWER FIGURES FAIL: {'; '.join(failed)}")
         return 1
-    print(f"POWER FIGURES PASS: {summary}")
+    print(f"POWER FIGURES PASS: {share_summary(run_shares)}")
     return 0
 
 

@@ -15,6 +15,9 @@ CHECKS = [
     ("equivalence of the placed netlist", ["make", "equivalence-placed"]),
     ("sign-off early on the placed DEF", ["make", "signoff-early"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
+    ("release 1.1 model tests on the patched copy", ["make", "eco1-model-tests"]),
+    ("release 1.1 vectors current", ["make", "eco1-check-generated"]),
+    ("release 1.1 sign-off lock, design, bench, mutants", ["make", "eco1-signoff-bench"]),
 ]
 
 

@@ -3,13 +3,17 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
-POWER_RUNS = ["full_load", "two_stream", "idle"]
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from check_power import RUNS as POWER_RUNS, PowerError, figure as power_figure, \
+    read_report as read_power_report, share_summary, shares  # noqa: E402
 
 
 class HandoffError(Exception):
@@ -40,10 +44,14 @@ def check_layout(report_path, layout_path):
     inputs = report.get("inputs")
     if not isinstance(inputs, dict):
         raise HandoffError(f"{report_path} lists no inputs")
+    # An ECO's report also lists the start database, under the same file name, so an input at
+    # the layout's own path comes first.
     name = Path(layout_path).name
-    hashes = [value for key, value in inputs.items() if Path(key).name == name]
+    named = {key: value for key, value in inputs.items() if Path(key).name == name}
+    hashes = [value for key, value in named.items() if os.path.normpath(key) == os.path.normpath(layout_path)]
+    hashes = hashes or list(named.values())
     if len(hashes) != 1:
-        raise HandoffError(f"{report_path} lists {len(hashes)} inputs named {name}")
+        raise HandoffError(f"{report_path} lists {len(hashes)} inputs named {name}, and none at {layout_path}")
     if hashes[0] != sha256(layout_path):
         raise HandoffError(f"{report_path} was made on another {name} than {layout_path}")
     return report
@@ -77,38 +85,56 @@ def empty_cells(gds_path):
                             if layout.cell(index).bbox().empty())
 
 
-def power_summary(run, report):
-    """Whole-block and standard-cell figures of one sign-off power run."""
-    power = report.get("checks", {}).get("power")
-    if power is None:
-        raise HandoffError(f"the power run {run} has no power check")
-    figures = report.get("figures", {})
-    names = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
-             "leakage_power_mw", "workload_ns"]
-    missing = [name for name in names if not isinstance(figures.get(name), (int, float))]
-    if missing:
-        raise HandoffError(f"the power run {run} lacks {', '.join(missing)}")
+def power_figures(run, bench_run, report_path):
+    """Figures of one power run with the RAMs at their Liberty power, as the power figures check reads them."""
+    try:
+        return read_power_report(report_path, bench_run)[0]
+    except PowerError as error:
+        raise HandoffError(f"the power run {run}: {error}")
+
+
+def power_summary(run, report, figures, run_shares, limits):
+    """The figures that the specification judges, the sign-off's total beside them, then the split."""
+    power = report["checks"]["power"]
+    try:
+        extra = {name: power_figure(power, report, name)
+                 for name in ["sequential_power_mw", "combinational_power_mw", "workload_ns"]}
+    except PowerError as error:
+        raise HandoffError(f"the power run {run}: {error}")
     texts = [item.get("text", "") for item in power.get("items", [])]
     total_text = next((text for text in texts if " mW on the run " in text), None)
     if total_text is None:
         raise HandoffError(f"the power run {run} does not name its bench run")
-    cells = figures["power_mw"] - figures["macro_power_mw"]
+
+    cell_share, block_share = run_shares[run]
+    cell_limit, block_limit = limits
     lines = [
         f"Power run {run}: {total_text}",
         f"Sign-off {report.get('version')}, power check {power.get('status')}",
         "",
-        f"{'whole block':28s} {figures['power_mw']:10.3f} mW",
-        f"{'  macros':28s} {figures['macro_power_mw']:10.3f} mW",
-        f"{'  standard cells':28s} {cells:10.3f} mW",
-        f"{'    clock network':28s} {figures['clock_power_mw']:10.3f} mW",
-        f"{'    sequential':28s} {figures['sequential_power_mw']:10.3f} mW",
-        f"{'    combinational':28s} {figures['combinational_power_mw']:10.3f} mW",
-        f"{'leakage of the whole block':28s} {figures['leakage_power_mw']:10.3f} mW",
-        f"{'bench run length':28s} {figures['workload_ns']:10.1f} ns",
+        f"{'':34s} {'mW':>9s}  {'of full load':>12s}  limit",
+        f"{'whole block':34s} {figures['block_power_mw']:9.3f}  {block_share:11.1f}%  "
+        + ("" if block_limit is None else f"at most {block_limit:.0f}%"),
+        f"{'standard cells':34s} {figures['cell_power_mw']:9.3f}  {cell_share:11.1f}%  "
+        + ("" if cell_limit is None else f"at most {cell_limit:.0f}%"),
+        f"{'sign-off total':34s} {figures['power_mw']:9.3f}",
+        f"{'  of which static-drop allowance':34s} {figures['allowance_mw']:9.3f}",
+        "",
+        f"{'RAMs at Liberty power':34s} {figures['ram_power_mw']:9.3f}",
+        f"{'  leakage':34s} {figures['ram_leakage_mw']:9.3f}",
+        f"{'standard cells':34s} {figures['cell_power_mw']:9.3f}",
+        f"{'  clock network':34s} {figures['clock_power_mw']:9.3f}",
+        f"{'  sequential':34s} {extra['sequential_power_mw']:9.3f}",
+        f"{'  combinational':34s} {extra['combinational_power_mw']:9.3f}",
+        f"{'  leakage':34s} {figures['cell_leakage_mw']:9.3f}",
+        f"{'bench run length':34s} {extra['workload_ns']:9.1f} ns",
+        "",
+        "Whole block is the standard cells plus the RAMs at their Liberty power. The sign-off's total also",
+        "holds the static-drop allowance of the limits (power.macro_mw), which is the same in every run.",
         "",
     ]
     lines += [f"Note: {note}" for note in power.get("notes", [])]
-    return "\n".join(lines) + "\n", cells
+    return "\n".join(line.rstrip() for line in lines) + "\n"
 
 
 def source_state():
@@ -132,7 +158,13 @@ def collect(args):
 
     signoff_report = check_layout(signoff / "report.json", layout_def)
     check_layout(signoff / "report.json", results / "6_final.gds")
-    power_reports = {run: check_layout(power / run / "report.json", layout_def) for run in POWER_RUNS}
+    power_reports = {run: check_layout(power / run / "report.json", layout_def) for run, *_ in POWER_RUNS}
+    power_results = {run: power_figures(run, bench_run, power / run / "report.json")
+                     for run, bench_run, *_ in POWER_RUNS}
+    try:
+        run_shares = shares(power_results)
+    except PowerError as error:
+        raise HandoffError(str(error))
 
     if out.exists():
         shutil.rmtree(out)
@@ -158,13 +190,8 @@ def collect(args):
         copy(results / f"6_final_{mode}.sdc", out / f"{design}_{mode}.sdc", entries, f"constraints, {mode} mode")
 
     # Power
-    full_cells = None
-    shares = {}
-    for run in POWER_RUNS:
-        text, cells = power_summary(run, power_reports[run])
-        if run == "full_load":
-            full_cells = cells
-        shares[run] = cells
+    for run, _, cell_limit, block_limit in POWER_RUNS:
+        text = power_summary(run, power_reports[run], power_results[run], run_shares, (cell_limit, block_limit))
         write_text(out / "power" / run / "summary.txt", text, entries, f"power summary, {run}")
         copy(power / run / "report.json", out / "power" / run / "report.json", entries, f"sign-off power report, {run}")
         copy(power / f"{run}.log", out / "power" / run / "signoff.log", entries, f"sign-off power log, {run}")
@@ -185,6 +212,7 @@ def collect(args):
     lines = [
         f"Hand-off views of {design}",
         "",
+        f"Release: {args.release}",
         f"Commit: {commit} ({state})",
         f"Layout: {layout_def} (sha256 {sha256(layout_def)})",
         f"Sign-off report: {signoff / 'report.json'}, version {signoff_report.get('version')}, "
@@ -194,8 +222,8 @@ def collect(args):
         "Parasitics: the sign-off's extraction at each corner, "
         + ("equal at every corner, since the kit has one set of extraction rules." if len(spef_hashes) == 1
            else "different at each corner."),
-        "Power: standard-cell power against full load, "
-        + ", ".join(f"{run} {100 * shares[run] / full_cells:.1f}%" for run in POWER_RUNS if run != "full_load"),
+        f"Power: {share_summary(run_shares)}, with the RAMs at their Liberty power; the sign-off's totals "
+        f"also hold {power_results['full_load']['allowance_mw']:.1f} mW of static-drop allowance.",
         "",
         f"{'sha256':64s}  {'bytes':>11s}  file",
     ]
@@ -219,6 +247,7 @@ def main():
     match.add_argument("--report", required=True)
     gather = commands.add_parser("collect")
     gather.add_argument("--design", required=True)
+    gather.add_argument("--release", required=True)
     gather.add_argument("--results", required=True)
     gather.add_argument("--views", required=True)
     gather.add_argument("--signoff", required=True)

@@ -109,8 +109,9 @@ of 123.390 um and prints the height that 54% would ask for (the same).
     make ci          # the landing checks, as CI runs them (about 8 minutes)
     make place       # synthesis and layout through placement
     make signoff     # every stage to GDS, then the sign-off and the own checks
-    make handoff     # the hand-off folder, after make signoff (see below)
+    make handoff     # the hand-off folder of release 1.1, after make signoff (see below)
     make check-views # read-back checks of the hand-off views
+    make port-timing # port arcs of the 1.0 and 1.1 Liberty views side by side
 
 `make signoff` takes about 20 minutes of layout (the leakage stage is 12 of
 them), 25 of sign-off and 12 of own checks on 8 threads.
@@ -118,16 +119,20 @@ them), 25 of sign-off and 12 of own checks on 8 threads.
 `SIGNOFF_FLAGS=--release` applies the release bars.
 
 `make handoff` runs after `make signoff`, whose parasitics and power runs it
-takes, and fills `build/flow/handoff/` with the GDS (kit cells merged, the
-RAMs left without layout as the kit ships them), the abstract LEF (notch free
-on every layer, L outline as an OVERLAP polygon, supply pins on M7 and nothing
-on M8 or M9), Liberty at SS, TT and FF, the final netlist and a copy with
-supply pins, the SPEF of each corner, the SDC of each mode, the power reports
-of the idle, two-stream and full-load runs, and a manifest with each file's
-commit and checksum. `make check-views` reads the abstract and the SS view in
-a trial top with a kit RAM in the notch, times the netlist with the SPEF and
-SDC against the sign-off's setup slack, and compares the GDS's outline and
-pins with the abstract.
+takes. It builds release 1.1 from the ECO's database into
+`build/eco1/flow/handoff/`, and `make handoff RELEASE=1.0` builds release 1.0
+into `build/flow/handoff/` (the read-back checks take RELEASE too). Each
+folder holds the GDS (kit cells merged, the RAMs left without layout as the
+kit ships them), the abstract LEF (notch free on every layer, L outline as an
+OVERLAP polygon, supply pins on M7 and nothing on M8 or M9), Liberty at SS, TT
+and FF, the final netlist and a copy with supply pins, the SPEF of each
+corner, the SDC of each mode, the power reports of the idle, two-stream and
+full-load runs, which lead with the whole block (RAMs at their Liberty power)
+and the standard cells, and a manifest with the release, the commit and each
+file's checksum. `make check-views` reads the abstract and the SS view in a
+trial top with a kit RAM in the notch, times the netlist with the SPEF and SDC
+against the sign-off's setup slack, and compares the GDS's outline and pins
+with the abstract.
 
 The landing checks run the model and script tests, compare generated files
 with their generators, run the sign-off command's lock, design, bench and
