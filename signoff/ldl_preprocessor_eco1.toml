@@ -61,3 +61,19 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1200
+
+# Faults of this configuration
+# The batch gate's enable on its 1.0 logic (design review DR-14), which the saturation run's
+# first packet after a reset catches
+[[fault]]
+name = "batch_gate_enable_1_0"
+patch = "tests/faults/batch_gate_enable.patch"
+fails = "bench:run/test=saturation"
+
+# The compare without its 0x8000 bound, which no bench input can show; the comparison of the
+# layout's netlist with the RTL finds it
+[[fault]]
+name = "saturation_compare_bound"
+patch = "tests/faults/saturation_compare_bound.patch"
+fails = "rtl"
+release = true
