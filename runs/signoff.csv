@@ -16,3 +16,20 @@ ldl_preprocessor,setup_slack_ns,0.02393
 ldl_preprocessor,synth_cells,49755
 ldl_preprocessor,timed_endpoints,38506
 ldl_preprocessor,wire_length_um,366926
+ldl_preprocessor_eco1,bench_eighth_cycles,17041
+ldl_preprocessor_eco1,bench_tone_interval_cycles,32
+ldl_preprocessor_eco1,bench_window_end_ns,18272
+ldl_preprocessor_eco1,bench_window_start_ns,66
+ldl_preprocessor_eco1,cell_area_um2,8342.31
+ldl_preprocessor_eco1,core_area_um2,29655.3
+ldl_preprocessor_eco1,die_area_um2,30450.2
+ldl_preprocessor_eco1,excepted_endpoints,452
+ldl_preprocessor_eco1,exceptions,16
+ldl_preprocessor_eco1,hold_slack_ns,0.009473
+ldl_preprocessor_eco1,max_delays_ns,13.5417
+ldl_preprocessor_eco1,period_ns,1.04167
+ldl_preprocessor_eco1,power_mw,46.4662
+ldl_preprocessor_eco1,setup_slack_ns,0.024123
+ldl_preprocessor_eco1,synth_cells,50060
+ldl_preprocessor_eco1,timed_endpoints,38526
+ldl_preprocessor_eco1,wire_length_um,370329
