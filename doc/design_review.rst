@@ -304,9 +304,10 @@ was worked through that plan, and the plan was fixed for each.
      - No mask. The event is any of the sixteen written words at a bound, and
        the specification gives the monotonic argument (section Gram
        saturation event).
-     - bench run ``saturation`` of release 1.1 (n = 1 and N = 2\ :sup:`24` - 1,
-       event at shift 0 and none at shift 7) and the model tests of the event.
-       Not run yet.
+     - bench run ``saturation`` of release 1.1 (packets 3 and 4 of the
+       ``saturation`` case, n = 1 and N = 2\ :sup:`24` - 1, event at shift 0
+       and none at shift 7) and the model test
+       ``test_saturation_noise_alone``. Both pass on the patched copy.
    * - DR-14
      - The new batch bit sits behind the batch gate, whose enable is
        batch_start, and INT_STATUS[4] behind the INT_STATUS gate, whose enable
@@ -325,7 +326,9 @@ was worked through that plan, and the plan was fixed for each.
        the ECO netlist, the case of bench run ``saturation`` in which the
        saturation event is the only event in its batch, and a planted fault of
        the ECO's sign-off that leaves the batch gate's enable on its 1.0 logic.
-       Not run yet.
+       The ECO's patch takes both enables as endpoints, and the sign-off of
+       ldl_preprocessor_eco1 passes equiv, gatesim and bench, and its faults
+       check catches the planted fault in that run (run record Release 1.1).
    * - DR-15
      - The plan took the flag from the sum registers, which needs 28 clamp
        compares over 384 sum bits behind the eight-way shift select, none of
@@ -341,4 +344,5 @@ was worked through that plan, and the plan was fixed for each.
        cells added and at most 1,200 nets rerouted.
      - goals of the ECO's sign-off configuration (ldl_preprocessor_eco1) on
        cells added, cells moved and nets rerouted, with the targets of the
-       specification (section ECO targets). Not run yet.
+       specification (section ECO targets). They pass with 302 cells added,
+       0 moved and 1,114 nets rerouted (run record Release 1.1).

@@ -108,3 +108,12 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,318
+   * - Release 1.1: the Gram saturation ECO
+     - a667fb8 (ECO scripts of 32c48c7)
+     - ECO on the 1.0 database to GDS, make eco1-signoff with --record
+     - +24.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,342
