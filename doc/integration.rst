@@ -840,7 +840,254 @@ each corner with the port that sets each figure.
 
 .. generated port timing begin
 
+.. list-table:: Worst arcs at the ports in the Liberty views of release 1.0 (commit 3c6b14f, dirty, 1 files changed or new) and release 1.1 (commit 9b862c4, dirty, 2 files changed or new), in ps, with 0 ps transitions at the pins and 10 fF on every output
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Related pin
+     - SS 1.0
+     - SS 1.1
+     - TT 1.0
+     - TT 1.1
+     - FF 1.0
+     - FF 1.1
+   * - ahb\_ inputs
+     - setup
+     - fabric_clk
+     - 459.2
+     - 431.4
+     - 296.7
+     - 277.6
+     - 210.8
+     - 197.5
+   * - ahb\_ inputs
+     - hold
+     - fabric_clk
+     - 24.4
+     - 21.6
+     - 25.4
+     - 23.1
+     - 22.8
+     - 22.9
+   * - core_rst_n input
+     - setup
+     - core_clk
+     - 38.8
+     - 42.0
+     - 9.4
+     - 11.5
+     - -6.5
+     - -4.9
+   * - core_rst_n input
+     - setup
+     - fabric_clk
+     - -58.6
+     - -58.9
+     - -42.4
+     - -42.6
+     - -33.9
+     - -34.0
+   * - est\_ inputs
+     - setup
+     - core_clk
+     - 48.7
+     - 48.7
+     - 21.9
+     - 21.9
+     - 8.9
+     - 8.9
+   * - est\_ inputs
+     - hold
+     - core_clk
+     - 149.1
+     - 149.1
+     - 116.9
+     - 116.9
+     - 102.5
+     - 102.6
+   * - fabric_rst_n input
+     - setup
+     - fabric_clk
+     - 40.6
+     - 40.4
+     - 22.2
+     - 22.0
+     - 13.1
+     - 12.9
+   * - fac_ready input
+     - setup
+     - core_clk
+     - 158.2
+     - 158.2
+     - 86.6
+     - 86.6
+     - 52.8
+     - 52.8
+   * - fac_ready input
+     - hold
+     - core_clk
+     - 88.4
+     - 88.4
+     - 82.6
+     - 82.6
+     - 79.3
+     - 79.3
+   * - scan\_ inputs
+     - setup
+     - core_clk
+     - -5.9
+     - -0.4
+     - -21.4
+     - -18.0
+     - -30.9
+     - -28.1
+   * - scan\_ inputs
+     - setup
+     - fabric_clk
+     - 53.9
+     - 54.1
+     - 30.7
+     - 30.8
+     - 15.9
+     - 16.0
+   * - scan\_ inputs
+     - hold
+     - core_clk
+     - 146.0
+     - 146.2
+     - 116.0
+     - 116.2
+     - 100.1
+     - 100.2
+   * - scan\_ inputs
+     - hold
+     - fabric_clk
+     - 1.6
+     - 1.6
+     - 10.8
+     - 10.7
+     - 16.5
+     - 16.5
+   * - ahb\_ outputs
+     - clock to output, late
+     - fabric_clk
+     - 342.2
+     - 387.3
+     - 230.1
+     - 257.6
+     - 168.4
+     - 186.5
+   * - ahb\_ outputs
+     - clock to output, early
+     - fabric_clk
+     - 231.0
+     - 231.1
+     - 159.8
+     - 159.9
+     - 119.3
+     - 119.4
+   * - ahb\_ outputs
+     - through, late
+     - fabric_rst_n
+     - 129.0
+     - 129.6
+     - 85.6
+     - 86.0
+     - 61.5
+     - 61.8
+   * - ahb\_ outputs
+     - through, early
+     - fabric_rst_n
+     - 120.0
+     - 120.0
+     - 79.8
+     - 79.8
+     - 57.7
+     - 57.7
+   * - est_ready output
+     - clock to output, late
+     - core_clk
+     - 495.9
+     - 495.9
+     - 346.5
+     - 346.5
+     - 262.4
+     - 262.4
+   * - est_ready output
+     - clock to output, early
+     - core_clk
+     - 417.5
+     - 417.5
+     - 295.8
+     - 295.8
+     - 226.6
+     - 226.6
+   * - fac\_ outputs
+     - clock to output, late
+     - core_clk
+     - 581.6
+     - 581.6
+     - 403.6
+     - 403.6
+     - 305.1
+     - 305.1
+   * - fac\_ outputs
+     - clock to output, early
+     - core_clk
+     - 365.7
+     - 365.7
+     - 262.5
+     - 262.5
+     - 204.7
+     - 204.7
+   * - scan\_ outputs
+     - clock to output, late
+     - core_clk
+     - 472.0
+     - 508.1
+     - 331.0
+     - 360.5
+     - 257.0
+     - 274.6
+   * - scan\_ outputs
+     - clock to output, late
+     - fabric_clk
+     - 300.8
+     - 320.7
+     - 207.5
+     - 219.0
+     - 155.4
+     - 161.4
+   * - scan\_ outputs
+     - clock to output, early
+     - core_clk
+     - 336.3
+     - 336.3
+     - 247.6
+     - 247.6
+     - 196.9
+     - 196.9
+   * - scan\_ outputs
+     - clock to output, early
+     - fabric_clk
+     - 280.8
+     - 309.2
+     - 194.5
+     - 211.8
+     - 145.8
+     - 156.3
+
 .. generated port timing end
+
+Three groups of arcs move. ahb_hreadyout's clock to output is 45 ps later at
+SS (387 ps against 342 ps), because the resets of the two new register bits
+load the output of the fabric reset's synchronizer, which also drives
+ahb_hreadyout. The AHB inputs need 28 ps less setup at SS, since their
+latest path now runs through the ECO's decode of bit 4. The scan outputs of
+the chains that gained flops (chains 0, 10 and 15) come up to 36 ps later.
+Every arc stays inside the port budgets of section Port budgets, which
+the sign-off of release 1.1 checks at the block's ports.
 
 Estimates
 ---------

@@ -15,6 +15,17 @@ left to the channel estimator's SRAM stack.
 
 ## Status
 
+**Release 1.1 is in progress: the Gram saturation event (INT_STATUS[4]) as
+a functional ECO on the 1.0 database.** The patches are in `eco/`, and
+`make eco1` applies them to a copy of the sources, synthesizes it and runs the
+ECO stages on the 1.0 database. On that layout, `make eco1-signoff
+SIGNOFF_FLAGS=--record` from the working tree at commit a667fb8 gave SIGNOFF
+PASS for ldl_preprocessor_eco1 (30 checks pass; 302 cells added, none moved,
+1,114 nets rerouted; setup +24.1 ps, hold +9.5 ps), and every own check passed
+on the ECO database (run record Release 1.1: the Gram saturation ECO). The
+clean-checkout release run of both configurations has not been made yet.
+`make signoff` still rebuilds and signs off release 1.0 first.
+
 **Release 1.0 is commit 48cd9a1, and it is signed off.** `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
 stage to GDS and gave **SIGNOFF PASS** with the release bars (29 checks
