@@ -95,6 +95,12 @@ ECO stages and figures
      - 0 and 0
      - ``5_route.json``, ``5_eco.json``
 
+The import of the final scripts touched 920 nets, two more than the 918 that
+the specification counted for the targets, because the new loads of input
+ports moved behind the port buffers (section What failed on the way). The
+other 194 rerouted nets belong to the repair's buffers and to the router's
+neighbours, within the allowance of 282.
+
 The import puts the new flops into the nearest chain ends of their clock:
 batch_saturation and saturation_pending at the end of chain 0, gram_saturated
 at the end of chain 10, and int_enable[4] and int_status[4] at the end of
