@@ -840,7 +840,7 @@ each corner with the port that sets each figure.
 
 .. generated port timing begin
 
-.. list-table:: Worst arcs at the ports in the Liberty views of release 1.0 (commit 3c6b14f, dirty, 1 files changed or new) and release 1.1 (commit 9b862c4, dirty, 2 files changed or new), in ps, with 0 ps transitions at the pins and 10 fF on every output
+.. list-table:: Worst arcs at the ports in the Liberty views of release 1.0 (commit 231decf, clean) and release 1.1 (commit 231decf, clean), in ps, with 0 ps transitions at the pins and 10 fF on every output
    :header-rows: 1
 
    * - Ports

@@ -1,12 +1,113 @@
+Releases
+========
+
+Each release of the LDL preprocessor is one commit, signed off from a clean
+checkout of it. The latest comes first.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 231decf. It adds the Gram saturation event to release
+1.0: INT_STATUS[4] (gram_saturated) with its enable INT_ENABLE[4], ahb_irq
+including it, and ID 0x4C444C02 (LDL preprocessor interface, section
+Registers). It was built as a functional ECO on the routed database of
+release 1.0, so the outline, pins, ports, budgets and every start cell's place
+are those of 1.0.
+
+Contents
+~~~~~~~~
+
+The commit holds release 1.0 unchanged, so make still rebuilds and signs off
+the 1.0 database, and adds the change beside it:
+
+* the patches in eco/ to the RTL, the model, the testbench with its two new
+  runs (``saturation`` and ``saturation_resets``) and the vectors, which make
+  applies to a copy of the sources under build/eco1/tree;
+* the ECO stages (eco.mk and flow/eco_import.tcl, flow/eco_place.tcl,
+  flow/eco_route.tcl, with the repair and final steps of 1.0) and the patch
+  finder scripts/eco_patch.py;
+* the sign-off configuration ldl_preprocessor_eco1, with its [frozen] table
+  on the 1.0 database, the ECO's goals and two planted faults;
+* the hand-off of release 1.1 from the ECO database (``make handoff``), whose
+  views are those of the table under release 1.0, with power reports that
+  lead with the whole block and the standard cells.
+
+What was run on it
+~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 231decf, with an empty build folder and the locked
+limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release``. It synthesized
+both sources, rebuilt the 1.0 database (byte for byte the working tree's),
+ran the ECO on it (also byte for byte), then signed off both configurations
+with the release bars and ran the own checks on both databases:
+
+::
+
+   SIGNOFF PASS ldl_preprocessor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 172 s
+   PASS  equiv        6 of 6 items passed, 336 s
+   PASS  gatesim      24 of 24 items passed, 969 s
+   PASS  rtl          7 of 7 items passed, 1140 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 228 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ldl_preprocessor_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+On the ECO database and the patched sources, the own checks gave:
+
+::
+
+   IR SHARE PASS
+   SCAN FLUSH PASS: 16 chains, 8761 scan flops, 700 shift cycles at 100 MHz
+   SLVT SHARE PASS: 2.11% of 56458 cells, limit 35%
+   CLOCK GATING PASS: 97.69% of 8769 flops behind a clock gate, at least 90% required
+   XCHECK PASS
+   POWER FIGURES PASS: idle 11.9% (standard cells), two-stream 30.0% (standard cells) and 38.1% (whole block) of full load
+   CLOCK TREE PASS: 2 clocks with a built tree in build/eco1/flow/6_final.odb, slow corner
+
+The own checks on the 1.0 database gave the figures of release 1.0 below.
+The floorplan check and the clock tree report at every corner passed on both
+databases, and ``make signoff`` exited 0. In the same checkout
+``make handoff`` built the 21 files of the release 1.1 hand-off (manifest:
+release 1.1, commit 231decf, clean), and its read-back checks passed:
+
+::
+
+   HANDOFF PASS: 21 files in build/eco1/flow/handoff
+   TRIAL TOP PASS: fakeram7_64x256 in the notch, 10 nets routed to the est_ pins without violations
+   VIEWS TIMING PASS: -0.234 ps from the sign-off's setup slack at SS, same endpoint
+   VIEWS GDS PASS: outline, 597 pin shapes and 508 labels agree; the notch is empty
+   VIEWS FAULTS PASS: every check failed its broken input
+
+``make handoff RELEASE=1.0`` built the release 1.0 views in the same
+checkout, and ``make port-timing`` compared the two releases' Liberty views.
+
+The main figures of release 1.1 are setup +24.1 ps (func, SS) and +3.36 ns
+(shift), hold +25.2 ps (SS) and +9.5 ps (FF), 302 cells added with no start
+cell moved and 1,114 nets rerouted, and the same static drop and power shares
+as release 1.0. The run record Release 1.1: the Gram saturation ECO has the
+cone, the stage figures, the timing of both releases and the worst paths
+through the new logic. The integration notes (section Release 1.1) give the
+port arcs of both releases' Liberty views.
+
+Limits of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 hold. Some mutants of the new compare cannot be caught
+by any input, because an off-diagonal Gram word at 0x8000 always comes with a
+diagonal word at 0x7FFF, and none was drawn by the sign-off (README, section
+Status). The planted fault that drops the 0x8000 bound is caught by the
+sign-off's rtl check.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the LDL preprocessor is commit 48cd9a1 (tag ``v1.0``). It is
 the full-size block at LANES = 4, hardened flat on ASAP7 at 960 MHz inside
 the L-shaped outline that was fixed at RTL freeze, and it is signed off.
 
 Contents
---------
+~~~~~~~~
 
 The commit holds the RTL and its testbench, the bit-exact model and the
 vectors it writes, the constraints of the func and shift modes, the
@@ -43,7 +144,7 @@ views for the top from that commit:
      - MANIFEST.txt
 
 What was run on it
-------------------
+~~~~~~~~~~~~~~~~~~
 
 A fresh clone of commit 48cd9a1, with an empty build folder and the locked
 limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt
@@ -94,7 +195,7 @@ Liberty power, which the specification's shares are judged on.
 CI (``.ci/run``) passes on the commit that carries this note.
 
 Limits of the release
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The RAMs have typical-only views, so every RAM-path timing figure, the RAMs'
 power and the IR drop are estimates. One mutant of the lane's saturation

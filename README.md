@@ -15,80 +15,83 @@ left to the channel estimator's SRAM stack.
 
 ## Status
 
-**Release 1.1 is in progress: the Gram saturation event (INT_STATUS[4]) as
-a functional ECO on the 1.0 database.** The patches are in `eco/`, and
-`make eco1` applies them to a copy of the sources, synthesizes it and runs the
-ECO stages on the 1.0 database. On that layout, `make eco1-signoff
-SIGNOFF_FLAGS=--record` from the working tree at commit a667fb8 gave SIGNOFF
-PASS for ldl_preprocessor_eco1 (30 checks pass; 302 cells added, none moved,
-1,114 nets rerouted; setup +24.1 ps, hold +9.5 ps), and every own check passed
-on the ECO database (run record Release 1.1: the Gram saturation ECO). The
-clean-checkout release run of both configurations has not been made yet.
-`make signoff` still rebuilds and signs off release 1.0 first.
+**Release 1.1 is commit 231decf, and it is signed off.** It adds the Gram
+saturation event (INT_STATUS[4], ID 0x4C444C02) to release 1.0 as a functional
+ECO on the 1.0 routed database. The 1.0 RTL, scripts, bench and vectors stay
+as they are, the change is a set of patches in `eco/`, and `make eco1` applies
+them to a copy of the sources, synthesizes it and runs the ECO stages
+(`eco.mk`, `flow/eco_*.tcl`). `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of 231decf rebuilt release 1.0 and the ECO to GDS and gave
+**SIGNOFF PASS** for both configurations with the release bars:
+ldl_preprocessor (29 checks pass; frozen, antenna, rebuilt, levels and faults
+have nothing to judge) and ldl_preprocessor_eco1 (31 checks pass, both of its
+planted faults caught; antenna, rebuilt and levels have nothing to judge).
+Every own check passed on both databases, and the hand-off of release 1.1
+(`make handoff`) and its read-back checks passed. The release note is
+doc/release.rst, and the run record is runs/r10_release_1_1_eco.rst. Nothing
+is pending in signoff/pending.
 
-**Release 1.0 is commit 48cd9a1, and it is signed off.** `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
-stage to GDS and gave **SIGNOFF PASS** with the release bars (29 checks
-pass; frozen, antenna, rebuilt, levels and faults have nothing to judge), and
-every own check that it runs after the sign-off passed (floorplan, IR share, scan flush, SLVT share, clock
-gating, four-state reset check, power figures, clock tree). The release note
-is doc/release.rst and the run record is runs/r09_closure_signoff.rst. The
-commits after 48cd9a1 change only documents and run records. Nothing is
-pending in signoff/pending.
-
-The closure work after the first signed-off layout (commit 471b8c8) gated
-every RAM clock pin, added a leakage-recovery stage after the ECO, wrote the
-abstract with the notch free, cleared the router's markers at the notch,
-and added the hand-off views and their read-back checks.
+Release 1.0 is commit 48cd9a1 (tag `v1.0`) and stays buildable: `make
+signoff` still rebuilds and signs it off first, and `make handoff RELEASE=1.0`
+builds its views.
 
 Open points, none of them a miss against a target:
 
 - The RAMs have typical-only views, so RAM-path timing, the RAMs' power and
   the IR drop are estimates.
-- One mutant survives: bit 1 of the constant in the lane's reciprocal
-  saturation compare (`rtl/ldl_update_lane.sv`, `rounded_re > 65535` made
-  `> 65533`). It differs from the design only at a formatted reciprocal of
-  65534, which no pivot can produce (exponent 6 needs mantissa 32767, and an
-  exhaustive run of the reciprocal unit gives none). The extremes run carries
-  the nearest reachable values on each side of the limit.
+- One mutant survives in both releases: bit 1 of the constant in the lane's
+  reciprocal saturation compare (`rtl/ldl_update_lane.sv`, `rounded_re >
+  65535` made `> 65533`). It differs from the design only at a formatted
+  reciprocal of 65534, which no pivot can produce (exponent 6 needs mantissa
+  32767, and an exhaustive run of the reciprocal unit gives none).
+- Some mutants of the new saturation compare could not be caught if drawn:
+  the 0x8000 compare never decides the event on real data (a Gram
+  off-diagonal at 0x8000 comes with a diagonal at 0x7FFF), and the low bits of
+  the off-diagonal compares need diagonals within 64 of the bound. The draws
+  of CI and sign-off hold no such mutant, and the planted fault without the
+  0x8000 bound is caught by the sign-off's rtl check.
 - The kit's technology LEF has no OVERLAP layer, so the router's LEF reader
   drops the abstract's L outline and a top built with it places the notch's
   RAMs by hand (run record Hand-off views and the trial top).
-- No [[fault]] or [[rebuilt]] entries exist, so those sign-off checks are
-  N/A. Capture-mode test patterns are not generated or simulated.
+- No [[rebuilt]] entries exist. Capture-mode test patterns are not generated
+  or simulated.
 
 ## Targets and results
 
-All figures come from the release run on commit 48cd9a1 (a clean checkout,
+All figures come from the release run on commit 231decf (a clean checkout,
 `make signoff SIGNOFF_FLAGS=--release`, figures equal to `runs/signoff.csv`
-within its 2%) and the own checks of that run, unless a row names another
-source.
+within its 2%) and the own checks of that run, for release 1.1 on the ECO
+database, unless a row names another source. Release 1.0's figures are in
+doc/release.rst and differ by at most the amounts that the run record gives.
 
 | target | specification | result | from |
 |---|---|---|---|
 | tone interval, four streams | at most 32 cycles | 32 cycles | bench workload run |
 | eighth (512 tones) | at most 23,040 cycles (24 us) | 17,041 cycles (17.8 us) | bench workload run |
-| logic cells at LANES = 4 | about 50,000 | 49,600 | sign-off size check |
+| logic cells at LANES = 4 | about 50,000 | 49,905 (synthesis of the patched RTL) | sign-off size check |
 | macro area | 5,359 um² | 5,359.4 um² | sign-off placement check |
 | outline | fixed at RTL freeze, die area at most 30,451 um² | 246.780 x 123.390 um box, L-shaped die of 24,962 um² | sign-off goals, floorplan |
 | starting utilization | 54% | 54.57% at the floorplan (over the L-shaped core) | `make check-floorplan` |
-| setup at SS, 5% OCV, 30 ps | slack >= 0 | +23.9 ps (func), +3.36 ns (shift) | sign-off slack |
+| setup at SS, 5% OCV, 30 ps | slack >= 0 | +24.1 ps (func), +3.36 ns (shift) | sign-off slack |
 | hold at SS and FF, 8 ps | slack >= 0 | +25.2 ps (SS), +9.5 ps (FF) | sign-off slack |
-| clocks | built tree, clock slew at TT <= 60 ps | latency 238 ps, skew 42.5 ps, port skew 28.8 ps, slew 33.1 ps | sign-off clocks |
+| clocks | built tree, clock slew at TT <= 60 ps | latency 238 ps, skew 42.5 ps, port skew 28.3 ps, slew 33.1 ps | sign-off clocks |
 | DRC, LVS, routing | clean | 0 router and 0 DRC violations, LVS passes | sign-off |
 | static IR drop | 3% per rail | VDD 0.377%, VSS 0.423% | sign-off ir |
 | IR drop, block share | 1.5% per rail | both rails within | `make check-ir-share` |
-| SLVT share | at most 35% of cells | 2.09% of 56,210 cells | `make check-slvt` |
-| clock gating | at least 90% of flops | 97.71% of 8,764 flops | `make check-clock-gating` |
-| idle power | standard cells at most 15% of full load | 11.8% (1.72 of 14.57 mW) | `make check-power` |
-| two-stream power | at most 45% of full load | 30.0% of standard cells (4.37 of 14.57 mW), 38.1% of the whole block (7.03 of 18.46 mW) | `make check-power` |
+| SLVT share | at most 35% of cells | 2.11% of 56,458 cells | `make check-slvt` |
+| clock gating | at least 90% of flops | 97.69% of 8,769 flops | `make check-clock-gating` |
+| idle power | standard cells at most 15% of full load | 11.9% (1.73 of 14.58 mW) | `make check-power` |
+| two-stream power | at most 45% of full load | 30.0% of standard cells (4.38 of 14.58 mW), 38.1% of the whole block (7.04 of 18.47 mW) | `make check-power` |
 | pivot recurrence | at most 16 cycles | 15 cycles (worst pair) | schedule generator, 801d5d0 |
-| scan | 16 chains, full scan | 16 chains, 8,756 scan flops, flushed | `make check-scan` |
+| scan | 16 chains, full scan | 16 chains, 8,761 scan flops, flushed | `make check-scan` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% and 98.9%; 96.7% and 100% | sign-off coverage and mutants |
+| ECO: cells added | at most 576 (twice the 288-cell cone) | 302 | sign-off frozen and goals |
+| ECO: start cells moved | 0 | 0 | sign-off frozen and goals |
+| ECO: nets rerouted | at most 1,200 | 1,114 | sign-off frozen and goals |
 
 Power is at the typical corner with the testbench's activity. Whole block
 means standard cells plus the RAMs at their Liberty power; the sign-off's own
-total (46.46 mW in the workload run) also holds the limits' 28 mW
+total (46.47 mW in the workload run) also holds the limits' 28 mW
 static-drop allowance for the RAMs, which does not change with activity and
 is left out of the shares (specification, section Power).
 
@@ -97,7 +100,8 @@ is left out of the shares (specification, section Power).
 The RTL is frozen at commit b93681e with LANES = 4. From here on an RTL
 change needs a reason from a report, a review or a failing test. The one
 change since is the clock gate on every RAM clock pin (commit bb6ed7c, design
-review R3-2), inside the RAM wrappers. The outline
+review R3-2), inside the RAM wrappers. Release 1.1 changes the function only
+through the patches in `eco/`, built as an ECO on the signed-off layout. The outline
 that 54% utilization gives, computed by the floorplan stage from the frozen
 netlist:
 
@@ -119,13 +123,16 @@ of 123.390 um and prints the height that 54% would ask for (the same).
 
     make ci          # the landing checks, as CI runs them (about 8 minutes)
     make place       # synthesis and layout through placement
-    make signoff     # every stage to GDS, then the sign-off and the own checks
+    make signoff     # both releases to GDS, then both sign-offs and their own checks
+    make eco1        # release 1.1 alone: patched copy, its synthesis and the ECO stages
+    make eco1-signoff # the sign-off of release 1.1 and its own checks
     make handoff     # the hand-off folder of release 1.1, after make signoff (see below)
     make check-views # read-back checks of the hand-off views
     make port-timing # port arcs of the 1.0 and 1.1 Liberty views side by side
 
-`make signoff` takes about 20 minutes of layout (the leakage stage is 12 of
-them), 25 of sign-off and 12 of own checks on 8 threads.
+`make signoff` takes about 10 minutes of layout for release 1.0 and one for
+the ECO, then about 25 minutes of sign-off and 12 of own checks for each
+release, on 8 threads.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
 
@@ -149,7 +156,10 @@ The landing checks run the model and script tests, compare generated files
 with their generators, run the sign-off command's lock, design, bench and
 mutant checks, take the layout through global placement, prove the placed
 netlist equal to the RTL, run the sign-off's early checks on the placed
-layout and hold it to the floorplan and scan targets.
+layout and hold it to the floorplan and scan targets. For release 1.1 they
+also run the patched copy's model tests, compare its vectors with the patched
+generator, and run the sign-off's lock, design, bench and mutant checks of
+ldl_preprocessor_eco1.
 
 The project needs the `signoff` command (the sign-off), the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3 with NumPy and pytest,
@@ -164,7 +174,7 @@ and equivalence tools, their versions and which step each runs are in
 | doc/specification.rst | the design: formats, Gram-form LDL and swaps, schedule, buffers, clocks and resets, floorplan |
 | doc/interface.rst | ports, protocols, register map, configuration queue, resets, outcomes of meeting requests |
 | doc/integration.rst | outline, pins, clocks and budgets, resets and test, supply and the IR split, power, scan chains, hand-off views |
-| doc/release.rst | release 1.0: commit, contents and what was run on it |
+| doc/release.rst | releases 1.0 and 1.1: commit, contents and what was run on each |
 | doc/engine.rst | the update engine's structure |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | runs/runs.rst | the run table and the record of each run that decided something |
