@@ -117,3 +117,12 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,342
+   * - Release 1.1: the Gram saturation ECO (release run)
+     - 231decf
+     - make signoff --release, clean checkout, both configurations
+     - +24.1 (1.1), +23.9 (1.0)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,342
