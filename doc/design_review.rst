@@ -346,3 +346,89 @@ was worked through that plan, and the plan was fixed for each.
        cells added, cells moved and nets rerouted, with the targets of the
        specification (section ECO targets). They pass with 302 cells added,
        0 moved and 1,114 nets rerouted (run record Release 1.1).
+
+Release 1.2 review
+------------------
+
+Release 1.2 adds spare cells to the base layers for the metal-only changes
+that come after it, and the plan's release 1.2 part, with the outline of the
+first metal-only change (release 1.3), was reviewed in the same way. The
+review saw the requirements and the whole plan. Five faults were shown, all
+fixed in the plan. For the three that only a metal-only change can exercise,
+release 1.2 provides the cells and the rules, and release 1.3 runs the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - The plan clocked a used spare flop from the nearest leaf net. Over 90%
+       of the flops are gated, so the nearest leaf usually belongs to another
+       unit's gate (a counter, INT_STATUS, a context-file word). A new
+       read/write register bit clocked from it loads whenever that other
+       enable is true, and its next state is wrong. The correct hookups need
+       the leaf of the gate whose enable is the bit's load condition, or an
+       ungated leaf with a hold select, and the group had no spare clock gate.
+     - high
+     - The clock rule is stated in the specification (section Using a spare),
+       and the groups of the dense regions get a spare ICGx1 with CLK, ENA and
+       SE tied low.
+     - release 1.2: the spare coverage check counts one ICGx1 in every group
+       of the four dense regions. Release 1.3: equivalence and bench runs on a
+       change with a new register bit.
+   * - DR-17
+     - Refilling after placing the spares removes fillers of 1.1 and adds new
+       ones, so "no start cell removed" and "cells added equal to the spare and
+       tie count" both fail if fill counts. The count was also wrong: 15 cells
+       and 2 ties in each of 60 groups give 1,020 cells, 2.0% of 50,000 and
+       not 1.5%.
+     - medium
+     - Fill is taken out only under the spares and refilled under a prefix of
+       its own, the goals count spare and tie cells apart from fill, and the
+       count is that of the plan of the free rows (section Release 1.2: spare
+       cells).
+     - frozen check and goals of ldl_preprocessor_eco2.
+   * - DR-18
+     - Routing about 60 tie nets of about 32 pins each incrementally lets the
+       router move neighbouring nets and clock trunks, which shifts leaf
+       arrivals. An endpoint that 1.1 left a few ps above hold at FF then
+       fails, and 1.2 keeps the netlist, so nothing can repair it. A
+       nets-rerouted allowance would be a guess.
+     - medium
+     - The tie nets are routed alone with every 1.1 net held as special
+       wiring, and spliced into the database, so nets rerouted equals the
+       tie-net count and the clock wiring is that of 1.1.
+     - goal nets_rerouted = 67 of ldl_preprocessor_eco2, and the table of
+       setup and hold of 1.2 against 1.1 at SS, TT and FF in the run record of
+       release 1.2.
+   * - DR-19
+     - One HB1xp67 per group gives 11.6 to 16.5 ps at FF, no more than BUFx2.
+       A used spare flop on a leaf that was never balanced against its
+       driver's leaf can be 9 to 68 ps short of hold, on D in functional mode
+       and on SI in shift.
+     - medium
+     - Two HB4xp67 per group (33.8 to 48.3 ps at FF).
+     - release 1.2: the spare coverage check counts two HB4xp67 in every
+       group. Release 1.3: hold at FF in both modes.
+   * - DR-20
+     - Joining a used spare flop at a chain end puts a long wire from the
+       output stage, up to 240 um away in the bottom arm, to the scan_out port
+       buffers on the left edge, and near the left edge the nearest end can be
+       the fabric clock's chain. Release 1.3 cannot add repeaters.
+     - low
+     - The spare is spliced into the nearest link of a chain on its own clock
+       by cutting one scan-in wire.
+     - release 1.2: the scan flush finds the spare flops off every chain with
+       their scan pins tied low. Release 1.3: the scan flush and its chain
+       lengths.
+
+Found sound in that review: the cell names and pins (no MUX2 in the kit, SDFH
+with QN only, tie cells without a load limit), the spare area of about
+100 um\ :sup:`2` and 0.4 points of utilization, the SLVT share and the
+leakage. The plan of the free rows later gave 144 um\ :sup:`2` and 0.6 points,
+because it has 67 groups and uses the block's own drive strengths.

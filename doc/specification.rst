@@ -20,8 +20,11 @@ seen from the top are given in the LDL preprocessor integration notes.
 
 Release 1.0 is the block as the committed RTL builds it. Release 1.1 adds one
 function, the Gram saturation event, and is built from the patches in eco/ as
-a functional ECO on the 1.0 layout (section Release 1.1 as an ECO). Both are
-described here, and a section or row that holds for one release only says so.
+a functional ECO on the 1.0 layout (section Release 1.1 as an ECO). Release
+1.2 has the function of 1.1 and adds spare cells to its base layers, so that
+later changes can be made in metal only (section Release 1.2: spare cells).
+All three are described here, and a section or row that holds for some
+releases only says so.
 
 Data flow
 ---------
@@ -940,3 +943,203 @@ clock-gating share, and the scan flush through every chain with the new chain
 lengths. The sign-off configuration ldl_preprocessor_eco1 includes the locked
 limits of 1.0 and holds ports, pins, pin order, outline and placement to the
 1.0 routed database.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.1 has no spare cells, so any change to it, however small, needs new
+base layers and a full mask set. Once the chip is taped out, a change to the
+block should cost only the metal masks, and that needs spare gates that are
+already placed. Release 1.2 is the base-layer revision that adds them. Its
+function is exactly that of release 1.1 (ID 0x4C444C02), and its netlist is
+that of 1.1 with the spare and tie cells added. Release 1.3 will be the first
+metal-only change on it.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spares come in groups. Each group holds sixteen RVT cells and its own two
+tie cells, and the groups of the dense regions (below) add a clock gate. The
+logic cells use the drive strengths that the rest of the block uses, since the
+synthesis never picks the xp cells.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Use
+   * - INVx1, BUFx2
+     - 2 and 2
+     - polarity, and repowering a long ECO wire
+   * - NAND2x1, NOR2x1
+     - 2 and 2
+     - any small function, as NAND or NOR trees
+   * - AND2x2, XOR2x2
+     - 1 and 1
+     - compares and parity
+   * - AOI22x1, OAI21x1
+     - 1 and 1
+     - a two-way select, since the kit has no MUX2
+   * - SDFHx1 (the block's scan flop)
+     - 2
+     - a new register bit or a retimed signal
+   * - HB4xp67
+     - 2
+     - a hold fix without a base-layer change (33.8 to 48.3 ps each at FF)
+   * - ICGx1, in the groups of the dense regions only
+     - 1
+     - a load enable for a new register bit
+   * - TIELOx1, TIEHIx1
+     - 1 and 1
+     - the group's own ties
+
+Every spare input is tied low through the group's TIELO cell: the flops' CLK,
+D, SE and SI, the clock gate's CLK, ENA and SE, and every input of the logic
+cells. A metal change that uses a spare then cuts one short tie wire and never
+a net of the function. The TIEHI output stays open until a change needs a 1,
+and every spare output stays open. A spare flop's clock pin is tied low as
+well, so it draws no clock power, and the spare flops are on no scan chain.
+Spares and tie nets are marked dont_touch, so that no repair sizes, moves or
+removes them, and the final netlist lists them with their ties.
+
+Where the groups are
+~~~~~~~~~~~~~~~~~~~~
+
+Every placed cell should have a group within 20 um (Manhattan), the length of
+a short ECO wire on M2 to M4. The groups sit on a square grid with a pitch of
+20 um over the L-shaped core. The regions where a late change is most likely
+get a grid of 10 um instead: the AHB registers, the status crossing, the tone
+scheduler (the engine's sequencer) and the output stage. Each such region is
+the box that holds the middle 80% of its unit's cells in x and in y. A grid
+point that falls in the notch or on a macro is dropped. The cells of a group
+are placed largest first, each on the free sites nearest the group's point.
+Groups are then added at the cell farthest from every group until no placed
+cell is more than 20 um from the nearest group, where a group's place is the
+centre of the box around its cells.
+
+Only fill gives up sites, so a spare never lands on a macro, its halo, a tap
+or a cell of 1.1. Spares also keep out of three places:
+
+* 3 um around every block pin, where the port wires and port buffers are,
+* 2 um in front of each RAM's pin edge, which holds the RAM inputs' hold
+  buffers,
+* the notch and the pockets in front of its pins, which have no rows.
+
+A site is also refused where a wire of 1.1 passes within 0.09 um of the spare's
+own M1 or M2 shapes (the flop has M2 in its pins), or where an input pin has
+no M2 track with 0.1 um free on both sides of the via that the tie net needs.
+Without that rule the router found no access to twelve pins and left sixteen
+spacing faults at the flops' M2 pins.
+
+.. list-table:: Plan of the spare groups, from a query of the free rows of the release 1.1 database
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 67: 56 from the two grids, 11 added for reach
+   * - groups by region
+     - AHB registers 1, status crossing 1, tone scheduler 2, output stage 6,
+       the rest of the core 57
+   * - spare cells
+     - 1,082 (67 groups of 16, and 10 clock gates)
+   * - tie cells and tie nets
+     - 134 cells, 67 nets
+   * - spare and tie cells
+     - 1,216
+   * - farthest placed cell from a group
+     - 19.93 um, at most 20 um
+   * - spare area
+     - 144.3 um\ :sup:`2`
+   * - utilization
+     - 57.14% in release 1.1, 57.73% with the spares
+
+The plan has more cells than the first estimate of about 60 groups and 1,000
+to 1,100 cells, because the 20 um reach around the Gram RAMs and between the
+factor RAMs takes 11 more groups than the grid.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A change that uses a spare cuts the input's tie wire and joins the input to
+the new net. The rules below hold for every metal-only change on this
+database.
+
+A spare flop is clocked in one of three ways. It can take the leaf of the
+clock gate whose enable is exactly the new bit's load condition, or the group's
+spare clock gate with that condition on ENA, CLK on an ungated leaf and SE on
+scan_en, or an ungated leaf with a hold select built from spares (the AOI22 and
+both inverters, since SDFH has only QN). The nearest leaf net is usually behind
+another unit's gate, and over 90% of the flops are gated, so a bit clocked from
+it would load whenever that other enable is true (design review, DR-16).
+
+A used spare flop joins a chain on its own clock by cutting one scan-in wire
+at the nearest link of that chain. That needs no long wire to a chain end or
+to the scan ports on the left edge, which the change could not buffer
+(DR-20). Its hold on D and on SI is checked at FF in both modes, and the
+group's HB4xp67 cells are the repair (DR-19).
+
+How the stage runs
+~~~~~~~~~~~~~~~~~~
+
+The release 1.1 database stays as it is, and ``make eco2`` runs the stage on it
+in four steps, each from the database of the one before:
+
+#. ``spare_plan.tcl`` queries the free rows and writes the spare table
+   (instance, master, x and y of its corner, size, tie net, group and region),
+   which release 1.3 reads.
+#. ``spare_place.tcl`` takes out only the fillers under each spare, places the
+   spares locked, ties their inputs, fills what is left of each gap under the
+   prefix SPAREFILL\_ and writes the placed DEF.
+#. ``spare_route.tcl`` reads that DEF in a session of its own, turns every
+   routed net of 1.1 into special wiring with the same shapes, and routes the
+   67 tie nets alone. ``splice_def.py`` copies their wiring into the placed
+   DEF, which ``spare_import.tcl`` reads back into a database. The router
+   moves neighbouring nets and clock trunks when it routes on the real
+   database, and release 1.2 may not add or size a cell to repair what that
+   does to hold, so no wire of 1.1 is given to it (DR-18).
+#. The final step of release 1.0 checks, extracts and writes the database,
+   and the GDS is merged.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The targets follow from the plan above and are set as goals of the sign-off
+configuration ldl_preprocessor_eco2, whose frozen check starts from the release
+1.1 routed database and keeps ports, pins, pin order, outline, placement, clock
+tree and netlist, with the spare and tie cells (spare\_*) excepted.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Basis
+   * - cells added (cells_added)
+     - exactly 1,149
+     - the 1,216 spare and tie cells of the plan, less the 67 TIEHI cells,
+       which have no connected pin and which the frozen check does not count
+   * - cells moved, resized and removed
+     - 0 each
+     - no cell of 1.1 moves or changes
+   * - nets rerouted (nets_rerouted)
+     - exactly 67
+     - the tie nets, and no net of 1.1
+
+Fill is counted apart, since the frozen check compares no filler and refuses
+an except entry that matches no change. The stage takes out only the fillers
+that lie under a spare and lists them, and the fillers it adds all carry the
+prefix SPAREFILL\_.
+
+Every figure of release 1.1 stays met on the 1.2 database against the same
+limits: setup and hold in both modes at SS and FF (hold at FF must not move),
+static IR drop, the three power figures, the SLVT share, the clock-gating
+share, the scan flush and the floorplan targets. The clock-gating check counts
+the spare flops twice over. Their clock is tied low, so they sit behind no
+gate, and the figure judged against the 90% target counts them as ungated
+flops. The figure without them is given beside it. The scan flush expects the
+spare flops off every chain with their clock and scan pins tied low, and says
+so. A short own check holds the spare coverage to this section: the reach, the
+groups per region and the cells per master of every group, and that each spare
+input is on its own group's tie net.
