@@ -177,3 +177,85 @@ eco1-check-generated: $(ECO_TREE)/applied
 
 eco1-signoff-bench: $(ECO_TREE)/applied
 	signoff run signoff/ldl_preprocessor_eco1.toml --only lock,design,bench,mutants -j 8 --out $(ECO_DIR)/ci_signoff
+
+# Release 1.2: spare cells in the base layers, as a stage on the release 1.1 database
+# Groups of spare gates with their own ties go into the fill of the routed 1.1 layout. Nothing
+# of 1.1 moves: fill is taken out only where a spare goes, and the tie nets are routed in a
+# session of their own and spliced into the database.
+SPARE_DIR = build/eco2
+SPARE_RESULTS = $(SPARE_DIR)/flow
+SPARE_START_DB = $(ECO_RESULTS)/6_final.odb
+
+# Group recipe, grid and keep-outs
+export SPARE_GROUP = INVx1_ASAP7_75t_R:inv:2 BUFx2_ASAP7_75t_R:buf:2 NAND2x1_ASAP7_75t_R:nand2:2 \
+    NOR2x1_ASAP7_75t_R:nor2:2 AND2x2_ASAP7_75t_R:and2:1 XOR2x2_ASAP7_75t_R:xor2:1 \
+    AOI22x1_ASAP7_75t_R:aoi22:1 OAI21x1_ASAP7_75t_R:oai21:1 SDFHx1_ASAP7_75t_R:sdfh:2 \
+    HB4xp67_ASAP7_75t_R:hb4:2
+export SPARE_DENSE_EXTRA = ICGx1_ASAP7_75t_R:icg:1
+export SPARE_TIES = TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
+export SPARE_DENSE_UNITS = ahb_registers:u_ahb_regs status_crossing:u_status_cdc \
+    tone_scheduler:u_engine.u_sequencer output_stage:u_output_skid
+export SPARE_PITCH = 20
+export SPARE_DENSE_PITCH = 10
+export SPARE_REACH_UM = 20
+export SPARE_PIN_CLEARANCE = 3
+export SPARE_RAM_PIN_CLEARANCE = 2
+export SPARE_WIRE_CLEARANCE = 0.09
+export SPARE_VIA_CLEARANCE = 0.1
+
+SPARE_ENV = RESULTS_DIR=$(SPARE_RESULTS) SPARE_START_DB=$(SPARE_START_DB) \
+    SIGNOFF_DIR=$(SPARE_DIR)/no_signoff_parasitics
+
+define spare_stage
+	$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))
+	@mkdir -p $(SPARE_RESULTS)/logs
+	$(SPARE_ENV) $(PNR) $(1) 2>&1 | tee $(SPARE_RESULTS)/logs/$(notdir $(basename $@)).log
+endef
+
+.PHONY: eco2 eco2-plan eco2-place eco2-route eco2-final
+
+eco2-plan: $(SPARE_RESULTS)/spare_plan.csv
+
+$(SPARE_RESULTS)/spare_1_plan.inputs: $(SPARE_START_DB) flow/procs.tcl flow/stages.tcl flow/spare_plan.tcl eco.mk FORCE
+	$(hash_inputs)
+
+$(SPARE_RESULTS)/spare_plan.csv: $(SPARE_RESULTS)/spare_1_plan.inputs
+	$(call spare_stage,flow/spare_plan.tcl)
+
+eco2-place: $(SPARE_RESULTS)/spare_2_place.odb
+
+$(SPARE_RESULTS)/spare_2_place.inputs: $(SPARE_START_DB) $(SPARE_RESULTS)/spare_plan.csv flow/procs.tcl flow/stages.tcl \
+    flow/spare_place.tcl FORCE
+	$(hash_inputs)
+
+$(SPARE_RESULTS)/spare_2_place.odb: $(SPARE_RESULTS)/spare_2_place.inputs
+	$(call spare_stage,flow/spare_place.tcl)
+
+# Tie nets, routed with every 1.1 net held, then spliced into the placed DEF
+eco2-route: $(SPARE_RESULTS)/spare_3_route.odb
+
+$(SPARE_RESULTS)/spare_3_route.inputs: $(SPARE_RESULTS)/spare_2_place.odb flow/procs.tcl flow/stages.tcl \
+    flow/spare_route.tcl flow/spare_import.tcl scripts/splice_def.py FORCE
+	$(hash_inputs)
+
+$(SPARE_RESULTS)/spare_3_route.odb: $(SPARE_RESULTS)/spare_3_route.inputs
+	$(call spare_stage,flow/spare_route.tcl)
+	python3 scripts/splice_def.py --placed $(SPARE_RESULTS)/spare_2_place.def \
+	    --routed $(SPARE_RESULTS)/spare_3_scratch.def --nets 'spare_*' --out $(SPARE_RESULTS)/spare_3_route.def
+	$(SPARE_ENV) $(PNR) flow/spare_import.tcl 2>&1 | tee $(SPARE_RESULTS)/logs/spare_3_import.log
+
+# Final step of release 1.0 on the spliced database: checks, extraction, timing reports
+eco2-final: $(SPARE_RESULTS)/6_final.odb
+eco2: $(SPARE_RESULTS)/6_final.gds
+
+$(SPARE_RESULTS)/6_final.inputs: $(SPARE_RESULTS)/spare_3_route.odb $(STAGE_INPUTS) flow/final.tcl FORCE
+	$(hash_inputs)
+
+$(SPARE_RESULTS)/6_final.odb: $(SPARE_RESULTS)/6_final.inputs
+	cp $(SPARE_RESULTS)/spare_3_route.odb $(SPARE_RESULTS)/5_leakage.odb
+	$(call spare_stage,flow/final.tcl)
+
+$(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(SPARE_RESULTS)/6_final.def --tech $(KLAYOUT_TECH_FILE) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(SPARE_RESULTS)/logs/6_gds.log
