@@ -10,6 +10,9 @@ POWER_DIR ?= build/power
 POWER_CONFIG ?= signoff/ldl_preprocessor.toml
 MACRO_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv
 CHECK_THREADS ?= 4
+# Further options of the flush and of the clock-gating check, such as the spare flops' prefix
+SCAN_FLUSH_FLAGS ?=
+CLOCK_GATING_FLAGS ?=
 
 .PHONY: check-scan check-slvt check-clock-gating check-netlist check-scan-faults check-power \
     check-clock-tree clock-tree-cases test-checks
@@ -17,13 +20,14 @@ CHECK_THREADS ?= 4
 # Netlist checks
 check-scan:
 	python3 scripts/scan_flush.py $(CHECK_NETLIST) --simulator "$(SCAN_SIMULATOR)" \
-	    $(addprefix --model ,$(MACRO_MODELS)) --work $(CHECKS_DIR)/scan_flush/$(basename $(notdir $(CHECK_NETLIST)))
+	    $(addprefix --model ,$(MACRO_MODELS)) --work $(CHECKS_DIR)/scan_flush/$(basename $(notdir $(CHECK_NETLIST))) \
+	    $(SCAN_FLUSH_FLAGS)
 
 check-slvt:
 	python3 scripts/check_vt_share.py $(CHECK_NETLIST)
 
 check-clock-gating:
-	python3 scripts/check_clock_gating.py $(CHECK_NETLIST)
+	python3 scripts/check_clock_gating.py $(CHECK_NETLIST) $(CLOCK_GATING_FLAGS)
 
 check-netlist: check-scan check-slvt check-clock-gating
 
@@ -37,7 +41,7 @@ check-scan-faults:
 	    number=$$((number + 1)); copy=$(CHECKS_DIR)/scan_faults/broken_$$number.v; \
 	    python3 tests/scan/break_chain.py $(CHECK_NETLIST) $$copy $$(echo $$fault | tr '=,' '  ') || exit 1; \
 	    python3 scripts/scan_flush.py $$copy --simulator "$(SCAN_SIMULATOR)" $(addprefix --model ,$(MACRO_MODELS)) \
-	        --work $(CHECKS_DIR)/scan_faults/broken_$$number > $$copy.log; \
+	        --work $(CHECKS_DIR)/scan_faults/broken_$$number $(SCAN_FLUSH_FLAGS) > $$copy.log; \
 	    tail -1 $$copy.log; \
 	    grep -q '^SCAN FLUSH FAIL: .*chain' $$copy.log || { echo "not failed on a chain: $$fault"; status=1; }; \
 	done; \

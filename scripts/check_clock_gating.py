@@ -5,7 +5,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from netlist import Netlist, NetlistError, clock_source, is_flop
+from netlist import Netlist, NetlistError, clean_name, clock_source, is_flop, spare_flops, tied_low
 
 MIN_GATED_PCT = 90.0
 
@@ -20,6 +20,7 @@ def register_name(flop):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="flat gate-level netlist")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, whose clock is tied low")
     args = parser.parse_args()
 
     try:
@@ -27,10 +28,21 @@ def main():
         flops = [instance for instance in netlist.instances.values() if is_flop(instance.base)]
         if not flops:
             raise NetlistError("no flops in the netlist")
+        spares = set()
+        if args.spare_prefix is not None:
+            spares = {flop.name for flop in spare_flops(netlist, args.spare_prefix)}
+            if len(spares) == len(flops):
+                raise NetlistError("every flop is a spare flop")
         memo = {}
         sources = {}
         for flop in flops:
             net = netlist.net_of(flop, "CLK")
+            if flop.name in spares:
+                if net is None or not tied_low(netlist, net):
+                    where = "is not connected" if net is None else f"is on {clean_name(net)}"
+                    raise NetlistError(f"the clock of spare flop {flop.name} {where}, not tied low")
+                sources[flop.name] = ("tie", "low")
+                continue
             if net is None:
                 raise NetlistError(f"flop {flop.name} has no clock")
             sources[flop.name] = clock_source(netlist, net, memo)
@@ -43,23 +55,35 @@ def main():
     gates = {sources[flop.name][1] for flop in gated}
     share = 100.0 * len(gated) / len(flops)
     print(f"flops {len(flops)}, gated {len(gated)} (behind {len(gates)} clock gates), ungated {len(ungated)}")
+    if args.spare_prefix is not None:
+        print(f"spare flops {len(spares)}, named {args.spare_prefix}* with the clock tied low, counted as ungated")
 
     # Ungated flops by module
     by_module = defaultdict(Counter)
     roots = {}
     for flop in ungated:
+        if flop.name in spares:
+            continue
         by_module[flop.module][register_name(flop)] += 1
         kind, name = sources[flop.name]
         roots[flop.module] = roots.get(flop.module, set()) | {f"{kind} {name}"}
-    if ungated:
+    if by_module:
         print(f"{'module':48s} {'flops':>6s}  registers")
     for module in sorted(by_module, key=lambda name: (-sum(by_module[name].values()), name)):
         registers = by_module[module]
         listed = ", ".join(f"{name} x{count}" if count > 1 else name for name, count in sorted(registers.items()))
         print(f"{module:48s} {sum(registers.values()):6d}  {listed}  (clock from {', '.join(sorted(roots[module]))})")
 
+    # The judged share counts spare flops as ungated; the share without them is printed beside it
+    counted = ""
+    if args.spare_prefix is not None:
+        functional = len(flops) - len(spares)
+        without = 100.0 * len(gated) / functional
+        print(f"without the spare flops: {without:.2f}% of {functional} flops behind a clock gate")
+        counted = ", spare flops counted as ungated"
+
     verdict = "PASS" if share >= MIN_GATED_PCT else "FAIL"
-    print(f"CLOCK GATING {verdict}: {share:.2f}% of {len(flops)} flops behind a clock gate, "
+    print(f"CLOCK GATING {verdict}: {share:.2f}% of {len(flops)} flops behind a clock gate{counted}, "
           f"at least {MIN_GATED_PCT:.0f}% required")
     return 0 if verdict == "PASS" else 1
 

@@ -228,18 +228,32 @@ def check_outline(report, layout, lef):
     return outline
 
 
-def check_utilization(report, layout, lef, outline, label):
+def check_utilization(report, layout, lef, outline, label, spares=None):
     cells = macros = 0.0
-    for master, x, y, orientation in layout.components.values():
+    for name, (master, x, y, orientation) in layout.components.items():
         width, height = lef.size[master]
         if lef.is_macro(master):
             macros += width * height
-        else:
+        elif spares is None or name not in spares:
             cells += width * height
-    utilization = 100 * (cells + macros) / outline.core_area()
+    if spares is None:
+        utilization = 100 * (cells + macros) / outline.core_area()
+        report.result(label, abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      "%.2f%% (cells %.1f, macros %.1f, core %.1f um2)" % (
+                          utilization, cells, macros, outline.core_area()))
+        return
+
+    # The spare and tie cells come from the final layout and are added to the floorplan's cells
+    without = 100 * (cells + macros) / outline.core_area()
+    if not spares:
+        report.result(label, False, "%.2f%%, but the placed layout has no spare or tie cell" % without)
+        return
+    spare_area = sum(width * height for width, height in spares.values())
+    utilization = 100 * (cells + spare_area + macros) / outline.core_area()
     report.result(label, abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "%.2f%% (cells %.1f, macros %.1f, core %.1f um2)" % (
-                      utilization, cells, macros, outline.core_area()))
+                  "%.2f%% with the spares, %.2f%% without (cells %.1f, %d spare and tie cells %.1f, "
+                  "macros %.1f, core %.1f um2)" % (
+                      utilization, without, cells, len(spares), spare_area, macros, outline.core_area()))
 
 
 def check_keepouts(report, layout, lef, outline):
@@ -433,9 +447,13 @@ class Netlist:
         return flops, ports
 
 
-def check_chains(report, layout, lef):
+def check_chains(report, layout, lef, spare_prefix=None):
     netlist = Netlist(layout, lef)
     scan_flops = {name for name, (master, *_) in layout.components.items() if "SI" in lef.pins[master]}
+    spare_flops = set()
+    if spare_prefix is not None:
+        spare_flops = {name for name in scan_flops if name.startswith(spare_prefix)}
+        scan_flops -= spare_flops
     chained = set()
     faults = []
     lengths = []
@@ -452,6 +470,9 @@ def check_chains(report, layout, lef):
                     faults.append("chain %d ends at %s" % (index, ports[0]))
                 break
             flop = flops[0]
+            if flop in spare_flops:
+                faults.append("chain %d holds the spare flop %s" % (index, flop))
+                break
             if flop in chained:
                 faults.append("chain %d meets %s again" % (index, flop))
                 break
@@ -474,9 +495,12 @@ def check_chains(report, layout, lef):
     enables = {netlist.source(netlist.net_of.get((flop, "SE")), through=()) for flop in scan_flops}
     if enables != {"scan_en"}:
         faults.append("SE pins reach %s" % ", ".join(sorted(str(item) for item in enables)))
+    if spare_prefix is not None and not spare_flops:
+        faults.append("no scan flop is named %s*" % spare_prefix)
+    spare_note = ", %d spare flops off the chains" % len(spare_flops) if spare_prefix is not None else ""
     report.result("scan chains", len(lengths) == 16 and not faults,
-                  "%d chains of %d to %d flops, %d flops%s" % (
-                      len(lengths), min(lengths), max(lengths), len(chained),
+                  "%d chains of %d to %d flops, %d flops%s%s" % (
+                      len(lengths), min(lengths), max(lengths), len(chained), spare_note,
                       (": " + "; ".join(faults[:6])) if faults else ""))
 
 
@@ -491,20 +515,27 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--metrics", required=True, help="figures that the placement stage wrote")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare and tie cells in the placed DEF")
     arguments = parser.parse_args()
 
     lef = Lef(arguments.lef)
     report = Report()
     floorplan = Def(arguments.floorplan)
     outline = check_outline(report, floorplan, lef)
-    check_utilization(report, floorplan, lef, outline, "start utilization")
+    placed = spares = None
+    if arguments.spare_prefix is not None:
+        placed = Def(arguments.placed)
+        spares = {name: lef.size[master] for name, (master, *_) in placed.components.items()
+                  if name.startswith(arguments.spare_prefix)}
+    check_utilization(report, floorplan, lef, outline, "start utilization", spares)
 
-    placed = Def(arguments.placed)
+    if placed is None:
+        placed = Def(arguments.placed)
     outline = Outline(placed)
     check_keepouts(report, placed, lef, outline)
     check_macros(report, placed, lef, outline)
     check_pins(report, placed, outline)
-    check_chains(report, placed, lef)
+    check_chains(report, placed, lef, arguments.spare_prefix)
     check_layers(report, json.load(open(arguments.metrics)))
 
     print("%d checks failed" % report.failures if report.failures else "all checks passed")

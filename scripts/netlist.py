@@ -73,6 +73,10 @@ def is_physical(base):
     return base is not None and base.startswith(PHYSICAL_PREFIXES)
 
 
+def is_tie_low(base):
+    return base is not None and base.startswith("TIELO")
+
+
 def clean_name(name):
     """Instance or net name as a person writes it, without the escape."""
     return name[1:] if name.startswith("\\") else name
@@ -341,6 +345,23 @@ class Netlist:
 
     def output_ports_on(self, net):
         return [port for port in self.port_nets.get(net, []) if self.ports[port] == "output"]
+
+
+def tied_low(netlist, net):
+    """True for a constant 0 or a net whose only driver is a TIELO cell."""
+    if net == "1'b0":
+        return True
+    drivers = netlist.drivers.get(net, [])
+    return len(drivers) == 1 and drivers[0][0] is not None and is_tie_low(drivers[0][0].base)
+
+
+def spare_flops(netlist, prefix):
+    """Flops named with the spare prefix, which sit off the chains with their inputs tied low."""
+    spares = [instance for instance in netlist.instances.values()
+              if is_flop(instance.base) and instance.name.startswith(prefix)]
+    if not spares:
+        raise NetlistError(f"no flop is named {prefix}*, so no spare flop is found")
+    return spares
 
 
 def clock_source(netlist, net, memo):

@@ -10,12 +10,13 @@ import sys
 from pathlib import Path
 
 from netlist import (KIT_CELL, Netlist, NetlistError, clean_name, clock_port, is_buffer, is_inverter,
-                     is_scan_flop)
+                     is_scan_flop, spare_flops, tied_low)
 
 ROOT = Path(__file__).resolve().parents[1]
 BENCH = ROOT / "tests" / "scan" / "scan_flush_tb.sv"
 CHAINS = 16
 EXTRA_CYCLES = 128
+SPARE_PINS = ("CLK", "SE", "SI", "D")
 KIT_MODEL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 
 
@@ -85,7 +86,17 @@ def trace_chain(netlist, index):
             raise FlushError(f"chain {index} stops at {target.name}: its output is not connected")
 
 
-def trace_chains(netlist):
+def check_spare_ties(netlist, spares):
+    for flop in (netlist.instances[name] for name in sorted(spares)):
+        for pin in SPARE_PINS:
+            if pin in ("CLK", "D") or is_scan_flop(flop.base):
+                net = netlist.net_of(flop, pin)
+                if net is None or not tied_low(netlist, net):
+                    where = "is not connected" if net is None else f"is on {clean_name(net)}"
+                    raise FlushError(f"spare flop {flop.name}: {pin} {where}, not tied low")
+
+
+def trace_chains(netlist, spares=frozenset()):
     chains = []
     on_chain = set()
     memo = {}
@@ -95,6 +106,8 @@ def trace_chains(netlist):
             raise FlushError(f"chain {index} holds no flop")
         clocks = set()
         for flop in flops:
+            if flop.name in spares:
+                raise FlushError(f"spare flop {flop.name} is on chain {index}")
             if flop.name in on_chain:
                 raise FlushError(f"{flop.name} sits on two chains")
             on_chain.add(flop.name)
@@ -105,7 +118,7 @@ def trace_chains(netlist):
         chains.append({"index": index, "flops": flops, "polarity": polarity, "clocks": sorted(clocks)})
 
     missing = [instance.name for instance in netlist.instances.values()
-               if is_scan_flop(instance.base) and instance.name not in on_chain]
+               if is_scan_flop(instance.base) and instance.name not in on_chain and instance.name not in spares]
     if missing:
         raise FlushError(f"{len(missing)} scan flops are on no chain, such as {', '.join(missing[:3])}")
     mixed = [chain["index"] for chain in chains if len(chain["clocks"]) != 1]
@@ -230,6 +243,7 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "scan_flush")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which stay off the chains")
     args = parser.parse_args()
 
     try:
@@ -241,7 +255,11 @@ def main():
             args.cell_models = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
         netlist_path = Path(args.netlist).resolve()
         netlist = Netlist.read(netlist_path)
-        chains = trace_chains(netlist)
+        spares = frozenset()
+        if args.spare_prefix is not None:
+            spares = frozenset(flop.name for flop in spare_flops(netlist, args.spare_prefix))
+        chains = trace_chains(netlist, spares)
+        check_spare_ties(netlist, spares)
 
         models = kit_models(args.cell_models)
         for model in args.model:
@@ -280,10 +298,14 @@ def main():
             failed.append(chain["index"])
 
     total = sum(len(chain["flops"]) for chain in chains)
+    spare_note = ""
+    if args.spare_prefix is not None:
+        print(f"spare flops: {len(spares)} named {args.spare_prefix}*, off the chains, CLK, SE, SI and D tied low")
+        spare_note = f", {len(spares)} spare flops off the chains"
     if failed:
         print(f"SCAN FLUSH FAIL: chains {failed} did not shift the pattern through at their traced length")
         return 1
-    print(f"SCAN FLUSH PASS: {CHAINS} chains, {total} scan flops, {cycles} shift cycles at 100 MHz")
+    print(f"SCAN FLUSH PASS: {CHAINS} chains, {total} scan flops{spare_note}, {cycles} shift cycles at 100 MHz")
     return 0
 
 

@@ -7,8 +7,8 @@ SCRIPT = ROOT / "scripts" / "check_clock_gating.py"
 CASES = ROOT / "tests" / "cases" / "clock_gating"
 
 
-def run(name):
-    return subprocess.run([sys.executable, str(SCRIPT), str(CASES / name)], capture_output=True, text=True)
+def run(name, *options):
+    return subprocess.run([sys.executable, str(SCRIPT), str(CASES / name), *options], capture_output=True, text=True)
 
 
 def test_ninety_percent_through_buffers_and_nested_gates_passes():
@@ -35,3 +35,43 @@ def test_netlist_without_flops_fails():
 
 def test_missing_netlist_fails():
     assert run("absent.v").returncode == 1
+
+
+# Spare flops of release 1.2
+SPARES = ("--spare-prefix", "spare_")
+
+
+def test_spare_flops_count_as_ungated_and_the_share_without_them_is_printed():
+    result = run("spares.v", *SPARES)
+    assert result.returncode == 0, result.stdout
+    assert "spare flops 2, named spare_* with the clock tied low, counted as ungated" in result.stdout
+    assert "without the spare flops: 100.00% of 18 flops behind a clock gate" in result.stdout
+    assert "CLOCK GATING PASS: 90.00% of 20 flops behind a clock gate, spare flops counted as ungated" in result.stdout
+    assert "module" not in result.stdout
+
+
+def test_share_with_spare_flops_is_judged():
+    result = run("ninety_spares.v", *SPARES)
+    assert result.returncode == 1
+    assert "without the spare flops: 90.00% of 10 flops" in result.stdout
+    assert "CLOCK GATING FAIL: 75.00% of 12 flops behind a clock gate, spare flops counted as ungated" in result.stdout
+    assert "spare_g01" not in result.stdout and "u_sync" in result.stdout
+
+
+def test_spare_flops_without_the_option_are_ordinary_flops():
+    result = run("ninety_spares.v")
+    assert result.returncode == 1
+    assert "CLOCK GATING FAIL: 75.00% of 12 flops behind a clock gate, at least 90% required" in result.stdout
+    assert "spare_g01_sdfh_0, spare_g01_sdfh_1  (clock from logic TIELOx1_ASAP7_75t_R)" in result.stdout
+
+
+def test_spare_flop_with_a_live_clock_fails():
+    result = run("spare_clock_live.v", *SPARES)
+    assert result.returncode == 1
+    assert "CLOCK GATING FAIL: the clock of spare flop spare_g01_sdfh_0 is on clock, not tied low" in result.stdout
+
+
+def test_spare_option_without_spare_flops_fails():
+    result = run("ninety.v", *SPARES)
+    assert result.returncode == 1
+    assert "CLOCK GATING FAIL: no flop is named spare_*" in result.stdout

@@ -51,3 +51,38 @@ def test_missing_simulator_fails(tmp_path):
     result = flush(CASES / "good.v", tmp_path, "SCAN_SIMULATOR=")
     assert result.returncode != 0
     assert "SCAN FLUSH FAIL: no simulator command given" in result.stdout
+
+
+# Spare flops of release 1.2
+SPARES = "SCAN_FLUSH_FLAGS=--spare-prefix spare_"
+
+
+def test_spare_flops_off_the_chains_pass(tmp_path):
+    result = flush(CASES / "spares.v", tmp_path, SPARES)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spare flops: 2 named spare_*, off the chains, CLK, SE, SI and D tied low" in result.stdout
+    assert "SCAN FLUSH PASS: 16 chains, 21 scan flops, 2 spare flops off the chains" in result.stdout
+
+
+def test_spare_flops_without_the_option_are_missing_from_the_chains(tmp_path):
+    result = flush(CASES / "spares.v", tmp_path)
+    assert result.returncode != 0
+    assert "SCAN FLUSH FAIL: 2 scan flops are on no chain, such as spare_g01_sdfh_0" in result.stdout
+
+
+def test_spare_flop_on_a_chain_fails(tmp_path):
+    result = flush(CASES / "spare_on_chain.v", tmp_path, SPARES)
+    assert result.returncode != 0
+    assert "SCAN FLUSH FAIL: spare flop spare_g01_sdfh_1 is on chain 3" in result.stdout
+
+
+def test_spare_flop_with_a_live_clock_fails(tmp_path):
+    result = flush(CASES / "spare_clock_untied.v", tmp_path, SPARES)
+    assert result.returncode != 0
+    assert "SCAN FLUSH FAIL: spare flop spare_g01_sdfh_0: CLK is on core_clk, not tied low" in result.stdout
+
+
+def test_spare_option_without_spare_flops_fails(tmp_path):
+    result = flush(CASES / "good.v", tmp_path, SPARES)
+    assert result.returncode != 0
+    assert "SCAN FLUSH FAIL: no flop is named spare_*" in result.stdout
