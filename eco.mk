@@ -259,3 +259,76 @@ $(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.odb flow/gds.py
 	$(PYTHON) flow/gds.py --def $(SPARE_RESULTS)/6_final.def --tech $(KLAYOUT_TECH_FILE) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(SPARE_RESULTS)/logs/6_gds.log
+
+# Sign-off of release 1.2
+# The sign-off of ldl_preprocessor_eco2, then the own checks of release 1.1 on the 1.2
+# database, with the spare flops off the chains and counted as ungated, and the spare check.
+SPARE_SIGNOFF_DIR = build/signoff/ldl_preprocessor_eco2
+SPARE_TABLE = $(SPARE_RESULTS)/spare_plan.csv
+SPARE_PREFIX = spare_
+
+# Figures of the plan that the spare check holds the layout to (specification, section Release
+# 1.2: spare cells)
+SPARE_GROUPS = 67
+SPARE_REGION_MIN = ahb_registers=1,status_crossing=1,tone_scheduler=2,output_stage=6
+comma = ,
+spare_counts = $(subst $(eval) ,$(comma),$(foreach item,$(1),$(word 1,$(subst :, ,$(item)))=$(word 3,$(subst :, ,$(item)))))
+
+SPARE_CHECK_VARS = RESULTS_DIR=$(SPARE_RESULTS) SIGNOFF_DIR=$(SPARE_SIGNOFF_DIR) \
+    CHECKS_DIR=$(SPARE_DIR)/checks POWER_DIR=$(SPARE_DIR)/power POWER_CONFIG=signoff/ldl_preprocessor_eco2.toml \
+    CHECK_NETLIST=$(SPARE_RESULTS)/6_final.v CLOCK_TREE_DBS=$(SPARE_RESULTS)/6_final.odb \
+    XCHECK_SIMULATOR='$(SIM) -f $(ECO_TREE)/tb/xcheck_tree.f --top ldl_xcheck_tb --timescale 1ns/1ps' \
+    SCAN_FLUSH_FLAGS='--spare-prefix $(SPARE_PREFIX)' CLOCK_GATING_FLAGS='--spare-prefix $(SPARE_PREFIX)'
+
+.PHONY: eco2-signoff eco2-checks eco2-check-spares eco2-check-floorplan
+
+eco2-signoff: $(SPARE_RESULTS)/6_final.gds $(ECO_TREE)/applied
+	status=0; \
+	$(SIGNOFF) run signoff/ldl_preprocessor_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco2-checks || status=1; \
+	exit $$status
+
+eco2-checks: eco2-check-floorplan eco2-check-spares
+	$(MAKE) --no-print-directory -k $(SPARE_CHECK_VARS) $(ECO_CHECKS)
+
+eco2-check-spares:
+	python3 scripts/check_spares.py --def $(SPARE_RESULTS)/6_final.def --table $(SPARE_TABLE) \
+	    --prefix $(SPARE_PREFIX) --reach-um $(SPARE_REACH_UM) \
+	    --group '$(call spare_counts,$(SPARE_GROUP) $(SPARE_TIES:%=%:tie:1))' \
+	    --dense-group-extra '$(call spare_counts,$(SPARE_DENSE_EXTRA))' --groups $(SPARE_GROUPS) \
+	    --region-min '$(SPARE_REGION_MIN)' $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+
+# The floorplan is that of 1.0, and the utilization states the spare area apart
+eco2-check-floorplan: $(SPARE_RESULTS)/6_final.odb
+	python3 scripts/check_floorplan.py --floorplan $(RESULTS_DIR)/2_floorplan.def \
+	    --placed $(SPARE_RESULTS)/6_final.def --metrics $(SPARE_RESULTS)/spare_3_scratch.json \
+	    --spare-prefix $(SPARE_PREFIX) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+
+# Setup and hold of release 1.2 against 1.1, both modes at SS, TT and FF, on the router's
+# extraction of each database (the sign-off's own figures are for SS and FF)
+.PHONY: eco2-timing-table
+
+eco2-timing-table: $(SPARE_RESULTS)/6_final.odb
+	@mkdir -p $(SPARE_DIR)/timing
+	@echo "release,corner,mode,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps" > $(SPARE_DIR)/timing/table.csv
+	@for release in 1.1:$(ECO_RESULTS) 1.2:$(SPARE_RESULTS); do \
+	    for corner in slow typical fast; do \
+	        log=$(SPARE_DIR)/timing/$${release%%:*}.$$corner.log; \
+	        TIMING_DB=$${release#*:}/6_final.odb TIMING_CORNER=$$corner $(PNR) scripts/timing_corners.tcl > $$log 2>&1; \
+	        grep -q '^TIMING .* shift ' $$log || { echo "TIMING FAIL: the session stopped, see $$log"; exit 1; }; \
+	        awk -v release=$${release%%:*} '/^TIMING /{print release "," $$2 "," $$3 "," $$5 "," $$6 "," $$8 "," $$9}' $$log \
+	            >> $(SPARE_DIR)/timing/table.csv; \
+	    done; \
+	done
+	@column -s, -t $(SPARE_DIR)/timing/table.csv
+
+# Picture of release 1.2, its spare cells marked
+SPARE_PICTURE = doc/images/eco2.png
+
+$(SPARE_PICTURE): $(SPARE_RESULTS)/6_final.odb $(SPARE_TABLE) flow/spare_picture.tcl
+	@mkdir -p $(@D) $(SPARE_RESULTS)/logs
+	PICTURE_DEF=$(SPARE_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=720 SPARE_TABLE=$(SPARE_TABLE) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/spare_picture.tcl 2>&1 \
+	    | tee $(SPARE_RESULTS)/logs/spare_picture.log
+
+eco2-picture: $(SPARE_PICTURE)

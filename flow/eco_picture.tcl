@@ -14,6 +14,8 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Added cells by unit, and their nets
+# A cell is a few pixels wide at this scale, so each gets a mark at its centre as well as the
+# highlight.
 set block [ord::get_db_block]
 set handle [open $::env(ECO_ADDED)]
 set added [split [string trim [read $handle]] \n]
@@ -28,7 +30,9 @@ foreach name $added {
   select -type Inst -name $name -highlight 0
   regexp {^([^.]+)\.} [$inst getName] -> unit
   set box [$inst getBBox]
-  dict lappend units $unit [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  set centre [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  dict lappend units $unit $centre
+  gui::add_label {*}$centre "+" center yellow 7
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] < 40} {
@@ -40,7 +44,7 @@ foreach name [dict keys $nets] {
   select -type Net -name $name -highlight 1
 }
 # Labels in the free corner at the bottom left, since the cells sit close together
-gui::add_label 6 44 "ECO cells and their nets" "left center" white 12
+gui::add_label 6 44 "ECO cells (+) and their nets" "left center" white 12
 set line 1
 dict for {unit centres} $units {
   gui::add_label 6 [expr {44 - 8 * $line}] "[string map {u_ ""} $unit]: [llength $centres] cells" "left center" white 12

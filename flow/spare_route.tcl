@@ -83,4 +83,10 @@ if {[llength $unrouted]} {
 if {$violations} {
   error "$violations router violations on the tie nets, see $reports/spare_route_drc.rpt"
 }
+set tech [$block getTech]
+write_figures spare_3_scratch [dict create tie_nets_routed [llength $tie_nets] nets_held $held \
+  router_violations $violations \
+  min_routing_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] \
+  max_routing_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName] \
+  threads [thread_count]]
 write_def $::env(RESULTS_DIR)/spare_3_scratch.def
