@@ -109,26 +109,32 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
 
-# Release 1.1, as an ECO on the 1.0 database
+# Release 1.1, as an ECO on the 1.0 database, and release 1.2, spare cells on the 1.1 database
 include eco.mk
 
 # Hand-off views, trial top and read-back checks, of release 1.1 unless RELEASE=1.0
 include handoff.mk
 
 # Sign-off
-# The own checks run after the sign-off whatever its verdict, and the target fails if either
-# fails. OWN_CHECKS names further make targets of the project's own checks.
+# The three releases are signed off side by side, each followed by its own checks, which run
+# whatever the verdict; the target fails if any of them fails. OWN_CHECKS names further make
+# targets of the project's own checks on release 1.0.
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+# Threads of each sign-off run, three of which share the machine
+SIGNOFF_JOBS ?= 5
 # For instance --record, or --release for a release
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
 
-signoff: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_TREE)/applied
+.PHONY: signoff-1.0
+
+signoff: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds $(ECO_TREE)/applied
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-1.0 eco1-signoff eco2-signoff
+
+signoff-1.0: $(RESULTS_DIR)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-ir-share $(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 check-ir-share:

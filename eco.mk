@@ -332,3 +332,9 @@ $(SPARE_PICTURE): $(SPARE_RESULTS)/6_final.odb $(SPARE_TABLE) flow/spare_picture
 	    | tee $(SPARE_RESULTS)/logs/spare_picture.log
 
 eco2-picture: $(SPARE_PICTURE)
+
+# Landing check of release 1.2: the sign-off's lock and design checks on its configuration
+.PHONY: eco2-signoff-design
+
+eco2-signoff-design: $(ECO_TREE)/applied
+	signoff run signoff/ldl_preprocessor_eco2.toml --only lock,design -j 8 --out $(SPARE_DIR)/ci_signoff

@@ -1,11 +1,12 @@
 # Hand-off views, the trial top and the read-back checks
 
 # Release
-# Release 1.1 hands off the ECO's database with its own sign-off and power runs, and RELEASE=1.0
-# the database of the stages above. Make keeps RESULTS_DIR on the 1.0 folder, and the recipes
-# give the tools the hand-off's layout folder instead, so that the 1.0 stage rules never match
-# the ECO's files.
-RELEASE = 1.1
+# Release 1.2 hands off the spare stage's database, release 1.1 (RELEASE=1.1) the functional
+# ECO's and release 1.0 (RELEASE=1.0) the database of the stages above, each with its own
+# sign-off and power runs. Make keeps RESULTS_DIR on the 1.0 folder, and the recipes give the
+# tools the hand-off's layout folder instead, so that the 1.0 stage rules never match the later
+# releases' files.
+RELEASE = 1.2
 ifeq ($(RELEASE),1.0)
 HANDOFF_LAYOUT = $(RESULTS_DIR)
 HANDOFF_SIGNOFF = $(SIGNOFF_DIR)
@@ -14,8 +15,13 @@ else ifeq ($(RELEASE),1.1)
 HANDOFF_LAYOUT = $(ECO_RESULTS)
 HANDOFF_SIGNOFF = $(ECO_SIGNOFF_DIR)
 HANDOFF_POWER = $(ECO_POWER_DIR)
+else ifeq ($(RELEASE),1.2)
+HANDOFF_LAYOUT = $(SPARE_RESULTS)
+HANDOFF_SIGNOFF = $(SPARE_SIGNOFF_DIR)
+HANDOFF_POWER = $(SPARE_DIR)/power
+HANDOFF_EXTRA = --spare-table $(SPARE_TABLE)
 else
-$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
 VIEWS_DIR = $(HANDOFF_LAYOUT)/views
@@ -55,7 +61,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOU
 handoff: $(VIEW_FILES) $(HANDOFF_LAYOUT)/6_final.gds
 	$(PYTHON) scripts/handoff.py collect --design $(DESIGN_NAME) --release $(RELEASE) --results $(HANDOFF_LAYOUT) \
 	    --views $(VIEWS_DIR) --signoff $(HANDOFF_SIGNOFF) --power $(HANDOFF_POWER) --corners $(VIEW_CORNERS) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(HANDOFF_DIR)
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' $(HANDOFF_EXTRA) --out $(HANDOFF_DIR)
 
 # Trial top
 # The abstract and the SS view in a small top with one RAM in the notch, routed to a few est_

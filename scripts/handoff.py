@@ -186,6 +186,9 @@ def collect(args):
     # Netlists and constraints
     copy(views / f"{design}.v", out / f"{design}.v", entries, "netlist")
     copy(views / f"{design}_pg.v", out / f"{design}_pg.v", entries, "netlist with supply pins, for LVS")
+    if args.spare_table:
+        copy(Path(args.spare_table), out / f"{design}_spares.csv", entries,
+             "spare cells: instance, master, corner x and y in um, size, tie net, group, region")
     for mode in ["func", "shift"]:
         copy(results / f"6_final_{mode}.sdc", out / f"{design}_{mode}.sdc", entries, f"constraints, {mode} mode")
 
@@ -254,6 +257,7 @@ def main():
     gather.add_argument("--power", required=True, help="one folder a power run below this")
     gather.add_argument("--corners", nargs="+", required=True)
     gather.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regex")
+    gather.add_argument("--spare-table", help="table of the spare cells, for a release that has them")
     gather.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
