@@ -20,9 +20,9 @@ netlist by ``python3 scripts/pin_table.py --def DEF --netlist NETLIST
 --layout "layout of commit ..." --doc doc/integration.rst``, which rewrites
 only the parts between the ``generated`` comments. The clock, IR drop and
 power tables are typed in from the sign-off's reports and the project's own
-clock tree report on the same layout. Release 1.1 keeps the outline, pins,
-supply and budgets of release 1.0, and section Release 1.1 says what changes
-for the top.
+clock tree report on the same layout. Releases 1.1 and 1.2 keep the outline,
+pins, supply and budgets of release 1.0, and sections Release 1.1 and Release
+1.2 say what changes for the top.
 
 Outline
 -------
@@ -742,11 +742,12 @@ power is left out.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.1 from the ECO's final
+``make handoff`` builds the views of release 1.2 from the spare stage's final
 database, with the parasitics of its sign-off and its own power runs, and
-collects them in build/eco1/flow/handoff. ``make handoff RELEASE=1.0`` does
-the same for release 1.0 from the database of the 1.0 stages, in
-build/flow/handoff.
+collects them in build/eco2/flow/handoff. ``make handoff RELEASE=1.1`` does
+the same for release 1.1 from the ECO's database, in build/eco1/flow/handoff,
+and ``make handoff RELEASE=1.0`` for release 1.0 from the database of the 1.0
+stages, in build/flow/handoff.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -779,6 +780,9 @@ build/flow/handoff.
        whole block with the RAMs at their Liberty power and the standard
        cells, with their shares of full load, and gives the sign-off's total
        and its 28 mW static-drop allowance beside them.
+   * - spare table
+     - Release 1.2 only: every spare and tie cell with its master, place, tie
+       net and group (section Release 1.2).
    * - manifest
      - The release and the commit that the views were built from, and each
        file's size and checksum.
@@ -1088,6 +1092,59 @@ latest path now runs through the ECO's decode of bit 4. The scan outputs of
 the chains that gained flops (chains 0, 10 and 15) come up to 36 ps later.
 Every arc stays inside the port budgets of section Port budgets, which
 the sign-off of release 1.1 checks at the block's ports.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, pins, ports, supply, clocks and budgets of
+release 1.1 (ID 0x4C444C02) and adds 67 groups of spare cells to its base
+layers, so that later changes to the block can be made in metal only (LDL
+preprocessor specification, section Release 1.2: spare cells). Its sign-off
+holds ports, pins, pin order, outline, placement, clock tree and netlist to
+the 1.1 routed database, so the top needs no change for it beyond the new
+views. The scan chains and their lengths are those of release 1.1.
+
+Each group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, an AND2x2, an
+XOR2x2, an AOI22x1, an OAI21x1, two SDFHx1 scan flops and two HB4xp67 delay
+cells, all RVT, with its own TIELOx1 and TIEHIx1. The ten groups in the AHB
+registers, the status crossing, the tone scheduler and the output stage also
+hold an ICGx1 clock gate. Every placed cell lies within 20 um of a group.
+Every spare input is on the group's tie net, driven by its TIELO, and every
+spare output and the TIEHI output are open. The spare flops' clock pins are
+tied low too, and the flops are on no scan chain.
+
+.. list-table:: Spare cells of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 67
+   * - spare cells and tie cells
+     - 1,082 and 134
+   * - spare area
+     - 144.3 um\ :sup:`2`, 0.60 points of utilization
+   * - tie nets
+     - 67, one per group, 971 um of wire on M1 to M4
+   * - spare flops off the chains
+     - 134
+
+The hand-off of release 1.2 carries the spare table
+(ldl_preprocessor_spares.csv), with one row per spare and tie cell: instance,
+master, x and y of its lower-left corner in um, width and height, tie net,
+group and region. A metal-only change reads it to pick its spares. It cuts the
+spare's input from the tie net, wires it to the new logic, and leaves the
+base layers as they are. A spare flop takes its clock from the leaf of the
+clock gate whose enable is its load condition, from its group's clock gate, or
+from an ungated leaf with a hold select built from spares. It joins a scan
+chain of its own clock by cutting one scan-in wire at the nearest link. The
+chain tables of such a release then change, and its test patterns must come
+from its own netlist.
+
+The spares add about 2 uW of leakage at TT and no clock power, so the power
+figures of section Power stand for release 1.2 too (sign-off totals of 46.47,
+35.04 and 31.02 mW). The clock-gating share counts the 134 spare flops as
+ungated flops and is 96.21%, or 97.69% without them.
 
 Estimates
 ---------
