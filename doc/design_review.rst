@@ -378,9 +378,9 @@ release 1.2 provides the cells and the rules, and release 1.3 runs the case.
      - The clock rule is stated in the specification (section Using a spare),
        and the groups of the dense regions get a spare ICGx1 with CLK, ENA and
        SE tied low.
-     - release 1.2: the spare coverage check counts one ICGx1 in every group
-       of the four dense regions. Release 1.3: equivalence and bench runs on a
-       change with a new register bit.
+     - release 1.2: the spare check counts one ICGx1 in each of the ten
+       groups of the four dense regions. Release 1.3: equivalence and bench
+       runs on a change with a new register bit.
    * - DR-17
      - Refilling after placing the spares removes fillers of 1.1 and adds new
        ones, so "no start cell removed" and "cells added equal to the spare and
@@ -392,7 +392,11 @@ release 1.2 provides the cells and the rules, and release 1.3 runs the case.
        its own, the goals count spare and tie cells apart from fill, and the
        count is that of the plan of the free rows (section Release 1.2: spare
        cells).
-     - frozen check and goals of ldl_preprocessor_eco2.
+     - frozen check and goals of ldl_preprocessor_eco2, which pass with
+       cells_added 1,149 (the 1,216 spare and tie cells less the 67 TIEHI
+       cells, which have no connected pin), and 0 cells removed, resized or
+       moved. The frozen check compares no filler, so the stage counts fill
+       apart: 5,390 fillers out, 813 in (run record Release 1.2).
    * - DR-18
      - Routing about 60 tie nets of about 32 pins each incrementally lets the
        router move neighbouring nets and clock trunks, which shifts leaf
@@ -403,9 +407,10 @@ release 1.2 provides the cells and the rules, and release 1.3 runs the case.
      - The tie nets are routed alone with every 1.1 net held as special
        wiring, and spliced into the database, so nets rerouted equals the
        tie-net count and the clock wiring is that of 1.1.
-     - goal nets_rerouted = 67 of ldl_preprocessor_eco2, and the table of
-       setup and hold of 1.2 against 1.1 at SS, TT and FF in the run record of
-       release 1.2.
+     - goal nets_rerouted = 67 of ldl_preprocessor_eco2, which passes with
+       exactly 67, and the table of setup and hold of 1.2 against 1.1 at SS,
+       TT and FF in both modes, in which no hold figure moves (run record
+       Release 1.2).
    * - DR-19
      - One HB1xp67 per group gives 11.6 to 16.5 ps at FF, no more than BUFx2.
        A used spare flop on a leaf that was never balanced against its
@@ -413,8 +418,8 @@ release 1.2 provides the cells and the rules, and release 1.3 runs the case.
        and on SI in shift.
      - medium
      - Two HB4xp67 per group (33.8 to 48.3 ps at FF).
-     - release 1.2: the spare coverage check counts two HB4xp67 in every
-       group. Release 1.3: hold at FF in both modes.
+     - release 1.2: the spare check counts two HB4xp67 in each of the 67
+       groups. Release 1.3: hold at FF in both modes.
    * - DR-20
      - Joining a used spare flop at a chain end puts a long wire from the
        output stage, up to 240 um away in the bottom arm, to the scan_out port
@@ -423,9 +428,9 @@ release 1.2 provides the cells and the rules, and release 1.3 runs the case.
      - low
      - The spare is spliced into the nearest link of a chain on its own clock
        by cutting one scan-in wire.
-     - release 1.2: the scan flush finds the spare flops off every chain with
-       their scan pins tied low. Release 1.3: the scan flush and its chain
-       lengths.
+     - release 1.2: the scan flush finds the 134 spare flops off every chain
+       with their clock and scan pins tied low. Release 1.3: the scan flush
+       and its chain lengths.
 
 Found sound in that review: the cell names and pins (no MUX2 in the kit, SDFH
 with QN only, tie cells without a load limit), the spare area of about
