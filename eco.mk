@@ -165,7 +165,7 @@ eco1-report: $(ECO_RESULTS)/6_final.odb
 
 # Landing checks of release 1.1 on the patched copy: its model tests, its vectors against the
 # patched generator, and the sign-off's lock, design, bench and mutants checks
-.PHONY: eco1-model-tests eco1-check-generated eco1-signoff-bench
+.PHONY: eco1-model-tests eco1-check-generated eco1-signoff-bench eco1-unit-tests
 
 eco1-model-tests: $(ECO_TREE)/applied
 	python3 -m pytest -q $(ECO_TREE)/tests/model
@@ -177,6 +177,32 @@ eco1-check-generated: $(ECO_TREE)/applied
 
 eco1-signoff-bench: $(ECO_TREE)/applied
 	signoff run signoff/ldl_preprocessor_eco1.toml --only lock,design,bench,mutants -j 8 --out $(ECO_DIR)/ci_signoff
+
+# Unit and engine testbenches of the patched copy
+# The unit benches run from the copy's root, so that their file lists take the patched RTL, and
+# pass only on their own BENCH PASS line because a failed check does not set the exit code. The
+# copy holds no scripts/, so the engine tests find the schedule generator through PYTHONPATH.
+ECO_UNIT_DIR = $(ECO_DIR)/units
+ECO_UNIT_LISTS = $(wildcard tests/units/*.f) tests/control/control_tb.f
+
+eco1-unit-tests: $(ECO_TREE)/applied
+	@mkdir -p $(ECO_UNIT_DIR)
+	@passed=0; failed=0; \
+	for list in $(ECO_UNIT_LISTS); do \
+	    top=$$(basename $$list .f); \
+	    log=$(ECO_UNIT_DIR)/$$top.log; \
+	    if (cd $(ECO_TREE) && $(SIM) -f $$list --top $$top --seed 1) > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS  $$top"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$top (log $$log)"; grep -m 5 -e ERROR -e 'BENCH FAIL' $$log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "unit benches: $$passed passed, $$failed failed"; \
+	PYTHONPATH=$(abspath scripts) python3 -m pytest -q $(ECO_TREE)/tests/engine || failed=$$((failed + 1)); \
+	PYTHONPATH=$(abspath scripts) python3 $(ECO_TREE)/tests/engine/run_engine_tb.py \
+	    --build $(abspath $(ECO_DIR)/engine) || failed=$$((failed + 1)); \
+	test $$failed -eq 0
 
 # Release 1.2: spare cells in the base layers, as a stage on the release 1.1 database
 # Groups of spare gates with their own ties go into the fill of the routed 1.1 layout. Nothing

@@ -108,7 +108,7 @@ diff --git a/tb/ldl_preprocessor_tb.sv b/tb/ldl_preprocessor_tb.sv
      ahb_write(REG_CONTROL, 32'h1);
      ahb_write(REG_INT_ENABLE, INT_PULLED);
      prepare_outputs(0, 2);
-@@ -1712,40 +1716,335 @@ module ldl_preprocessor_tb;
+@@ -1712,40 +1716,350 @@ module ldl_preprocessor_tb;
      $display("CHECKED register map, queue, interrupts, meetings in one cycle, a first beat on an empty queue and two packets with different entries");
    endtask
  
@@ -176,7 +176,7 @@ diff --git a/tb/ldl_preprocessor_tb.sv b/tb/ldl_preprocessor_tb.sv
 +
 +  // Saturation event
 +  // In the first packet of case saturation only tones 0, 128, 192, 256, 320,
-+  // 384 and 511 raise gram_saturated.
++  // 384 and 511 raise gram_saturated, and in the last only tone 511.
 +
 +  task automatic wait_saturation(input string what);
 +    logic [31:0] status;
@@ -288,8 +288,8 @@ diff --git a/tb/ldl_preprocessor_tb.sv b/tb/ldl_preprocessor_tb.sv
 +    logic [31:0] status;
 +    int next_beat;
 +    load_case("saturation");
-+    if (packet_count != 4 || flag_mem[0][2] !== 1'b1 || flag_mem[1][2] !== 1'b0) begin
-+      abort_run("case saturation: expected four packets, gram_saturated in the first and not in the second");
++    if (packet_count != 5 || flag_mem[0][2] !== 1'b1 || flag_mem[1][2] !== 1'b0 || flag_mem[4][2] !== 1'b1) begin
++      abort_run("case saturation: expected five packets, gram_saturated in the first and the last and not in the second");
 +    end
 +    cycle_limit = 30000 * packet_count + 60000;
 +    start_bench();
@@ -343,13 +343,28 @@ diff --git a/tb/ldl_preprocessor_tb.sv b/tb/ldl_preprocessor_tb.sv
 +    check_packet_flags(0, "saturation");
 +
 +    // The same beats at shift 7, then the noise-only packets at shift 0 and 7
-+    for (int p = 1; p < packet_count; p++) begin
++    for (int p = 1; p < 4; p++) begin
 +      run_gapped_packet(p, "saturation");
 +    end
++
++    // Near-bound packet
++    // No word reaches a bound before tone 511, which rounds onto 0x7FFF.
++    prepare_outputs(4, 1);
++    prepare_estimates(4);
++    fork
++      drive_estimates(4 * BEATS_PER_PACKET, 4 * 511);
++      firmware_feed(4, 1);
++    join
++    core_cycles(100);
++    expect_register(REG_INT_STATUS, INT_SATURATION, 32'h0, "gram_saturated ahead of tone 511 of the near-bound packet");
++    drive_estimates(4 * BEATS_PER_PACKET + 4 * 511, 4);
++    wait (out_index >= out_limit);
++    settle();
++    check_packet_flags(4, "saturation");
 +    final_checks(3'b000);
 +
 +    check_saturation_meeting();
-+    $display("CHECKED gram_saturated: alone in the first batch after reset, each saturating tone once, the W1C between them, and the enable");
++    $display("CHECKED gram_saturated: alone in the first batch after reset, each saturating tone once, none for the near-bound words, the W1C between them, and the enable");
 +  endtask
 +
 +  task automatic test_saturation_resets();
@@ -357,8 +372,8 @@ diff --git a/tb/ldl_preprocessor_tb.sv b/tb/ldl_preprocessor_tb.sv
 +    int tones_now;
 +    int tones_at_release;
 +    load_case("saturation");
-+    if (packet_count != 4 || flag_mem[0][2] !== 1'b1) begin
-+      abort_run("case saturation: expected four packets, gram_saturated in the first");
++    if (packet_count != 5 || flag_mem[0][2] !== 1'b1) begin
++      abort_run("case saturation: expected five packets, gram_saturated in the first");
 +    end
 +    cycle_limit = 90000;
 +    start_bench();
@@ -469,7 +484,7 @@ diff --git a/tb/ldl_preprocessor_tb.sv b/tb/ldl_preprocessor_tb.sv
    endtask
  
    // Main sequence
-@@ -1818,7 +2117,7 @@ module ldl_preprocessor_tb;
+@@ -1818,7 +2132,7 @@ module ldl_preprocessor_tb;
        test_name = "workload";
      end
      if (!$value$plusargs("cases=%s", case_dir)) begin
@@ -478,7 +493,7 @@ diff --git a/tb/ldl_preprocessor_tb.sv b/tb/ldl_preprocessor_tb.sv
      end
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
-@@ -1839,6 +2138,8 @@ module ldl_preprocessor_tb;
+@@ -1839,6 +2153,8 @@ module ldl_preprocessor_tb;
        "registers": test_registers();
        "rule_breaks": test_gapped("rule_breaks");
        "extremes": test_gapped("extremes");
@@ -574,3 +589,216 @@ diff --git a/design.json b/design.json
   "macros": [
    "fakeram7_64x256",
    "fakeregfile_128x64"
+diff --git a/tests/units/ldl_gram_accumulator_tb.sv b/tests/units/ldl_gram_accumulator_tb.sv
+--- a/tests/units/ldl_gram_accumulator_tb.sv
++++ b/tests/units/ldl_gram_accumulator_tb.sv
+@@ -21,6 +21,7 @@ module ldl_gram_accumulator_tb;
+   logic [8:0]   gram_write_tone;
+   logic [2:0]   gram_write_streams;
+   logic [255:0] gram_write_data;
++  logic         gram_saturated;
+   logic         waiting_config;
+   logic         packet_active;
+   logic         sequence_error;
+@@ -47,6 +48,7 @@ module ldl_gram_accumulator_tb;
+     .gram_write_tone    (gram_write_tone),
+     .gram_write_streams (gram_write_streams),
+     .gram_write_data    (gram_write_data),
++    .gram_saturated     (gram_saturated),
+     .waiting_config     (waiting_config),
+     .packet_active      (packet_active),
+     .sequence_error     (sequence_error)
+@@ -173,12 +175,46 @@ module ldl_gram_accumulator_tb;
+     end
+   end
+ 
++  // Saturation event, from the expected words
++  function automatic logic word_at_bound(input logic [255:0] data);
++    for (int k = 0; k < 16; k++) begin
++      if (data[16*k +: 16] == 16'h7fff || data[16*k +: 16] == 16'h8000) begin
++        return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
++
++  logic saturation_due = 1'b0;
++  int   saturations_expected = 0;
++  int   saturations_seen = 0;
++  int   writes_checked = 0;
++
++  // gram_saturated pulses for one cycle, in the cycle after the write of a
++  // set that holds a word at a bound, and at no other time. The write monitor
++  // sets saturation_due.
++  always @(posedge clk) begin
++    if (rst_n && gram_saturated !== saturation_due) begin
++      fail($sformatf("gram_saturated %b, expected %b", gram_saturated, saturation_due));
++    end
++    if (rst_n && gram_saturated === 1'b1) begin
++      saturations_seen++;
++    end
++  end
++
+   // Write monitor
+   always @(posedge clk) begin
++    saturation_due <= 1'b0;
+     if (rst_n && gram_write) begin
++      writes_checked++;
+       if (expected_sets.size() == 0) begin
+         fail($sformatf("unexpected write of tone %0d", gram_write_tone));
++        saturation_due <= word_at_bound(gram_write_data);
+       end else begin
++        saturation_due <= word_at_bound(expected_sets[0].data);
++        if (word_at_bound(expected_sets[0].data)) begin
++          saturations_expected++;
++        end
+         if (gram_write_tone !== expected_sets[0].tone
+             || gram_write_streams !== expected_sets[0].streams
+             || gram_write_data !== expected_sets[0].data) begin
+@@ -463,7 +499,7 @@ module ldl_gram_accumulator_tb;
+     @(negedge clk);
+     repeat (3) begin
+       @(negedge clk);
+-      if (gram_write || cfg_request || packet_active || beat_ready || waiting_config) begin
++      if (gram_write || gram_saturated || cfg_request || packet_active || beat_ready || waiting_config) begin
+         fail("state left in reset");
+       end
+     end
+@@ -482,6 +518,13 @@ module ldl_gram_accumulator_tb;
+     run_packet(4, 4, 24'($urandom), 3'd4, 0, 0, -1);
+     wait_drained();
+ 
++    // Both kinds of tone must have come by, or the event check proved nothing
++    $display("gram_saturated: %0d pulses for %0d of %0d written tones with a word at a bound",
++             saturations_seen, saturations_expected, writes_checked);
++    if (saturations_expected == 0 || saturations_expected == writes_checked) begin
++      fail("the packets gave no tone with a word at a bound, or no tone without");
++    end
++
+     if (errors == 0 && pulls == 7) begin
+       $display("BENCH PASS");
+     end else begin
+diff --git a/tests/control/control_harness.sv b/tests/control/control_harness.sv
+--- a/tests/control/control_harness.sv
++++ b/tests/control/control_harness.sv
+@@ -28,6 +28,7 @@ module control_harness (
+   input  logic        waiting_config,
+   input  logic        core_busy,
+   input  logic        pivot_nonpositive,
++  input  logic        gram_saturated,
+   input  logic        sequence_error,
+   input  logic        tone_sent
+ );
+@@ -106,6 +107,7 @@ module control_harness (
+   logic        core_busy_sync;
+   logic        pivot_event;
+   logic        sequence_event;
++  logic        saturation_event;
+   logic [31:0] packets_next;
+   logic [31:0] tones_next;
+ 
+@@ -115,6 +117,7 @@ module control_harness (
+     .core_busy           (core_busy),
+     .waiting_config      (waiting_config),
+     .pivot_nonpositive   (pivot_nonpositive),
++    .gram_saturated      (gram_saturated),
+     .sequence_error      (sequence_error),
+     .tone_sent           (tone_sent),
+     .fabric_clk          (fabric_clk),
+@@ -127,6 +130,7 @@ module control_harness (
+     .core_in_reset       (core_in_reset),
+     .pivot_event         (pivot_event),
+     .sequence_event      (sequence_event),
++    .saturation_event    (saturation_event),
+     .packets_next        (packets_next),
+     .tones_next          (tones_next)
+   );
+@@ -158,6 +162,7 @@ module control_harness (
+     .core_in_reset    (core_in_reset),
+     .pivot_event      (pivot_event),
+     .sequence_event   (sequence_event),
++    .saturation_event (saturation_event),
+     .packets_next     (packets_next),
+     .tones_next       (tones_next)
+   );
+diff --git a/tests/control/control_tb.sv b/tests/control/control_tb.sv
+--- a/tests/control/control_tb.sv
++++ b/tests/control/control_tb.sv
+@@ -11,7 +11,7 @@ module control_tb;
+   localparam logic [11:0] ADDR_INT_ENABLE = 12'h014;
+   localparam logic [11:0] ADDR_PACKETS = 12'h018;
+   localparam logic [11:0] ADDR_TONES = 12'h01C;
+-  localparam logic [31:0] ID_VALUE = 32'h4C44_4C01;
++  localparam logic [31:0] ID_VALUE = 32'h4C44_4C02;
+ 
+   // Clocks
+   int core_half_ps = 521;
+@@ -55,6 +55,7 @@ module control_tb;
+   logic        waiting_config;
+   logic        core_busy = 1'b0;
+   logic        pivot_nonpositive = 1'b0;
++  logic        gram_saturated = 1'b0;
+   logic        sequence_error = 1'b0;
+   logic        tone_sent = 1'b0;
+ 
+@@ -85,6 +86,7 @@ module control_tb;
+     .waiting_config    (waiting_config),
+     .core_busy         (core_busy),
+     .pivot_nonpositive (pivot_nonpositive),
++    .gram_saturated    (gram_saturated),
+     .sequence_error    (sequence_error),
+     .tone_sent         (tone_sent)
+   );
+@@ -369,7 +371,7 @@ module control_tb;
+     end
+ 
+     ahb_write(ADDR_INT_ENABLE, 32'hFFFF_FFFF);
+-    expect_read(ADDR_INT_ENABLE, 32'h0000_000F, "INT_ENABLE width");
++    expect_read(ADDR_INT_ENABLE, 32'h0000_001F, "INT_ENABLE width");
+     ahb_write(ADDR_INT_ENABLE, 32'd0);
+ 
+     // A read in the cycle after a write sees it
+@@ -531,6 +533,30 @@ module control_tb;
+     end
+     expect_read(ADDR_INT_STATUS, 32'h0, "events cleared");
+ 
++    // Saturation event alone, seen only through its own enable
++    @(posedge core_clk);
++    #50;
++    gram_saturated = 1'b1;
++    @(posedge core_clk);
++    #50;
++    gram_saturated = 1'b0;
++    fabric_cycles(12);
++    expect_read(ADDR_INT_STATUS, 32'h10, "saturation event");
++    if (irq !== 1'b0) begin
++      fail("irq for the saturation event with INT_ENABLE[4] clear");
++    end
++    ahb_write(ADDR_INT_ENABLE, 32'h10);
++    fabric_cycles(1);
++    if (irq !== 1'b1) begin
++      fail("irq missing for the saturation event");
++    end
++    ahb_write(ADDR_INT_STATUS, 32'h10);
++    fabric_cycles(1);
++    if (irq !== 1'b0) begin
++      fail("irq stays after clearing the saturation event");
++    end
++    expect_read(ADDR_INT_STATUS, 32'h0, "saturation event cleared");
++
+     // Sent tones: a burst on every cycle, then spaced ones
+     total = 0;
+     @(posedge core_clk);
+@@ -825,10 +851,12 @@ module control_tb;
+       #50;
+       tone_sent = 1'b1;
+       pivot_nonpositive = 1'b1;
++      gram_saturated = 1'b1;
+       @(posedge core_clk);
+       #50;
+       tone_sent = 1'b0;
+       pivot_nonpositive = 1'b0;
++      gram_saturated = 1'b0;
+     end
+     #100;
+     fabric_rst_n = 1'b1;

@@ -40,7 +40,7 @@ diff --git a/model/ldl_model.py b/model/ldl_model.py
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -115,6 +115,126 @@ def extreme_tones(rng, shift):
+@@ -115,6 +115,177 @@ def extreme_tones(rng, shift):
      return tones
  
  
@@ -150,9 +150,59 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    return [special[tone] if tone in special else next(quiet) for tone in range(lm.TONES)]
 +
 +
++# Near-bound packet
++# At shift 5 and noise 0, with one sample on all four antennas, a word is
++# RNE(4 (I^2 + Q^2), 4 + 5) = RNE(I^2 + Q^2, 7). Since 2047^2 = 128 * 32736 + 1 and
++# 2046^2 = 128 * 32704 + 4, the sample (2047, Q) gives 32736 + (1 + Q^2) / 128
++# and (2046, Q) gives 32704 + (4 + Q^2) / 128, both rounded to nearest.
++NEAR_BOUND_SHIFT = 5
++NEAR_BOUND_SAMPLES = {
++    0x7FFF: (2047, 63),  # 32767.016
++    0x7FFE: (2047, 62),  # 32766.039
++    0x7FFD: (2047, 61),  # 32765.078
++    0x7FFB: (2047, 59),  # 32763.203
++    0x7FF7: (2047, 54),  # 32758.789
++    0x7FEF: (2047, 44),  # 32751.133
++    0x7FDF: (2046, 63),  # 32735.039
++    0x8002: (2047, 62),  # -32766.039
++    0x8004: (2047, 60),  # -32764.133
++    0x8008: (2047, 55),  # -32759.641
++    0x8010: (2047, 45),  # -32751.828
++    0x8020: (2047, 0),  # -32736.008
++}
++
++
++def shared_sample_tone(sample, phases):
++    """The sample on every antenna, turned for each stream by its phase."""
++    return [[turned(sample, phase) for phase in phases] for _ in range(4)]
++
++
++def near_bound_tones(rng):
++    """Tones 1 to 18 put 0x7FFF with one of bits 0 to 5 inverted on every
++    off-diagonal field, and tones 19 to 38 0x8000 with one of bits 1 to 5
++    inverted. The diagonals then hold the magnitude, at most 0x7FFE, so no
++    word of these tones is at a bound. Tone 511 rounds the diagonals and the
++    real off-diagonal parts onto 0x7FFF, and the other tones are quiet.
++
++    0x8000 with bit 0 inverted (-32767) is left out, because its diagonals
++    would round onto 0x7FFF. All streams share one sample, so every tone but
++    the quiet ones raises pivot_nonpositive."""
++    special = {511: shared_sample_tone(NEAR_BOUND_SAMPLES[0x7FFF], POSITIVE_PHASES[0])}
++    tone = 1
++    for bound, phase_sets, bits in ((0x7FFF, POSITIVE_PHASES, range(6)), (0x8000, NEGATIVE_PHASES, range(1, 6))):
++        for bit in bits:
++            for phases in phase_sets:
++                special[tone] = shared_sample_tone(NEAR_BOUND_SAMPLES[bound ^ (1 << bit)], phases)
++                tone += 1
++
++    quiet = iter(quiet_tones(rng, 120, lm.TONES - len(special)))
++    return [special[tone] if tone in special else next(quiet) for tone in range(lm.TONES)]
++
++
 +def saturation_case():
 +    """The same saturating beats at shift 0 and 7, then an all-zero channel with
-+    one stream and the largest noise term at shift 0 and 7."""
++    one stream and the largest noise term at shift 0 and 7, then the near-bound
++    packet at shift 5."""
 +    rng = np.random.default_rng(9)
 +    tones = saturation_tones(rng)
 +    silent = [[[(0, 0)] * 4 for _ in range(4)] for _ in range(lm.TONES)]
@@ -161,13 +211,14 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +        Packet(tones, 4, 0, 7),
 +        Packet(silent, 1, NOISE_MAX, 0),
 +        Packet(silent, 1, NOISE_MAX, 7),
++        Packet(near_bound_tones(np.random.default_rng(10)), 4, 0, NEAR_BOUND_SHIFT),
 +    ]
 +
 +
  # Cases
  
  def build_cases():
-@@ -151,6 +271,8 @@ def build_cases():
+@@ -151,6 +322,8 @@ def build_cases():
      broken.beats[2047].tone = 0
      tones = regular_tones(rng, 500, 2, 65536, 4)
      cases["rule_breaks"] = [broken, Packet(tones, 2, 65536, 4)]
@@ -176,7 +227,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      return cases
  
  
-@@ -177,7 +299,8 @@ def write_case(folder, name, packets):
+@@ -177,7 +350,8 @@ def write_case(folder, name, packets):
                      if not check.saturated:
                          summary["checked"] += 1
                          summary["worst"] = max(summary["worst"], check.pivot_score, check.lower_score)
@@ -197,7 +248,7 @@ diff --git a/tests/model/test_model.py b/tests/model/test_model.py
  import ldl_model as lm  # noqa: E402
  import recip_table  # noqa: E402
  
-@@ -352,6 +353,124 @@ def test_saturated_gram():
+@@ -352,6 +353,146 @@ def test_saturated_gram():
          assert min(factor_set.pivots) < 0
  
  
@@ -297,9 +348,10 @@ diff --git a/tests/model/test_model.py b/tests/model/test_model.py
 +def test_saturation_case():
 +    packets = gen_cases.saturation_case()
 +    results = [lm.run_packet(p.beats, p.noise, p.shift) for p in packets]
-+    assert [(p.n, p.shift) for p in packets] == [(4, 0), (4, 7), (1, 0), (1, 7)]
++    assert [(p.n, p.shift) for p in packets] == [(4, 0), (4, 7), (1, 0), (1, 7), (4, 5)]
 +    assert [(r.saturated, r.nonpositive, r.sequence_error) for r in results] == [
-+        (True, False, False), (False, False, False), (True, False, False), (False, False, False)]
++        (True, False, False), (False, False, False), (True, False, False), (False, False, False),
++        (True, True, False)]
 +
 +    # saturating tones at known places, and words one bit away from a bound in tones 1 to 123
 +    first = results[0]
@@ -317,6 +369,27 @@ diff --git a/tests/model/test_model.py b/tests/model/test_model.py
 +            assert 0x7FFF ^ (1 << bit) in values
 +            assert lm.to_signed(0x8000 ^ (1 << bit), 16) in values
 +    assert all(results[2].tone_saturated)
++
++    # near-bound packet, with words one bit away from a bound and only tone 511 at one
++    near = results[4]
++    assert [t for t, hit in enumerate(near.tone_saturated) if hit] == [511]
++    for field in range(4, 16):
++        values = {words[field] for words in near.grams[1:39]}
++        for bit in range(6):
++            assert 0x7FFF ^ (1 << bit) in values
++        for bit in range(1, 6):
++            assert lm.to_signed(0x8000 ^ (1 << bit), 16) in values
++    assert max(max(words[:4]) for words in near.grams[1:39]) == 0x7FFE
++    assert near.grams[511] == [32767] * 4 + [32767, 0] * 6
++
++
++def test_near_bound_samples():
++    # the identities behind the samples, and each sample's word on four antennas at shift 5
++    assert 2047 ** 2 == 128 * 32736 + 1
++    assert 2046 ** 2 == 128 * 32704 + 4
++    for word, (i_part, q_part) in gen_cases.NEAR_BOUND_SAMPLES.items():
++        channel = [[(i_part, q_part)] * 4] * 4
++        assert lm.gram_words(channel, 4, 0, gen_cases.NEAR_BOUND_SHIFT)[:5] == [abs(lm.to_signed(word, 16))] * 5
 +
 +
  # Packets and rule breaks

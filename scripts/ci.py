@@ -18,6 +18,7 @@ CHECKS = [
     ("release 1.1 model tests on the patched copy", ["make", "eco1-model-tests"]),
     ("release 1.1 vectors current", ["make", "eco1-check-generated"]),
     ("release 1.1 sign-off lock, design, bench, mutants", ["make", "eco1-signoff-bench"]),
+    ("release 1.1 unit and engine benches on the patched copy", ["make", "eco1-unit-tests"]),
     ("release 1.2 sign-off lock, design", ["make", "eco2-signoff-design"]),
 ]
 
