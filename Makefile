@@ -116,12 +116,13 @@ include eco.mk
 include handoff.mk
 
 # Sign-off
-# The three releases are signed off side by side, each followed by its own checks, which run
-# whatever the verdict; the target fails if any of them fails. OWN_CHECKS names further make
-# targets of the project's own checks on release 1.0.
+# The three releases are signed off two at a time, each followed by its own checks, which run
+# whatever the verdict; the target fails if any of them fails. Three side by side need more
+# than the machine's 47 GB at their peaks. OWN_CHECKS names further make targets of the
+# project's own checks on release 1.0.
 SIGNOFF ?= signoff
-# Threads of each sign-off run, three of which share the machine
-SIGNOFF_JOBS ?= 5
+# Threads of each sign-off run, two of which share the machine
+SIGNOFF_JOBS ?= 7
 # For instance --record, or --release for a release
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
@@ -129,7 +130,7 @@ OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
 .PHONY: signoff-1.0
 
 signoff: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds $(ECO_TREE)/applied
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-1.0 eco1-signoff eco2-signoff
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.0 eco1-signoff eco2-signoff
 
 signoff-1.0: $(RESULTS_DIR)/6_final.gds
 	status=0; \
