@@ -4,6 +4,114 @@ Releases
 Each release of the LDL preprocessor is one commit, signed off from a clean
 checkout of it. The latest comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit fbfa46d. It has the function of release 1.1 (ID
+0x4C444C02) and adds 67 groups of spare cells, 1,082 spare cells and 134 tie
+cells, to the base layers of the release 1.1 routed database, so that later
+changes can be made in metal only (LDL preprocessor specification, section
+Release 1.2: spare cells). The outline, pins, ports, budgets, the clock tree,
+every start cell's place and every wire of 1.1 are kept.
+
+Contents
+~~~~~~~~
+
+The commit holds releases 1.0 and 1.1 as they were, so make still rebuilds
+and signs off both databases, and adds beside them:
+
+* the spare stage (eco.mk and flow/spare_plan.tcl, flow/spare_place.tcl,
+  flow/spare_route.tcl, flow/spare_import.tcl, scripts/splice_def.py, with
+  the final step of 1.0), which writes the spare table;
+* the sign-off configuration ldl_preprocessor_eco2, with its [frozen] table
+  on the 1.1 database, the stage's goals and two planted faults;
+* the own spare check (scripts/check_spares.py) and the spare options of the
+  scan flush, clock-gating and floorplan checks;
+* the release 1.1 findings: a saturation packet that catches the low-bit
+  mutants of the compares, and the patched copy's unit and engine benches
+  (``make eco1-unit-tests``);
+* the hand-off of release 1.2 (``make handoff``), which adds the spare table
+  to the views of release 1.0.
+
+What was run on it
+~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit fbfa46d, with an empty build folder and the locked
+limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` in 82 minutes.
+It synthesized both sources, rebuilt the 1.0 database, the ECO of 1.1 and the
+spare stage of 1.2 (each final DEF byte for byte the working tree's), then
+ran the three sign-offs two at a time at 7 threads, each followed by its own
+checks. Memory peaked at 38 GB. For ldl_preprocessor_eco2:
+
+::
+
+   PASS  frozen       8 of 8 items passed, 190 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  lvs          7 of 7 items passed, 313 s
+   PASS  faults       2 of 2 items passed, 934 s
+   PASS  ir           2 of 2 items passed, 1262 s
+   PASS  drc          3 of 3 items passed, 1342 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ldl_preprocessor_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The frozen check found no change to ports, pins, pin order, outline,
+placement, clock tree or netlist beyond the spares, and counted 1,149 cells
+added, none removed, resized or moved, and 67 nets rerouted, each exactly its
+goal. Its faults check caught both planted faults: a spare input moved to a
+net of the AHB registers (the spare check exited with 2) and a start cell
+moved by one site (frozen:placement). On the 1.2 database and the patched
+sources, the own checks gave:
+
+::
+
+   PASS start utilization      55.17% with the spares, 54.57% without (cells 7828.2, 1216 spare and tie cells 144.3, macros 5359.4, core 24166.9 um2)
+   SPARES PASS: 67 groups of 1216 cells, exactly their masters, inputs on their own tie nets, outputs open, every placed cell within 19.79 um of a group
+   IR SHARE PASS
+   SLVT SHARE PASS: 2.07% of 57674 cells, limit 35%
+   CLOCK GATING PASS: 96.21% of 8903 flops behind a clock gate, spare flops counted as ungated, at least 90% required
+   XCHECK PASS
+   SCAN FLUSH PASS: 16 chains, 8761 scan flops, 134 spare flops off the chains, 700 shift cycles at 100 MHz
+   POWER FIGURES PASS: idle 11.9% (standard cells), two-stream 30.0% (standard cells) and 38.1% (whole block) of full load
+   CLOCK TREE PASS: 2 clocks with a built tree in build/eco2/flow/6_final.odb, slow corner
+
+The own checks of releases 1.0 and 1.1 passed on their databases with the
+figures of their sections below, and ``make signoff`` exited 0. In the same
+checkout ``make handoff`` built the 22 files of the release 1.2 hand-off
+(manifest: release 1.2, commit fbfa46d, clean), and its read-back checks
+passed:
+
+::
+
+   HANDOFF PASS: 22 files in build/eco2/flow/handoff
+   TRIAL TOP PASS: fakeram7_64x256 in the notch, 10 nets routed to the est_ pins without violations
+   VIEWS TIMING PASS: -0.234 ps from the sign-off's setup slack at SS, same endpoint
+   VIEWS GDS PASS: outline, 597 pin shapes and 508 labels agree; the notch is empty
+   VIEWS FAULTS PASS: every check failed its broken input
+
+The main figures of release 1.2 equal those of release 1.1: setup +24.1 ps
+(func, SS) and +3.36 ns (shift), hold +25.2 ps (SS) and +9.5 ps (FF), the
+same static drop and the same power shares. No hold figure moved at SS, TT or
+FF in either mode. The run record Release 1.2: spare cells in the base layers
+has the plan against the specification, the timing and power of both releases
+and what failed on the way.
+
+A first release run, of commit 84911b4, signed off three configurations side
+by side at 5 threads each. At their peaks they needed more than the machine's
+47 GB, and the kernel killed the sign-off of ldl_preprocessor, so make
+signoff now runs two at a time.
+
+Limits of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 hold. The frozen check compares no filler, so the
+fillers that the stage takes out (5,390) and adds (813) are counted by the
+stage alone. The cases of the spare review that need a used spare (its clock,
+its hold and its place in a chain) run in release 1.3. The reach of the spare
+groups is measured to a group's centre.
+
 Release 1.1
 -----------
 

@@ -220,3 +220,17 @@ spliced into a chain, hold with the HB4xp67 cells) can be run until release
 nearest spare of a given master, and the M1 and M2 clearances of the plan are
 the smallest with which the router closed here, not values derived from the
 kit's rules.
+
+Release run
+-----------
+
+A clean checkout of commit fbfa46d ran ``make signoff SIGNOFF_FLAGS=--release``
+in 82 minutes and rebuilt every database byte for byte, the spare table too.
+All three configurations gave SIGNOFF PASS (ldl_preprocessor_eco2 with 31
+checks, its record within 2% of this run's), and every own check passed with
+the figures above. The release note (section Release 1.2) quotes the run. The
+first release run, of commit 84911b4, signed off the three configurations
+side by side at 5 threads each, and the kernel killed the sign-off of
+ldl_preprocessor when memory ran out (``Out of memory: Killed process 20846
+(python3)``, 6.5 GB resident). Two at a time at 7 threads peaked at 38 GB of
+the machine's 47 GB.

@@ -126,3 +126,30 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,342
+   * - Release 1.2: spare cells in the base layers
+     - 5c713fe (stage scripts of cbf0929)
+     - spare stage on the 1.1 database to GDS, signoff of ldl_preprocessor_eco2 with --record, make eco2-checks
+     - +24.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,487
+   * - Release 1.2: spare cells in the base layers (first release run)
+     - 84911b4
+     - make signoff --release, clean checkout, three sign-offs side by side; the 1.0 sign-off was killed for lack of memory
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8,487
+   * - Release 1.2: spare cells in the base layers (release run)
+     - fbfa46d
+     - make signoff --release, clean checkout, three configurations two at a time
+     - +24.1 (1.2 and 1.1), +23.9 (1.0)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,487

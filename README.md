@@ -15,41 +15,59 @@ left to the channel estimator's SRAM stack.
 
 ## Status
 
-**Release 1.1 is commit 231decf, and it is signed off.** It adds the Gram
-saturation event (INT_STATUS[4], ID 0x4C444C02) to release 1.0 as a functional
-ECO on the 1.0 routed database. The 1.0 RTL, scripts, bench and vectors stay
-as they are, the change is a set of patches in `eco/`, and `make eco1` applies
-them to a copy of the sources, synthesizes it and runs the ECO stages
-(`eco.mk`, `flow/eco_*.tcl`). `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of 231decf rebuilt release 1.0 and the ECO to GDS and gave
-**SIGNOFF PASS** for both configurations with the release bars:
-ldl_preprocessor (29 checks pass; frozen, antenna, rebuilt, levels and faults
-have nothing to judge) and ldl_preprocessor_eco1 (31 checks pass, both of its
-planted faults caught; antenna, rebuilt and levels have nothing to judge).
-Every own check passed on both databases, and the hand-off of release 1.1
-(`make handoff`) and its read-back checks passed. The release note is
-doc/release.rst, and the run record is runs/r10_release_1_1_eco.rst. Nothing
-is pending in signoff/pending.
+**Release 1.2 is commit fbfa46d, and it is signed off.** It has the function
+of release 1.1 (ID 0x4C444C02) and adds 67 groups of spare cells, 1,216 spare
+and tie cells in all, to the base layers of the 1.1 routed database, so that
+later changes can be made in metal only. The spare stage (`make eco2`,
+`flow/spare_*.tcl`) plans the groups from a query of the free rows, places
+them in the fill with their inputs on their own tie nets, routes the 67 tie
+nets with every 1.1 wire held, splices them into the database and writes the
+GDS. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of fbfa46d
+rebuilt releases 1.0, 1.1 and 1.2 to GDS and gave **SIGNOFF PASS** for all
+three configurations with the release bars: ldl_preprocessor (29 checks
+pass), ldl_preprocessor_eco1 (31) and ldl_preprocessor_eco2 (31, with cells
+added, removed, moved and resized and nets rerouted exactly at their targets,
+both planted faults caught and the record matched). Every own check passed on all three databases,
+and the hand-off of release 1.2 (`make handoff`) and its read-back checks
+passed. The release note is doc/release.rst, and the run record is
+runs/r11_release_1_2_spares.rst. Nothing is pending in signoff/pending.
 
-Release 1.0 is commit 48cd9a1 (tag `v1.0`) and stays buildable: `make
-signoff` still rebuilds and signs it off first, and `make handoff RELEASE=1.0`
-builds its views.
+Release 1.1 (commit 231decf, tag `v1.1`) and release 1.0 (commit 48cd9a1,
+tag `v1.0`) stay buildable: `make signoff` rebuilds and signs off both, and
+`make handoff RELEASE=1.1` or `RELEASE=1.0` builds their views.
 
 Open points, none of them a miss against a target:
 
 - The RAMs have typical-only views, so RAM-path timing, the RAMs' power and
   the IR drop are estimates.
-- One mutant survives in both releases: bit 1 of the constant in the lane's
-  reciprocal saturation compare (`rtl/ldl_update_lane.sv`, `rounded_re >
-  65535` made `> 65533`). It differs from the design only at a formatted
-  reciprocal of 65534, which no pivot can produce (exponent 6 needs mantissa
-  32767, and an exhaustive run of the reciprocal unit gives none).
-- Some mutants of the new saturation compare could not be caught if drawn:
-  the 0x8000 compare never decides the event on real data (a Gram
-  off-diagonal at 0x8000 comes with a diagonal at 0x7FFF), and the low bits of
-  the off-diagonal compares need diagonals within 64 of the bound. The draws
-  of CI and sign-off hold no such mutant, and the planted fault without the
-  0x8000 bound is caught by the sign-off's rtl check.
+- One mutant survives in every release's draw: bit 1 of the constant in the
+  lane's reciprocal saturation compare (`rtl/ldl_update_lane.sv`,
+  `rounded_re > 65535` made `> 65533`). It differs from the design only at a
+  formatted reciprocal of 65534, which no pivot can produce (exponent 6 needs
+  mantissa 32767, and an exhaustive run of the reciprocal unit gives none).
+- The saturation run of release 1.1 now holds a packet at shift 5 in which
+  every off-diagonal Gram word lies one bit from 0x7FFF (bits 0 to 5) or
+  0x8000 (bits 1 to 5) while no diagonal passes 0x7FFE. In sixteen mutant
+  draws restricted to the accumulator, each such compare mutant that was
+  drawn went from surviving to caught, and so did 132 hand-made ones (one
+  constant bit for each of the twelve off-diagonal fields). Out of reach
+  stay 0x8000 with bit 0 inverted, which needs diagonals that round onto
+  0x7FFF, and a compare changed so that it can no longer fire on its word,
+  because an off-diagonal word at a bound always comes with a diagonal at
+  0x7FFF and a diagonal is never negative.
+- The same restricted draws left about 30 survivors in the release 1.0 logic
+  of the accumulator (packet_active, waiting_config, the sum_streams load, the
+  reset synchronizer's clock, the tone and antenna mismatch compares, where
+  other breaks of the rule-break packet raise sequence_error too). The
+  sign-off's own draws hold none of them. They are listed here for a later
+  change of the 1.0 bench, which releases 1.1 and 1.2 leave as it is.
+- Release 1.3's cases of the spare review (a used spare flop's clock and hold,
+  its place in a chain) can only run once a change uses a spare.
+- The frozen check of release 1.2 compares no filler, so the 5,390 fillers
+  that the stage takes out and the 813 it adds are counted by the stage, not
+  by the sign-off. Its netlist keep does not see a spare input moved to a net
+  of the function, since the pin belongs to an excepted spare; the own spare
+  check catches that, as a planted fault shows.
 - The kit's technology LEF has no OVERLAP layer, so the router's LEF reader
   drops the abstract's L outline and a top built with it places the notch's
   RAMs by hand (run record Hand-off views and the trial top).
@@ -58,36 +76,38 @@ Open points, none of them a miss against a target:
 
 ## Targets and results
 
-All figures come from the release run on commit 231decf (a clean checkout,
-`make signoff SIGNOFF_FLAGS=--release`, figures equal to `runs/signoff.csv`
-within its 2%) and the own checks of that run, for release 1.1 on the ECO
-database, unless a row names another source. Release 1.0's figures are in
-doc/release.rst and differ by at most the amounts that the run record gives.
+All figures come from the release run on commit fbfa46d (a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release`, figures within 2% of
+`runs/signoff.csv`) and the own checks of that run, for release 1.2 on the
+spare stage's database, unless a row names another source. The figures of
+releases 1.0 and 1.1 are in doc/release.rst.
 
 | target | specification | result | from |
 |---|---|---|---|
 | tone interval, four streams | at most 32 cycles | 32 cycles | bench workload run |
 | eighth (512 tones) | at most 23,040 cycles (24 us) | 17,041 cycles (17.8 us) | bench workload run |
-| logic cells at LANES = 4 | about 50,000 | 49,905 (synthesis of the patched RTL) | sign-off size check |
-| macro area | 5,359 um² | 5,359.4 um² | sign-off placement check |
+| logic cells at LANES = 4 | about 50,000 | 49,905 (synthesis of the release 1.1 RTL) | synthesis counts |
+| macro area | 5,359 um² | 5,359.4 um² | sign-off goals |
 | outline | fixed at RTL freeze, die area at most 30,451 um² | 246.780 x 123.390 um box, L-shaped die of 24,962 um² | sign-off goals, floorplan |
-| starting utilization | 54% | 54.57% at the floorplan (over the L-shaped core) | `make check-floorplan` |
+| starting utilization | 54% | 54.57% without the spares, 55.17% with them (over the L-shaped core) | `make eco2-check-floorplan` |
 | setup at SS, 5% OCV, 30 ps | slack >= 0 | +24.1 ps (func), +3.36 ns (shift) | sign-off slack |
 | hold at SS and FF, 8 ps | slack >= 0 | +25.2 ps (SS), +9.5 ps (FF) | sign-off slack |
-| clocks | built tree, clock slew at TT <= 60 ps | latency 238 ps, skew 42.5 ps, port skew 28.3 ps, slew 33.1 ps | sign-off clocks |
+| clocks | built tree, clock slew at TT <= 60 ps, port skew within 5% of the period | core_clk insertion 102.8 to 220.5 ps at TT, port skew 28.3 ps at SS (limit 52.1), clock slew 33.1 ps | sign-off clocks, `make check-clock-tree` |
 | DRC, LVS, routing | clean | 0 router and 0 DRC violations, LVS passes | sign-off |
 | static IR drop | 3% per rail | VDD 0.377%, VSS 0.423% | sign-off ir |
 | IR drop, block share | 1.5% per rail | both rails within | `make check-ir-share` |
-| SLVT share | at most 35% of cells | 2.11% of 56,458 cells | `make check-slvt` |
-| clock gating | at least 90% of flops | 97.69% of 8,769 flops | `make check-clock-gating` |
-| idle power | standard cells at most 15% of full load | 11.9% (1.73 of 14.58 mW) | `make check-power` |
-| two-stream power | at most 45% of full load | 30.0% of standard cells (4.38 of 14.58 mW), 38.1% of the whole block (7.04 of 18.47 mW) | `make check-power` |
+| SLVT share | at most 35% of cells | 2.07% of 57,674 cells | `make check-slvt` |
+| clock gating | at least 90% of flops | 96.21% of 8,903 flops with the 134 spare flops counted as ungated, 97.69% of 8,769 without them | `make check-clock-gating` |
+| idle power | standard cells at most 15% of full load | 11.9% (1.73 of 14.59 mW) | `make check-power` |
+| two-stream power | at most 45% of full load | 30.0% of standard cells (4.38 of 14.59 mW), 38.1% of the whole block (7.04 of 18.47 mW) | `make check-power` |
 | pivot recurrence | at most 16 cycles | 15 cycles (worst pair) | schedule generator, 801d5d0 |
-| scan | 16 chains, full scan | 16 chains, 8,761 scan flops, flushed | `make check-scan` |
+| scan | 16 chains, full scan | 16 chains, 8,761 scan flops, flushed; 134 spare flops off the chains | `make check-scan` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% and 98.9%; 96.7% and 100% | sign-off coverage and mutants |
-| ECO: cells added | at most 576 (twice the 288-cell cone) | 302 | sign-off frozen and goals |
-| ECO: start cells moved | 0 | 0 | sign-off frozen and goals |
-| ECO: nets rerouted | at most 1,200 | 1,114 | sign-off frozen and goals |
+| 1.2: spare groups | about 60, denser in four regions, every cell within about 20 um | 67 (AHB registers 1, status crossing 1, tone scheduler 2, output stage 6), farthest cell 19.79 um | `make eco2-check-spares` |
+| 1.2: cells added | 1,149 (the 1,216 spare and tie cells less the 67 unconnected TIEHI) | 1,149 | sign-off frozen and goals |
+| 1.2: cells moved, resized, removed | 0 | 0 | sign-off frozen and goals |
+| 1.2: nets rerouted | 67 (the tie nets) | 67 | sign-off frozen and goals |
+| 1.1 ECO: cells added, moved, nets rerouted | at most 576, 0, at most 1,200 | 302, 0, 1,114 | release 1.1 sign-off (231decf) |
 
 Power is at the typical corner with the testbench's activity. Whole block
 means standard cells plus the RAMs at their Liberty power; the sign-off's own
@@ -101,7 +121,8 @@ The RTL is frozen at commit b93681e with LANES = 4. From here on an RTL
 change needs a reason from a report, a review or a failing test. The one
 change since is the clock gate on every RAM clock pin (commit bb6ed7c, design
 review R3-2), inside the RAM wrappers. Release 1.1 changes the function only
-through the patches in `eco/`, built as an ECO on the signed-off layout. The outline
+through the patches in `eco/`, built as an ECO on the signed-off layout, and
+release 1.2 changes no function. The outline
 that 54% utilization gives, computed by the floorplan stage from the frozen
 netlist:
 
@@ -121,45 +142,50 @@ of 123.390 um and prints the height that 54% would ask for (the same).
 
 ## Building and testing
 
-    make ci          # the landing checks, as CI runs them (about 8 minutes)
+    make ci          # the landing checks, as CI runs them (about 11 minutes)
     make place       # synthesis and layout through placement
-    make signoff     # both releases to GDS, then both sign-offs and their own checks
+    make signoff     # all three releases to GDS, then their sign-offs and own checks, two at a time
     make eco1        # release 1.1 alone: patched copy, its synthesis and the ECO stages
-    make eco1-signoff # the sign-off of release 1.1 and its own checks
-    make handoff     # the hand-off folder of release 1.1, after make signoff (see below)
+    make eco2        # release 1.2 alone: the spare stage on the release 1.1 database
+    make eco2-signoff # the sign-off of release 1.2 and its own checks
+    make eco2-timing-table # setup and hold of releases 1.1 and 1.2 at SS, TT and FF
+    make handoff     # the hand-off folder of release 1.2, after make signoff (see below)
     make check-views # read-back checks of the hand-off views
     make port-timing # port arcs of the 1.0 and 1.1 Liberty views side by side
 
-`make signoff` takes about 10 minutes of layout for release 1.0 and one for
-the ECO, then about 25 minutes of sign-off and 12 of own checks for each
-release, on 8 threads.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars.
+`make signoff` takes about 10 minutes of layout for release 1.0, one for the
+ECO of release 1.1 and three for the spare stage of release 1.2, then runs
+the three sign-offs two at a time at 7 threads each, each followed by its own
+checks. Three side by side overran the machine's 47 GB at their peaks. `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
 
 `make handoff` runs after `make signoff`, whose parasitics and power runs it
-takes. It builds release 1.1 from the ECO's database into
-`build/eco1/flow/handoff/`, and `make handoff RELEASE=1.0` builds release 1.0
-into `build/flow/handoff/` (the read-back checks take RELEASE too). Each
-folder holds the GDS (kit cells merged, the RAMs left without layout as the
-kit ships them), the abstract LEF (notch free on every layer, L outline as an
-OVERLAP polygon, supply pins on M7 and nothing on M8 or M9), Liberty at SS, TT
-and FF, the final netlist and a copy with supply pins, the SPEF of each
-corner, the SDC of each mode, the power reports of the idle, two-stream and
-full-load runs, which lead with the whole block (RAMs at their Liberty power)
-and the standard cells, and a manifest with the release, the commit and each
-file's checksum. `make check-views` reads the abstract and the SS view in a
-trial top with a kit RAM in the notch, times the netlist with the SPEF and SDC
-against the sign-off's setup slack, and compares the GDS's outline and pins
-with the abstract.
+takes. It builds release 1.2 from the spare stage's database into
+`build/eco2/flow/handoff/`, `make handoff RELEASE=1.1` builds release 1.1
+into `build/eco1/flow/handoff/` and `RELEASE=1.0` release 1.0 into
+`build/flow/handoff/` (the read-back checks take RELEASE too). Each folder
+holds the GDS (kit cells merged, the RAMs left without layout as the kit ships
+them), the abstract LEF (notch free on every layer, L outline as an OVERLAP
+polygon, supply pins on M7 and nothing on M8 or M9), Liberty at SS, TT and
+FF, the final netlist and a copy with supply pins, the SPEF of each corner,
+the SDC of each mode, the power reports of the idle, two-stream and full-load
+runs, which lead with the whole block (RAMs at their Liberty power) and the
+standard cells, and a manifest with the release, the commit and each file's
+checksum. Release 1.2 adds the spare table, one row per spare and tie cell
+with its master, place, tie net and group. `make check-views` reads the
+abstract and the SS view in a trial top with a kit RAM in the notch, times
+the netlist with the SPEF and SDC against the sign-off's setup slack, and
+compares the GDS's outline and pins with the abstract.
 
 The landing checks run the model and script tests, compare generated files
 with their generators, run the sign-off command's lock, design, bench and
 mutant checks, take the layout through global placement, prove the placed
 netlist equal to the RTL, run the sign-off's early checks on the placed
 layout and hold it to the floorplan and scan targets. For release 1.1 they
-also run the patched copy's model tests, compare its vectors with the patched
-generator, and run the sign-off's lock, design, bench and mutant checks of
-ldl_preprocessor_eco1.
+also run the patched copy's model tests, unit and engine benches, compare its
+vectors with the patched generator, and run the sign-off's lock, design,
+bench and mutant checks of ldl_preprocessor_eco1. For release 1.2 they run
+the lock and design checks of ldl_preprocessor_eco2.
 
 The project needs the `signoff` command (the sign-off), the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3 with NumPy and pytest,
@@ -174,7 +200,7 @@ and equivalence tools, their versions and which step each runs are in
 | doc/specification.rst | the design: formats, Gram-form LDL and swaps, schedule, buffers, clocks and resets, floorplan |
 | doc/interface.rst | ports, protocols, register map, configuration queue, resets, outcomes of meeting requests |
 | doc/integration.rst | outline, pins, clocks and budgets, resets and test, supply and the IR split, power, scan chains, hand-off views |
-| doc/release.rst | releases 1.0 and 1.1: commit, contents and what was run on each |
+| doc/release.rst | releases 1.0, 1.1 and 1.2: commit, contents and what was run on each |
 | doc/engine.rst | the update engine's structure |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | runs/runs.rst | the run table and the record of each run that decided something |
