@@ -27,14 +27,14 @@ rebuilt releases 1.0, 1.1 and 1.2 to GDS and gave **SIGNOFF PASS** for all
 three configurations with the release bars: ldl_preprocessor (29 checks
 pass), ldl_preprocessor_eco1 (31) and ldl_preprocessor_eco2 (31, with cells
 added, removed, moved and resized and nets rerouted exactly at their targets,
-both planted faults caught and the record matched). Every own check passed on all three databases,
-and the hand-off of release 1.2 (`make handoff`) and its read-back checks
-passed. The release note is doc/release.rst, and the run record is
+both planted faults caught and the record matched). Every own check passed
+on all three databases, and the hand-off of release 1.2 (`make handoff`) and
+its read-back checks passed. The release note is doc/release.rst, and the run record is
 runs/r11_release_1_2_spares.rst. Nothing is pending in signoff/pending.
 
-Release 1.1 (commit 231decf, tag `v1.1`) and release 1.0 (commit 48cd9a1,
-tag `v1.0`) stay buildable: `make signoff` rebuilds and signs off both, and
-`make handoff RELEASE=1.1` or `RELEASE=1.0` builds their views.
+Release 1.1 (commit 231decf) and release 1.0 (commit 48cd9a1) stay
+buildable: `make signoff` rebuilds and signs off both, and `make handoff
+RELEASE=1.1` or `RELEASE=1.0` builds their views.
 
 Open points, none of them a miss against a target:
 
