@@ -7,12 +7,15 @@ are asynchronous. The arithmetic behind the data, and the layout of the Gram
 and factor sets, are given in the LDL preprocessor specification (sections
 Formats and Factor sets).
 
-Two releases are described. Release 1.0 is what the committed RTL builds, and
-release 1.1 is the same block with the patches in eco/ applied, built as a
+Four releases are described. Release 1.0 is what the committed RTL builds,
+and release 1.1 is the same block with the patches in eco/ applied, built as a
 functional ECO on the 1.0 layout. Release 1.1 adds one event, the Gram
-saturation flag in INT_STATUS[4], and changes the ID. The ports, their timing
-and everything else below are the same in both, and the text names a release
-only where they differ.
+saturation flag in INT_STATUS[4], and changes the ID. Release 1.2 adds spare
+cells to the 1.1 layout and has the function of 1.1. Release 1.3 adds the
+patches in eco3/ on top of those of 1.1, built in metal only on the 1.2
+spares: one more event, queue_empty in INT_STATUS[5], and a new ID. The ports,
+their timing and everything else below are the same in all releases, and the
+text names a release only where they differ.
 
 Ports
 -----
@@ -270,7 +273,7 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4C444C01 (1.0), 0x4C444C02 (1.1)
+     - 0x4C444C01 (1.0), 0x4C444C02 (1.1, 1.2), 0x4C444C03 (1.3)
      - block identifier, which tells the releases apart
    * - 0x004
      - CONTROL
@@ -292,12 +295,14 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
      - RW1C
      - 0
      - [0] configuration pulled, [1] push lost, [2] pivot_nonpositive,
-       [3] sequence_error, [4] gram_saturated (1.1)
+       [3] sequence_error, [4] gram_saturated (from 1.1), [5] queue_empty
+       (1.3)
    * - 0x014
      - INT_ENABLE
      - RW
      - 0
-     - [3:0] in 1.0 and [4:0] in 1.1, one enable per INT_STATUS bit
+     - [3:0] in 1.0, [4:0] in 1.1 and 1.2, [5:0] in 1.3, one enable per
+       INT_STATUS bit
    * - 0x018
      - PACKETS
      - RO
@@ -310,10 +315,14 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
      - tones whose sets have all been sent, 32 bits, wraps
 
 In release 1.0, bit 4 of INT_STATUS and of INT_ENABLE reads 0 and ignores
-writes. In release 1.1 it is a register bit like bits 0 to 3.
+writes. From release 1.1 on it is a register bit like bits 0 to 3. In
+releases 1.0 to 1.2, bit 5 of both registers reads 0 and ignores writes, and
+in release 1.3 it is a register bit like the others (RW1C in INT_STATUS, RW
+in INT_ENABLE, both reset to 0).
 
 ahb_irq is high while any bit of INT_STATUS & INT_ENABLE is set, bit 4
-included in release 1.1, and it changes at the same edge as those bits. A
+included from release 1.1 and bit 5 in release 1.3, and it changes at the
+same edge as those bits. A
 write takes effect at the end of its data phase. A read returns the value that
 the register takes at the end of the read's address phase, so a read right
 after a write to the same register returns the written value.
@@ -327,6 +336,19 @@ two entries. At each packet's first beat the core pulls the head entry through
 a four-phase request and acknowledge handshake, in which the fabric side holds
 the entry stable. Each pull sets INT_STATUS[0] and counts PACKETS up by one.
 The core keeps its copy for the whole packet.
+
+Release 1.3 sets INT_STATUS[5] (queue_empty) in the fabric_clk cycle at whose
+end the queue level goes from non-zero to zero, that is, when STATUS[1:0] is
+not 0 in that cycle and reads 0 after its edge. Two things do this: a pull
+that takes the last entry, and the flush of a non-empty queue when the fabric
+domain sees a core reset, which tells firmware to push its entries again once
+the reset is over. A push in the cycle of the last pull keeps the level at 1,
+and a pull at level 2 leaves 1, so neither sets the bit. A core reset with the
+queue already empty sets nothing, and a fabric reset holds the bit at 0, so it
+reads 0 after the release even though that reset empties the queue too. For
+example, with one entry queued and enable set, the first beat of a packet
+pulls it: INT_STATUS[0] and INT_STATUS[5] are set at the same edge, and
+STATUS[1:0] reads 0.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
@@ -360,6 +382,20 @@ Meeting requests
    * - gram_saturated together with pivot_nonpositive or sequence_error in one
        batch (1.1)
      - all of their bits are set at the same fabric_clk edge
+   * - pull of the last entry and a write of 1 to INT_STATUS[5] (1.3)
+     - bit 5 stays set, and so does ahb_irq if INT_ENABLE[5] is set
+   * - read of INT_STATUS in the cycle of the pull of the last entry (1.3)
+     - the read returns bit 5 set, together with bit 0
+   * - pull of the last entry and a push in the same cycle (1.3)
+     - the level stays at 1, bit 0 is set and bit 5 is not
+   * - pull at level 2, with or without a push (1.3)
+     - bit 0 is set and bit 5 is not
+   * - write of 1 to INT_STATUS[5] while INT_ENABLE[5] is set and no event
+       (1.3)
+     - bit 5 and ahb_irq fall at the end of the write's data phase, unless
+       another enabled bit is set
+   * - write to INT_ENABLE[5] in the cycle in which bit 5 is set (1.3)
+     - ahb_irq follows the new enable at that same edge
    * - pivot_nonpositive, sequence_error or gram_saturated (1.1) in the
        core_clk cycle in which a batch starts
      - the flag is kept and sent with the next batch
@@ -411,6 +447,39 @@ sets INT_STATUS[1]. A push that ends at the first or second edge after the
 fall is taken, if the queue has room, and then emptied with the queue without
 a flag. After a core reset, firmware must wait until it reads STATUS[4] = 0
 and then push the entries again.
+
+In release 1.3 the flush of the queue by a core reset sets INT_STATUS[5]
+when the queue held an entry. The pull handshake decides what a core reset
+during the pull of the last entry does. The fabric side takes a pull only in
+a cycle in which it does not yet see the core reset, and the flush empties
+the queue in the first cycle in which it does. So bit 5 is set exactly once
+in every case, either with bit 0 by the pull or alone by the flush, and bit
+0 is set only when the pull was taken before the fabric saw the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset, release 1.3
+     - INT_STATUS[5]
+   * - core reset with one or two entries queued
+     - set at the edge at which a read first returns STATUS[4] = 1, and a
+       read of INT_STATUS ending at that edge includes it; bit 0 is not set
+       and PACKETS is unchanged
+   * - core reset with the queue empty
+     - unchanged
+   * - core reset while the core pulls the last entry
+     - set once, with bit 0 if the pull was taken before the fabric saw the
+       reset, alone otherwise
+   * - core reset while bit 5 is already set
+     - stays set until firmware clears it
+   * - fabric reset, with or without entries queued
+     - 0 during the reset and after it, and INT_ENABLE[5] is 0
+   * - access in the first cycle after the fabric reset ends
+     - held by ahb_hreadyout low, then reads 0 in INT_STATUS and INT_ENABLE
+   * - read of INT_STATUS in the first cycle in which STATUS[4] reads 0
+       again after a flush
+     - bit 5 reads 1 until firmware clears it, and a push in that cycle is
+       taken without setting bit 5
 
 ahb_hreadyout is high while fabric_rst_n is low, low from the rise of
 fabric_rst_n until the synchronized reset releases, and high from then on. An
