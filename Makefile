@@ -109,8 +109,10 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
 
-# Release 1.1, as an ECO on the 1.0 database, and release 1.2, spare cells on the 1.1 database
+# Release 1.1, as an ECO on the 1.0 database, release 1.2, spare cells on the 1.1 database, and
+# release 1.3, in metal only on the 1.2 spares
 include eco.mk
+include eco3.mk
 
 # Hand-off views, trial top and read-back checks, of release 1.1 unless RELEASE=1.0
 include handoff.mk
