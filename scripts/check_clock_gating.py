@@ -5,7 +5,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from netlist import Netlist, NetlistError, clean_name, clock_source, is_flop, spare_flops, tied_low
+from netlist import (Netlist, NetlistError, clean_name, clock_source, is_flop, spare_flops, spare_uses,
+                     split_spare_flops, tied_low)
 
 MIN_GATED_PCT = 90.0
 
@@ -21,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="flat gate-level netlist")
     parser.add_argument("--spare-prefix", help="name prefix of spare flops, whose clock is tied low")
+    parser.add_argument("--used", help="spare table with the use column; a used spare flop counts as any other flop")
     args = parser.parse_args()
 
     try:
@@ -29,10 +31,17 @@ def main():
         if not flops:
             raise NetlistError("no flops in the netlist")
         spares = set()
-        if args.spare_prefix is not None:
+        used = {}
+        table_note = ""
+        if args.used is not None:
+            if args.spare_prefix is None:
+                raise NetlistError("--used needs --spare-prefix")
+            spares, used = split_spare_flops(netlist, args.spare_prefix, spare_uses(args.used))
+            table_note = ", and the spare table does not mark it used"
+        elif args.spare_prefix is not None:
             spares = {flop.name for flop in spare_flops(netlist, args.spare_prefix)}
-            if len(spares) == len(flops):
-                raise NetlistError("every flop is a spare flop")
+        if spares and len(spares) == len(flops):
+            raise NetlistError("every flop is a spare flop")
         memo = {}
         sources = {}
         for flop in flops:
@@ -40,11 +49,13 @@ def main():
             if flop.name in spares:
                 if net is None or not tied_low(netlist, net):
                     where = "is not connected" if net is None else f"is on {clean_name(net)}"
-                    raise NetlistError(f"the clock of spare flop {flop.name} {where}, not tied low")
+                    raise NetlistError(f"the clock of spare flop {flop.name} {where}, not tied low{table_note}")
                 sources[flop.name] = ("tie", "low")
                 continue
             if net is None:
                 raise NetlistError(f"flop {flop.name} has no clock")
+            if flop.name in used and tied_low(netlist, net):
+                raise NetlistError(f"used spare flop {flop.name} ({used[flop.name]}) has its clock tied low")
             sources[flop.name] = clock_source(netlist, net, memo)
     except NetlistError as error:
         print(f"CLOCK GATING FAIL: {error}")
@@ -55,7 +66,12 @@ def main():
     gates = {sources[flop.name][1] for flop in gated}
     share = 100.0 * len(gated) / len(flops)
     print(f"flops {len(flops)}, gated {len(gated)} (behind {len(gates)} clock gates), ungated {len(ungated)}")
-    if args.spare_prefix is not None:
+    if args.used is not None:
+        print(f"free spare flops {len(spares)}, named {args.spare_prefix}* with the clock tied low, counted as ungated")
+        behind = sorted(name for name in used if sources[name][0] == "gate")
+        print(f"used spare flops {len(used)}, counted as any other flop: {len(behind)} behind a clock gate"
+              + (f" ({', '.join(behind)})" if behind else ""))
+    elif args.spare_prefix is not None:
         print(f"spare flops {len(spares)}, named {args.spare_prefix}* with the clock tied low, counted as ungated")
 
     # Ungated flops by module
@@ -79,8 +95,9 @@ def main():
     if args.spare_prefix is not None:
         functional = len(flops) - len(spares)
         without = 100.0 * len(gated) / functional
-        print(f"without the spare flops: {without:.2f}% of {functional} flops behind a clock gate")
-        counted = ", spare flops counted as ungated"
+        free = "free " if args.used is not None else ""
+        print(f"without the {free}spare flops: {without:.2f}% of {functional} flops behind a clock gate")
+        counted = f", {free}spare flops counted as ungated"
 
     verdict = "PASS" if share >= MIN_GATED_PCT else "FAIL"
     print(f"CLOCK GATING {verdict}: {share:.2f}% of {len(flops)} flops behind a clock gate{counted}, "

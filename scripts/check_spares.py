@@ -2,13 +2,18 @@
 """Spare-cell groups of the final layout against the spare table: masters, places, ties and reach."""
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
 
 from check_floorplan import Def, Lef, cell_box
+from netlist import KIT_CELL, is_flop
 
 TABLE_HEADER = ["instance", "master", "x_um", "y_um", "width_um", "height_um", "tie_net", "group", "region"]
+# A metal-only change adds what each spare now does, empty for a free spare
+USE_COLUMN = "use"
+TIE_CLASSES = ("CORE TIELOW", "CORE TIEHIGH")
 DENSE_REGIONS = ("ahb_registers", "status_crossing", "tone_scheduler", "output_stage")
 REGIONS = ("grid",) + DENSE_REGIONS
 FILL_PREFIXES = ("FILLER_", "SPAREFILL_")
@@ -58,21 +63,24 @@ def region_minimums(text):
     return minimums
 
 
-def read_table(path, prefix):
+def read_table(path, prefix, with_use=False):
     try:
         with open(path, newline="") as handle:
             rows = list(csv.reader(handle))
     except OSError as error:
         raise SpareError(f"cannot read the spare table {path}: {error.strerror}")
-    if not rows or [field.strip() for field in rows[0]] != TABLE_HEADER:
-        raise SpareError(f"the spare table {path} does not start with the header {','.join(TABLE_HEADER)}")
+    header = [field.strip() for field in rows[0]] if rows else []
+    accepted = [TABLE_HEADER + [USE_COLUMN]] if with_use else [TABLE_HEADER, TABLE_HEADER + [USE_COLUMN]]
+    if header not in accepted:
+        raise SpareError(f"the spare table {path} does not start with the header {','.join(accepted[0])}")
     table = {}
     for number, fields in enumerate(rows[1:], start=2):
         if not any(field.strip() for field in fields):
             continue
-        if len(fields) != len(TABLE_HEADER):
+        if len(fields) != len(header):
             raise SpareError(f"line {number} of the spare table has {len(fields)} fields")
-        row = dict(zip(TABLE_HEADER, (field.strip() for field in fields)))
+        row = dict(zip(header, (field.strip() for field in fields)))
+        row.setdefault(USE_COLUMN, "")
         try:
             for key in ("x_um", "y_um", "width_um", "height_um"):
                 row[key] = float(row[key])
@@ -90,6 +98,30 @@ def read_table(path, prefix):
     if not table:
         raise SpareError(f"the spare table {path} has no rows")
     return table
+
+
+def compare_tables(plan, changed, path):
+    """Faults where the table of a change differs from the plan in anything but the use column."""
+    faults = []
+    for name in sorted(set(plan) - set(changed), key=natural):
+        faults.append(f"{name} of the spare table is not in {path}")
+    for name in sorted(set(changed) - set(plan), key=natural):
+        faults.append(f"{name} of {path} is not in the spare table")
+    for name in sorted(set(plan) & set(changed), key=natural):
+        differing = [key for key in TABLE_HEADER if changed[name][key] != plan[name][key]]
+        if differing:
+            faults.append(f"{name} differs from the spare table in {', '.join(differing)} in {path}")
+    return faults
+
+
+def master_list(text, lef):
+    masters = [item.strip() for item in text.split(",") if item.strip()]
+    if not masters:
+        raise SpareError("--reach-masters names no master")
+    unknown = [master for master in masters if master not in lef.size]
+    if unknown:
+        raise SpareError(f"{', '.join(unknown)} of --reach-masters is in no LEF")
+    return masters
 
 
 def connections(layout):
@@ -124,6 +156,9 @@ def main():
     parser.add_argument("--dense-group-extra", default="", help="masters added in the groups of dense regions")
     parser.add_argument("--groups", type=int, required=True, help="number of groups")
     parser.add_argument("--region-min", default="", help="least groups in a region, as REGION=COUNT,...")
+    parser.add_argument("--used", help="spare table of a metal-only change, with the use column")
+    parser.add_argument("--reach-from", help="name pattern of the flops whose distance to a free spare is printed")
+    parser.add_argument("--reach-masters", help="spare masters of --reach-from, as MASTER,...")
     args = parser.parse_args()
 
     faults = []
@@ -153,6 +188,16 @@ def main():
         if missing_masters:
             raise SpareError(f"the DEF uses {', '.join(missing_masters[:3])}, which no LEF holds")
         table = read_table(args.table, args.prefix)
+        uses = {}
+        if args.used is not None:
+            changed = read_table(args.used, args.prefix, with_use=True)
+            faults += compare_tables(table, changed, args.used)
+            uses = {name: row[USE_COLUMN] for name, row in changed.items() if row[USE_COLUMN]}
+        reach_masters = []
+        if (args.reach_from is None) != (args.reach_masters is None):
+            raise SpareError("--reach-from and --reach-masters go together")
+        if args.reach_from is not None:
+            reach_masters = master_list(args.reach_masters, lef)
     except SpareError as error:
         print(f"SPARES FAIL: {error}")
         return 1
@@ -216,8 +261,9 @@ def main():
 
     # Ties and open outputs
     net_of = connections(layout)
+    unmarked = ", but the spare is not marked used" if args.used is not None else ""
     for master in sorted({layout.components[name][0] for name in spares}):
-        is_tie = lef.kind.get(master) in ("CORE TIELOW", "CORE TIEHIGH")
+        is_tie = lef.kind.get(master) in TIE_CLASSES
         if not is_tie and not signal_pins(lef, master, "INPUT"):
             faults.append(f"the LEF gives {short(master)} no input pin, so its ties are not checked")
     for group in groups:
@@ -242,20 +288,42 @@ def main():
                 actual = net_of.get((name, pin))
                 if actual is None:
                     faults.append(f"{name} {pin} is not connected, not tied to {net}")
-                elif actual != net:
-                    faults.append(f"{name} {pin} is on net {actual}, not on its group's tie net {net}")
+                elif actual != net and name not in uses:
+                    faults.append(f"{name} {pin} is on net {actual}, not on its group's tie net {net}{unmarked}")
         for instance, pin in sorted(set(layout.nets[net]) - tie_pins):
             faults.append(f"tie net {net} of group {group} also reaches {instance} {pin}")
 
     for name in sorted(spares, key=natural):
         master = layout.components[name][0]
-        if lef.kind.get(master) == "CORE TIELOW":
+        if lef.kind.get(master) == "CORE TIELOW" or name in uses:
             continue
         for pin in signal_pins(lef, master, "OUTPUT"):
             net = net_of.get((name, pin))
             if net is not None and len(layout.nets[net]) > 1:
                 others = [f"{instance} {other}" for instance, other in layout.nets[net] if instance != name]
-                faults.append(f"output {pin} of {name} is connected to net {net} ({', '.join(others[:2])})")
+                faults.append(f"output {pin} of {name} is connected to net {net} ({', '.join(others[:2])}){unmarked}")
+
+    # Used spares
+    # A used spare may keep some inputs on its tie net (an AOI22 used as a two-input gate), so
+    # only one input off every tie net and a loaded output are required.
+    tie_nets = set()
+    if uses:
+        for name, (master, *_) in layout.components.items():
+            if lef.kind.get(master) in TIE_CLASSES:
+                tie_nets.update(net_of[(name, pin)] for pin in signal_pins(lef, master, "OUTPUT")
+                                if (name, pin) in net_of)
+    for name in sorted(set(uses) & spares, key=natural):
+        master = layout.components[name][0]
+        if lef.kind.get(master) == "CORE TIELOW":
+            faults.append(f"{name} is marked used ({uses[name]}), but it drives its group's tie net")
+            continue
+        inputs = signal_pins(lef, master, "INPUT")
+        if inputs and all(net_of.get((name, pin)) in tie_nets | {None} for pin in inputs):
+            faults.append(f"used spare {name} ({uses[name]}) has every input on a tie net")
+        loads = [entry for pin in signal_pins(lef, master, "OUTPUT") if (name, pin) in net_of
+                 for entry in layout.nets[net_of[(name, pin)]] if entry != (name, pin)]
+        if not loads:
+            faults.append(f"used spare {name} ({uses[name]}) drives no load")
 
     # Reach
     centres = {}
@@ -292,6 +360,36 @@ def main():
         faults.append(f"{farthest[1]} is {farthest[0]:.2f} um from the nearest group ({farthest[3]}), "
                       f"beyond the reach of {args.reach_um:g} um")
 
+    # Reach of free spares from chosen flops
+    reach_lines = []
+    if args.reach_from is not None:
+        flops = []
+        for name, (master, x, y, orientation) in layout.components.items():
+            kit = KIT_CELL.match(master)
+            plain = name.replace("\\", "")
+            if x is None or name.startswith(args.prefix) or not kit or not is_flop(kit.group("base")):
+                continue
+            if fnmatch.fnmatchcase(plain, args.reach_from):
+                box = cell_box(lef, master, x, y, orientation)
+                flops.append((plain, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        if not flops:
+            faults.append(f"no placed flop matches {args.reach_from}, so its reach is not measured")
+        for master in reach_masters:
+            free = [(name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, box in sorted(boxes.items())
+                    if table[name]["master"] == master and name not in uses]
+            if not free:
+                faults.append(f"no free {short(master)} is placed, so the reach from {args.reach_from} is not measured")
+                continue
+            worst = (-1.0, None, None)
+            for flop, fx, fy in flops:
+                distance, spare = min((abs(fx - sx) + abs(fy - sy), spare) for spare, sx, sy in free)
+                if distance > worst[0]:
+                    worst = (distance, flop, spare)
+            if worst[1] is not None:
+                reach_lines.append(f"reach from {args.reach_from}: {len(flops)} flops, farthest {worst[1]} is "
+                                   f"{worst[0]:.2f} um from the nearest of {len(free)} free {short(master)}, "
+                                   f"{worst[2]}")
+
     # Summary
     masters = Counter(row["master"] for row in table.values())
     print(f"spare table: {len(table)} spare and tie cells in {len(groups)} groups; "
@@ -309,6 +407,18 @@ def main():
               f"({farthest[2][0]:.2f}, {farthest[2][1]:.2f}) is {farthest[0]:.2f} um from group {farthest[3]}, "
               f"limit {args.reach_um:g} um")
 
+    if reach_lines:
+        print("reach is Manhattan, from cell centre to cell centre")
+        for line in reach_lines:
+            print(line)
+    if args.used is not None:
+        used_groups = sorted({table[name]["group"] for name in uses if name in table}, key=natural)
+        print(f"used spares: {len(uses)} in {len(used_groups)} groups")
+        listed = sorted((natural(table[name]["group"]), natural(name), name) for name in uses if name in table)
+        for _, _, name in listed:
+            row = table[name]
+            print(f"used: {row['group']:4s} {name:24s} {short(row['master']):10s} {uses[name]}")
+
     for fault in faults[:LISTED_FAULTS]:
         print(f"fault: {fault}")
     if len(faults) > LISTED_FAULTS:
@@ -317,6 +427,11 @@ def main():
         more = f" (and {len(faults) - 1} more faults)" if len(faults) > 1 else ""
         print(f"SPARES FAIL: {faults[0]}{more}")
         return 1
+    if args.used is not None:
+        print(f"SPARES PASS: {len(groups)} groups of {len(table)} cells, exactly their masters, {len(uses)} used "
+              f"spares with a live input and a load, the free ones with inputs on their own tie nets and outputs open, "
+              f"every placed cell within {farthest[0]:.2f} um of a group")
+        return 0
     print(f"SPARES PASS: {len(groups)} groups of {len(table)} cells, exactly their masters, inputs on their own "
           f"tie nets, outputs open, every placed cell within {farthest[0]:.2f} um of a group")
     return 0

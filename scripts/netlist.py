@@ -1,4 +1,5 @@
 """Reader for the flat gate-level netlists of the layout flow, shared by the netlist checks."""
+import csv
 import re
 from collections import defaultdict
 
@@ -9,6 +10,10 @@ FLAVOUR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 KIT_OUTPUTS = {"CON", "GCLK", "H", "L", "Q", "QN", "SN", "Y"}
 
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+
+# Spare table of a metal-only change: the release 1.2 columns and what each spare now does
+USED_TABLE_HEADER = ["instance", "master", "x_um", "y_um", "width_um", "height_um", "tie_net", "group", "region",
+                     "use"]
 
 TOKEN = re.compile(
     r"\\(?P<escaped>\S+)"
@@ -362,6 +367,45 @@ def spare_flops(netlist, prefix):
     if not spares:
         raise NetlistError(f"no flop is named {prefix}*, so no spare flop is found")
     return spares
+
+
+def spare_uses(path):
+    """Use of every cell of a spare table, empty for a free spare."""
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+    except OSError as error:
+        raise NetlistError(f"cannot read the spare table {path}: {error.strerror}")
+    if not rows or [field.strip() for field in rows[0]] != USED_TABLE_HEADER:
+        raise NetlistError(f"the spare table {path} does not start with the header {','.join(USED_TABLE_HEADER)}")
+    uses = {}
+    for number, fields in enumerate(rows[1:], start=2):
+        if not any(field.strip() for field in fields):
+            continue
+        if len(fields) != len(USED_TABLE_HEADER):
+            raise NetlistError(f"line {number} of the spare table has {len(fields)} fields")
+        name = fields[0].strip()
+        if name in uses:
+            raise NetlistError(f"{name} is twice in the spare table")
+        uses[name] = fields[-1].strip()
+    if not uses:
+        raise NetlistError(f"the spare table {path} has no rows")
+    return uses
+
+
+def split_spare_flops(netlist, prefix, uses):
+    """Free and used spare flops, once the table and the netlist agree on the spare cells."""
+    flops = spare_flops(netlist, prefix)
+    absent = sorted(name for name in uses if name not in netlist.instances)
+    if absent:
+        more = f" (and {len(absent) - 1} more)" if len(absent) > 1 else ""
+        raise NetlistError(f"{absent[0]} of the spare table is not in the netlist{more}")
+    unlisted = sorted(flop.name for flop in flops if flop.name not in uses)
+    if unlisted:
+        raise NetlistError(f"spare flop {unlisted[0]} is not in the spare table")
+    free = {flop.name for flop in flops if not uses[flop.name]}
+    used = {flop.name: uses[flop.name] for flop in flops if uses[flop.name]}
+    return free, used
 
 
 def clock_source(netlist, net, memo):

@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 from netlist import (KIT_CELL, Netlist, NetlistError, clean_name, clock_port, is_buffer, is_inverter,
-                     is_scan_flop, spare_flops, tied_low)
+                     is_scan_flop, spare_flops, spare_uses, split_spare_flops, tied_low)
 
 ROOT = Path(__file__).resolve().parents[1]
 BENCH = ROOT / "tests" / "scan" / "scan_flush_tb.sv"
@@ -86,17 +86,17 @@ def trace_chain(netlist, index):
             raise FlushError(f"chain {index} stops at {target.name}: its output is not connected")
 
 
-def check_spare_ties(netlist, spares):
+def check_spare_ties(netlist, spares, table_note=""):
     for flop in (netlist.instances[name] for name in sorted(spares)):
         for pin in SPARE_PINS:
             if pin in ("CLK", "D") or is_scan_flop(flop.base):
                 net = netlist.net_of(flop, pin)
                 if net is None or not tied_low(netlist, net):
                     where = "is not connected" if net is None else f"is on {clean_name(net)}"
-                    raise FlushError(f"spare flop {flop.name}: {pin} {where}, not tied low")
+                    raise FlushError(f"spare flop {flop.name}: {pin} {where}, not tied low{table_note}")
 
 
-def trace_chains(netlist, spares=frozenset()):
+def trace_chains(netlist, spares=frozenset(), used=None, table_note=""):
     chains = []
     on_chain = set()
     memo = {}
@@ -107,7 +107,7 @@ def trace_chains(netlist, spares=frozenset()):
         clocks = set()
         for flop in flops:
             if flop.name in spares:
-                raise FlushError(f"spare flop {flop.name} is on chain {index}")
+                raise FlushError(f"spare flop {flop.name} is on chain {index}{table_note}")
             if flop.name in on_chain:
                 raise FlushError(f"{flop.name} sits on two chains")
             on_chain.add(flop.name)
@@ -116,6 +116,10 @@ def trace_chains(netlist, spares=frozenset()):
                 raise FlushError(f"{flop.name} has no clock")
             clocks.add(clock_port(netlist, clock_net, memo)[1])
         chains.append({"index": index, "flops": flops, "polarity": polarity, "clocks": sorted(clocks)})
+
+    for name, use in sorted((used or {}).items()):
+        if name not in on_chain:
+            raise FlushError(f"used spare flop {name} ({use}) is on no chain")
 
     missing = [instance.name for instance in netlist.instances.values()
                if is_scan_flop(instance.base) and instance.name not in on_chain and instance.name not in spares]
@@ -244,6 +248,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--spare-prefix", help="name prefix of spare flops, which stay off the chains")
+    parser.add_argument("--used", help="spare table with the use column; a used spare flop is an ordinary chain flop")
     args = parser.parse_args()
 
     try:
@@ -256,10 +261,18 @@ def main():
         netlist_path = Path(args.netlist).resolve()
         netlist = Netlist.read(netlist_path)
         spares = frozenset()
-        if args.spare_prefix is not None:
+        used = {}
+        table_note = ""
+        if args.used is not None:
+            if args.spare_prefix is None:
+                raise FlushError("--used needs --spare-prefix")
+            free, used = split_spare_flops(netlist, args.spare_prefix, spare_uses(args.used))
+            spares = frozenset(free)
+            table_note = ", and the spare table does not mark it used"
+        elif args.spare_prefix is not None:
             spares = frozenset(flop.name for flop in spare_flops(netlist, args.spare_prefix))
-        chains = trace_chains(netlist, spares)
-        check_spare_ties(netlist, spares)
+        chains = trace_chains(netlist, spares, used, table_note)
+        check_spare_ties(netlist, spares, table_note)
 
         models = kit_models(args.cell_models)
         for model in args.model:
@@ -299,7 +312,13 @@ def main():
 
     total = sum(len(chain["flops"]) for chain in chains)
     spare_note = ""
-    if args.spare_prefix is not None:
+    if args.used is not None:
+        print(f"free spare flops: {len(spares)} named {args.spare_prefix}*, off the chains, CLK, SE, SI and D tied low")
+        by_chain = [(chain["index"], [flop.name for flop in chain["flops"] if flop.name in used]) for chain in chains]
+        listed = "; ".join(f"chain {index}: {len(names)} ({', '.join(names)})" for index, names in by_chain if names)
+        print(f"used spare flops: {len(used)} on the chains{' (' + listed + ')' if listed else ''}")
+        spare_note = f", {len(used)} used spare flops on the chains, {len(spares)} free spare flops off the chains"
+    elif args.spare_prefix is not None:
         print(f"spare flops: {len(spares)} named {args.spare_prefix}*, off the chains, CLK, SE, SI and D tied low")
         spare_note = f", {len(spares)} spare flops off the chains"
     if failed:

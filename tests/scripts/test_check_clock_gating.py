@@ -75,3 +75,48 @@ def test_spare_option_without_spare_flops_fails():
     result = run("ninety.v", *SPARES)
     assert result.returncode == 1
     assert "CLOCK GATING FAIL: no flop is named spare_*" in result.stdout
+
+
+# Spare flops used by a metal-only change
+USED = ("--spare-prefix", "spare_", "--used", str(CASES / "used.csv"))
+
+
+def test_used_spare_flop_behind_a_gate_counts_as_gated():
+    result = run("used.v", *USED)
+    assert result.returncode == 0, result.stdout
+    assert "free spare flops 1, named spare_* with the clock tied low, counted as ungated" in result.stdout
+    assert "used spare flops 1, counted as any other flop: 1 behind a clock gate (spare_g01_sdfh_0)" in result.stdout
+    assert "without the free spare flops: 100.00% of 19 flops behind a clock gate" in result.stdout
+    assert ("CLOCK GATING PASS: 95.00% of 20 flops behind a clock gate, free spare flops counted as ungated"
+            in result.stdout)
+
+
+def test_clocked_spare_flop_not_marked_used_fails(tmp_path):
+    table = tmp_path / "free.csv"
+    table.write_text((CASES / "used.csv").read_text().replace(",u_regs.status\n", ",\n"))
+    result = run("used.v", "--spare-prefix", "spare_", "--used", str(table))
+    assert result.returncode == 1
+    assert ("CLOCK GATING FAIL: the clock of spare flop spare_g01_sdfh_0 is on gated, not tied low, "
+            "and the spare table does not mark it used") in result.stdout
+
+
+def test_used_spare_flop_with_its_clock_still_tied_fails():
+    result = run("spares.v", *USED)
+    assert result.returncode == 1
+    assert ("CLOCK GATING FAIL: used spare flop spare_g01_sdfh_0 (u_regs.status) has its clock tied low"
+            in result.stdout)
+
+
+def test_used_table_without_spare_prefix_fails():
+    result = run("used.v", "--used", str(CASES / "used.csv"))
+    assert result.returncode == 1
+    assert "CLOCK GATING FAIL: --used needs --spare-prefix" in result.stdout
+
+
+def test_used_table_naming_a_cell_missing_from_the_netlist_fails(tmp_path):
+    table = tmp_path / "extra.csv"
+    table.write_text((CASES / "used.csv").read_text()
+                     + "spare_g01_sdfh_2,SDFHx1_ASAP7_75t_R,10.800,5.130,1.350,0.270,spare_g01_tie_lo,g01,grid,\n")
+    result = run("used.v", "--spare-prefix", "spare_", "--used", str(table))
+    assert result.returncode == 1
+    assert "CLOCK GATING FAIL: spare_g01_sdfh_2 of the spare table is not in the netlist" in result.stdout

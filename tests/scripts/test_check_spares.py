@@ -227,3 +227,117 @@ def test_missing_table_fails():
     result = run(CASES / "good.def", CASES / "absent.csv")
     assert result.returncode == 1
     assert verdict(result).startswith("SPARES FAIL: cannot read the spare table")
+
+
+# Spares used by a metal-only change
+USED = CASES / "used.csv"
+REACH = {"reach_from": "u_core.*", "reach_masters": "SDFHx1_ASAP7_75t_R,ICGx1_ASAP7_75t_R"}
+
+
+def test_used_spares_marked_in_the_table_pass():
+    result = run(CASES / "used.def", CASES / "good.csv", used=str(USED))
+    assert result.returncode == 0, result.stdout
+    assert "used spares: 2 in 2 groups" in result.stdout
+    assert "used: g01  spare_g01_nand2_0        NAND2xp5   u_core.status_next" in result.stdout
+    assert "used: g02  spare_g02_sdfh_0         SDFHx1     u_core.status" in result.stdout
+    assert verdict(result).startswith("SPARES PASS: 2 groups of 37 cells, exactly their masters, 2 used spares")
+
+
+def test_used_layout_without_the_table_fails_as_in_release_1_2():
+    result = run(CASES / "used.def", CASES / "good.csv")
+    assert result.returncode == 1
+    assert "fault: spare_g01_nand2_0 A is on net n_state, not on its group's tie net spare_g01_tie_lo" in result.stdout
+    assert "fault: output QN of spare_g02_sdfh_0 is connected to net status (PIN status)" in result.stdout
+
+
+def test_spare_off_its_tie_net_but_not_marked_used_fails(tmp_path):
+    table = edited(tmp_path, "used.csv", (",u_core.status_next\n", ",\n"))
+    result = run(CASES / "used.def", CASES / "good.csv", used=str(table))
+    assert result.returncode == 1
+    assert verdict(result).startswith("SPARES FAIL: spare_g01_nand2_0 A is on net n_state, not on its group's tie "
+                                      "net spare_g01_tie_lo, but the spare is not marked used")
+    assert ("fault: output Y of spare_g01_nand2_0 is connected to net n_status_next (spare_g02_sdfh_0 D), "
+            "but the spare is not marked used") in result.stdout
+
+
+def test_used_spare_still_tied_fails(tmp_path):
+    table = edited(tmp_path, "used.csv", ("spare_g01_inv_1,INVx1_ASAP7_75t_R,8.586,4.860,0.162,0.270,"
+                                          "spare_g01_tie_lo,g01,grid,\n",
+                                          "spare_g01_inv_1,INVx1_ASAP7_75t_R,8.586,4.860,0.162,0.270,"
+                                          "spare_g01_tie_lo,g01,grid,u_core.ready_n\n"))
+    result = run(CASES / "used.def", CASES / "good.csv", used=str(table))
+    assert result.returncode == 1
+    assert verdict(result).startswith("SPARES FAIL: used spare spare_g01_inv_1 (u_core.ready_n) has every input "
+                                      "on a tie net")
+    assert "fault: used spare spare_g01_inv_1 (u_core.ready_n) drives no load" in result.stdout
+
+
+def test_used_spare_on_its_groups_tiehi_counts_as_tied(tmp_path):
+    layout = edited(tmp_path, "used.def", ("( spare_g01_inv_1 A ) ", ""), ("( spare_g02_sdfh_0 SE ) ", ""),
+                    ("    - status ", "    - n_one ( spare_g01_tiehi H ) ( spare_g01_inv_1 A ) + USE SIGNAL ;\n"
+                                     "    - n_ready ( spare_g01_inv_1 Y ) ( spare_g02_sdfh_0 SE ) + USE SIGNAL ;\n"
+                                     "    - status "))
+    table = edited(tmp_path, "used.csv", ("spare_g01_tie_lo,g01,grid,\nspare_g01_inv_0", "spare_g01_tie_lo,g01,grid,"
+                                          "u_core.one\nspare_g01_inv_0"),
+                   ("spare_g01_tie_lo,g01,grid,\nspare_g01_buf_0", "spare_g01_tie_lo,g01,grid,u_core.ready_n\n"
+                                                                   "spare_g01_buf_0"))
+    result = run(layout, CASES / "good.csv", used=str(table))
+    assert result.returncode == 1
+    assert verdict(result) == "SPARES FAIL: used spare spare_g01_inv_1 (u_core.ready_n) has every input on a tie net"
+
+
+def test_used_spare_with_an_open_output_fails(tmp_path):
+    table = edited(tmp_path, "used.csv", (",u_core.status\n", ",\n"))
+    result = run(CASES / "functional_tie.def", CASES / "good.csv", used=str(table))
+    assert result.returncode == 1
+    assert verdict(result) == "SPARES FAIL: used spare spare_g01_nand2_0 (u_core.status_next) drives no load"
+
+
+def test_table_of_the_change_that_moves_a_spare_fails(tmp_path):
+    table = edited(tmp_path, "used.csv",
+                   ("spare_g01_inv_1,INVx1_ASAP7_75t_R,8.586,", "spare_g01_inv_1,INVx1_ASAP7_75t_R,8.640,"))
+    result = run(CASES / "used.def", CASES / "good.csv", used=str(table))
+    assert result.returncode == 1
+    assert f"fault: spare_g01_inv_1 differs from the spare table in x_um in {table}" in result.stdout
+
+
+def test_table_of_the_change_without_the_use_column_fails():
+    result = run(CASES / "used.def", CASES / "good.csv", used=str(CASES / "good.csv"))
+    assert result.returncode == 1
+    assert verdict(result).startswith("SPARES FAIL: the spare table")
+    assert verdict(result).endswith("group,region,use")
+
+
+# Reach of free spares from chosen flops
+def test_reach_from_flops_to_free_spares_is_printed():
+    result = run(CASES / "used.def", CASES / "good.csv", used=str(USED), **REACH)
+    assert result.returncode == 0, result.stdout
+    assert "reach is Manhattan, from cell centre to cell centre" in result.stdout
+    assert ("reach from u_core.*: 1 flops, farthest u_core.flop_0 is 14.98 um from the nearest of 3 free SDFHx1, "
+            "spare_g01_sdfh_1") in result.stdout
+    assert ("reach from u_core.*: 1 flops, farthest u_core.flop_0 is 21.49 um from the nearest of 1 free ICGx1, "
+            "spare_g02_icg") in result.stdout
+
+
+def test_reach_skips_used_spares(tmp_path):
+    table = edited(tmp_path, "used.csv", ("spare_g01_tie_lo,g01,grid,\nspare_g01_hb4_0", "spare_g01_tie_lo,g01,grid,"
+                                          "u_core.shadow\nspare_g01_hb4_0"),
+                   (",0.972,0.270,spare_g02_tie_lo,g02,ahb_registers,", ",0.972,0.270,spare_g02_tie_lo,g02,"
+                                                                        "ahb_registers,u_core.gate"))
+    result = run(CASES / "used.def", CASES / "good.csv", used=str(table), **REACH)
+    assert result.returncode == 1
+    assert "free SDFHx1, spare_g01_sdfh_0" in result.stdout
+    assert "fault: no free ICGx1 is placed, so the reach from u_core.* is not measured" in result.stdout
+
+
+def test_reach_from_a_pattern_without_flops_fails():
+    result = run(CASES / "good.def", CASES / "good.csv", reach_from="u_none.*",
+                 reach_masters="SDFHx1_ASAP7_75t_R")
+    assert result.returncode == 1
+    assert verdict(result) == "SPARES FAIL: no placed flop matches u_none.*, so its reach is not measured"
+
+
+def test_reach_without_masters_fails():
+    result = run(CASES / "good.def", CASES / "good.csv", reach_from="u_core.*")
+    assert result.returncode == 1
+    assert verdict(result) == "SPARES FAIL: --reach-from and --reach-masters go together"

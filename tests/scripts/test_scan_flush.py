@@ -86,3 +86,48 @@ def test_spare_option_without_spare_flops_fails(tmp_path):
     result = flush(CASES / "good.v", tmp_path, SPARES)
     assert result.returncode != 0
     assert "SCAN FLUSH FAIL: no flop is named spare_*" in result.stdout
+
+
+# Spare flops used by a metal-only change
+USED = f"SCAN_FLUSH_FLAGS=--spare-prefix spare_ --used {CASES / 'used.csv'}"
+
+
+def free_table(tmp_path):
+    table = tmp_path / "free.csv"
+    table.write_text((CASES / "used.csv").read_text().replace(",u_a.status\n", ",\n"))
+    return table
+
+
+def test_used_spare_flop_on_its_chain_passes(tmp_path):
+    result = flush(CASES / "used.v", tmp_path, USED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "free spare flops: 1 named spare_*, off the chains, CLK, SE, SI and D tied low" in result.stdout
+    assert "used spare flops: 1 on the chains (chain 3: 1 (spare_g01_sdfh_1))" in result.stdout
+    assert ("SCAN FLUSH PASS: 16 chains, 22 scan flops, 1 used spare flops on the chains, "
+            "1 free spare flops off the chains") in result.stdout
+
+
+def test_used_spare_flop_off_the_chains_fails(tmp_path):
+    result = flush(CASES / "used_off_chain.v", tmp_path, USED)
+    assert result.returncode != 0
+    assert "SCAN FLUSH FAIL: used spare flop spare_g01_sdfh_1 (u_a.status) is on no chain" in result.stdout
+
+
+def test_spare_flop_on_a_chain_but_not_marked_used_fails(tmp_path):
+    result = flush(CASES / "used.v", tmp_path,
+                   f"SCAN_FLUSH_FLAGS=--spare-prefix spare_ --used {free_table(tmp_path)}")
+    assert result.returncode != 0
+    assert ("SCAN FLUSH FAIL: spare flop spare_g01_sdfh_1 is on chain 3, and the spare table does not mark it used"
+            in result.stdout)
+
+
+def test_used_spare_flop_with_its_clock_still_tied_fails(tmp_path):
+    result = flush(CASES / "spare_on_chain.v", tmp_path, USED)
+    assert result.returncode != 0
+    assert "SCAN FLUSH FAIL: chains [3] mix clocks" in result.stdout
+
+
+def test_used_table_without_spare_prefix_fails(tmp_path):
+    result = flush(CASES / "used.v", tmp_path, f"SCAN_FLUSH_FLAGS=--used {CASES / 'used.csv'}")
+    assert result.returncode != 0
+    assert "SCAN FLUSH FAIL: --used needs --spare-prefix" in result.stdout
