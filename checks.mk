@@ -15,7 +15,7 @@ SCAN_FLUSH_FLAGS ?=
 CLOCK_GATING_FLAGS ?=
 
 .PHONY: check-scan check-slvt check-clock-gating check-netlist check-scan-faults check-power \
-    check-clock-tree clock-tree-cases test-checks
+    check-clock-tree clock-tree-cases test-checks check-gds-layers test-gds-layers
 
 # Netlist checks
 check-scan:
@@ -90,3 +90,24 @@ check-xstate:
 	@mkdir -p $(CHECKS_DIR)/xstate
 	$(XCHECK_SIMULATOR) > $(CHECKS_DIR)/xstate/run.log 2>&1; status=$$?; tail -2 $(CHECKS_DIR)/xstate/run.log; \
 	    grep -q '^XCHECK PASS' $(CHECKS_DIR)/xstate/run.log && [ $$status -eq 0 ]
+
+# Layers of two GDS files
+# GDS_BEFORE and GDS_AFTER are the two layouts. GDS_UNCHANGED holds the layers that a metal-only
+# change must leave as they are: every layer that the kit's cells draw below M1, with the cell
+# boundary, and M1. Each entry is a name from the kit's layer properties or a layer/datatype pair,
+# and may be a glob.
+GDS_LAYER_NAMES ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
+GDS_UNCHANGED ?= well *,P_SUB *,fin *,Gate *,GCut *,Active *,Nselect *,Pselect *,SDT *,LISD *,LIG *,V0 *,\
+LVT *,SLVT *,BOUNDARY *,M1 *
+GDS_MASKS ?= $(CHECKS_DIR)/gds_layers/masks.csv
+
+check-gds-layers:
+	$(if $(and $(GDS_BEFORE),$(GDS_AFTER)),,$(error GDS_BEFORE and GDS_AFTER must name the two GDS files))
+	@mkdir -p $(dir $(GDS_MASKS))
+	$(PYTHON) scripts/compare_gds_layers.py $(GDS_BEFORE) $(GDS_AFTER) --layer-names $(GDS_LAYER_NAMES) \
+	    --unchanged '$(GDS_UNCHANGED)' --masks $(GDS_MASKS) --threads $(CHECK_THREADS)
+
+# The comparison's tests need klayout, which a plain python3 may lack, so they are given the
+# flow's interpreter and fail rather than skip when it cannot import klayout.
+test-gds-layers:
+	PYTHON_EXE=$(PYTHON) python3 -m pytest -q -rs tests/scripts/test_compare_gds_layers.py
