@@ -1032,6 +1032,72 @@ no M2 track with 0.1 um free on both sides of the via that the tie net needs.
 Without that rule the router found no access to twelve pins and left sixteen
 spacing faults at the flops' M2 pins.
 
+Both clearances are square windows. The wire clearance grows each M1 and M2
+shape of the spare (pins and obstructions) on all four sides, and no 1.1 shape
+on the same layer may enter the grown box. The via clearance is a box around
+the centre of the tie net's V1, where it meets an M2 track over an M1 pin, and
+no 1.1 M2 shape may enter it. Pins drawn in M2 (SDFHx1 D, SI and SE) get no
+via check, so only the wire clearance keeps room for their tie connection.
+The technology LEF of the kit gives these rules for the layers involved. M1
+and M2 have no spacing table, so the spacing does not grow with width (M2 only
+lists its legal widths).
+
+.. list-table:: Rules of the technology LEF for M1, V1 and M2, in um
+   :header-rows: 1
+
+   * - Rule
+     - M1
+     - V1
+     - M2
+   * - width
+     - 0.018
+     - 0.018 (square cut)
+     - 0.018
+   * - spacing
+     - 0.018
+     - 0.018, cut to cut
+     - 0.018
+   * - end of line
+     - 0.031 ahead of a line end up to 0.01825 wide
+     - none
+     - 0.031 end to end, and 0.031 ahead of a line end up to 0.025 wide
+       (0.0125 to the sides)
+   * - corner to corner
+     - 0.018
+     - none
+     - 0.020
+   * - smallest shape
+     - 0.000666 um\ :sup:`2`
+     - none
+     - 0.000666 um\ :sup:`2`, at least 0.037 by 0.018
+   * - VIA12 shapes
+     - 0.018 by 0.022
+     - 0.018 by 0.018
+     - 0.028 by 0.018 (0.005 past the cut at each end)
+
+A 1.1 wire must keep the largest of these spacings from a spare's own shape,
+and that is the end-to-end spacing of 0.031 um. The square window is stricter
+than the kit's Euclidean measure at corners, so 0.031 um also covers the side
+and corner spacings. The M2 under the tie net's via must be at least 0.037 um
+long to reach the smallest area (0.037 x 0.018 = 0.000666 um\ :sup:`2`), so it
+ends 0.0185 um on each side of the via centre when it is centred. A 1.1 wire
+on the same track must then end 0.0185 + 0.031 = 0.0495 um from the centre,
+which is 0.050 um on the 1 nm grid. Across the track the landing's edge is
+0.009 um from the centre, and a wire on the next track, 0.036 um away, has its
+edge at 0.027 um, which is the 0.018 um spacing exactly. A 1.1 V1 on the next
+track is 0.036 um from the new cut, centre to centre, which is the cut width
+plus the cut spacing. The rules therefore ask for a wire clearance of 0.031 um
+and a via clearance of 0.050 um.
+
+The planned 0.09 um and 0.1 um meet both, with 0.059 um and 0.050 um to spare.
+The margin is room for the router, not a rule of the kit. With 0.036 um and
+0.045 um the router stopped at 16 faults, end-of-line and corner spacing at
+the flops' M2 pins and four shorts (run record Release 1.2, section What
+failed on the way), and 0.045 um is below the 0.050 um that the via needs. At
+0.1 um the window keeps three M2 tracks on each side of the via's track free,
+because a wire on a track 0.108 um away still reaches to 0.099 um. The rules
+need none of them, and 0.050 um would keep one.
+
 .. list-table:: Plan of the spare groups, from a query of the free rows of the release 1.1 database
    :header-rows: 1
 
@@ -1052,8 +1118,26 @@ spacing faults at the flops' M2 pins.
      - 19.93 um, at most 20 um
    * - spare area
      - 144.3 um\ :sup:`2`
-   * - utilization
+   * - final utilization (every placed cell of the routed database, taps
+       and macros included, fill left out, over the L-shaped core)
      - 57.14% in release 1.1, 57.73% with the spares
+   * - starting utilization (the cells of the scan netlist at the floorplan
+       and the macros, over the L-shaped core; the target of 54%)
+     - 54.57% without the spares, 55.17% with them
+   * - farthest AHB register flop from a free spare, centre to centre
+     - 10.85 um to an SDFHx1 and 13.74 um to an ICGx1 (ahb_hrdata[31] to
+       spare_g01_sdfh_1 and spare_g02_icg_0)
+
+The two utilizations count different things. The starting one is the figure
+that the specification's 54% target and the floorplan check judge, on the
+netlist as synthesized and scan-swapped. The final one also holds the clock
+tree, the repair buffers and the taps of the routed database. The reach is
+measured to a group's centre, and a group spreads over a few microns, so the
+reach from the registers to the one master that a change needs is given
+apart. The AHB registers' flops have a free spare flop within 10.85 um and a
+free spare clock gate within 13.74 um, the latter in the status crossing's
+group, since the one gate of the AHB group is farther from the top of the
+read data register.
 
 The plan has more cells than the first estimate of about 60 groups and 1,000
 to 1,100 cells, because the 20 um reach around the Gram RAMs and between the
@@ -1143,3 +1227,259 @@ spare flops off every chain with their clock and scan pins tied low, and says
 so. A short own check holds the spare coverage to this section: the reach, the
 groups per region and the cells per master of every group, and that each spare
 input is on its own group's tie net.
+
+Release 1.3: queue-empty interrupt in metal only
+------------------------------------------------
+
+Firmware keeps one configuration entry ahead of the packets and wants to know
+when the queue runs dry without polling STATUS. Release 1.3 adds
+INT_STATUS[5] (queue_empty) and INT_ENABLE[5], and changes the ID to
+0x4C444C03 (LDL preprocessor interface, sections Registers, Configuration
+queue and Resets). It is the first metal-only change on release 1.2. Every
+cell of 1.2, fill included, stays where it is with the same master, and the
+new logic is built from the 1.2 spares by changing metal and vias alone.
+
+The sources are patches in eco3/ that apply on top of the release 1.1 copy
+(``make eco3-tree``), and a synthesis of that copy with the settings of 1.0
+(``make eco3-synth``) is the reference for equivalence. The logic itself is
+mapped by hand onto the spare masters, in the gate list eco3/spare_gates.csv,
+because a synthesis of the whole patched RTL restructures the register block
+(it gives 220 cells in u_ahb_regs against 204 in 1.1) and its netlist cannot
+be laid onto fixed spares. The sign-off's equivalence check proves the mapped
+layout against that synthesis.
+
+The logic
+~~~~~~~~~
+
+Every input the change needs is a net of 1.2 already: the queue level and its
+next value, the data-phase strobes of INT_STATUS and INT_ENABLE, ahb_hwdata[5]
+behind its hold buffer, the synchronized fabric reset, the read selects of ID,
+INT_STATUS and INT_ENABLE, and the old D nets of ahb_irq, ahb_hrdata[0] and
+ahb_hrdata[5]. The event is level != 0 and level_next == 0. SDFH has only QN,
+so each bit's next state is built from its QN and ends in an inverter. Each
+new flop keeps its value through a full next-state select, so it can sit on a
+gated leaf whose enable covers its load conditions (DR-16).
+
+.. list-table:: Gate list of release 1.3
+   :header-rows: 1
+
+   * - Function
+     - Spare masters
+     - Gates
+   * - event: next level zero, and level not zero
+     - NOR2, AND2
+     - 2
+   * - INT_STATUS gate enable: old enable OR event
+     - NOR2, INV
+     - 2
+   * - INT_STATUS[5] next: (bit and not cleared) or event, with the reset
+     - AND2, NOR2, OAI21, INV
+     - 4
+   * - INT_ENABLE[5] next: written value or held bit, with the reset
+     - AND2, NOR2, OAI21, INV
+     - 4
+   * - ahb_irq next: old term OR (status 5 and enable 5)
+     - NAND2, INV, NAND2
+     - 3
+   * - ahb_hrdata[0] next: old term OR read of ID (bit 0 of 0x...03)
+     - NOR2, INV
+     - 2
+   * - ahb_hrdata[5] next: old term OR the selects of both registers
+     - AOI22, INV, NAND2
+     - 3
+   * - INT_STATUS[5] and INT_ENABLE[5]
+     - SDFHx1
+     - 2
+
+That is 20 gates and 2 flops. The plan had the INT_STATUS bit load through
+the INT_STATUS gate on the grounds that its enable holds config_pulled and
+that the event implies a pull. The flush of a non-empty queue by a core reset
+raises the event without a pull, though, so the gate's enable gains the event
+as one more OR term, and its ENA pin moves to the new net. INT_ENABLE[5] loads
+through the setup gate, whose enable already holds write_int_enable. The
+interrupt flop is on an ungated leaf and the read data flops are behind the
+read gate, whose enable is a read; their D nets change and their clocks do
+not.
+
+Spares and nets
+~~~~~~~~~~~~~~~
+
+``scripts/metal_map.py`` takes each gate to the free spare of its master
+nearest the pins of its nets, counting the other gates where they are
+placed, and then moves or swaps gates of one master while that shortens the
+sum of the nets' half-perimeters. AND2 is the scarce master (one in a group),
+so the 22 cells land in three groups: g01 in the AHB registers' own region
+(12 cells), g02 in the status crossing's (6) and g07 of the grid below them
+(4). The farthest pin of any used spare's nets is 21.9 um away.
+
+.. list-table:: Used spares
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Farthest pin (um)
+   * - next_zero, queue_emptied
+     - spare_g02_nor2_0, spare_g02_and2_0
+     - 6.7, 21.9
+   * - status_gate_enable_n, status_gate_enable
+     - spare_g02_nor2_1, spare_g02_inv_0
+     - 20.6, 10.9
+   * - status_clear, status_keep, status_next_n, status_next
+     - spare_g07_and2_0, spare_g07_nor2_0, spare_g07_oai21_0, spare_g07_inv_0
+     - 12.6, 5.4, 21.9, 20.8
+   * - enable_write, enable_keep, enable_next_n, enable_next
+     - spare_g01_and2_0, spare_g01_nor2_0, spare_g01_oai21_0, spare_g01_inv_0
+     - 21.2, 7.0, 7.0, 4.1
+   * - irq_term_n, irq_old_n, irq_next
+     - spare_g01_nand2_0, spare_g07_inv_1, spare_g01_nand2_1
+     - 20.8, 17.1, 13.7
+   * - read0_n, read0
+     - spare_g01_nor2_1, spare_g01_inv_1
+     - 6.8, 4.7
+   * - read5_term_n, read5_old_n, read5
+     - spare_g01_aoi22_0, spare_g02_inv_1, spare_g02_nand2_0
+     - 18.8, 8.2, 8.5
+   * - INT_STATUS[5], INT_ENABLE[5]
+     - spare_g07_sdfh_0, spare_g01_sdfh_0
+     - 17.5, 5.5
+
+Each new flop takes its clock from the leaf of the gate named above:
+INT_STATUS[5] from the INT_STATUS gate's leaf (u_ahb_regs._049_) and
+INT_ENABLE[5] from the setup gate's (u_ahb_regs._050_), never from the
+nearest leaf. Each joins the fabric_clk chain between two flops on its own
+leaf, so that neither shift path crosses to another leaf (DR-19, DR-20):
+INT_STATUS[5] between INT_STATUS[1] and INT_STATUS[2], and INT_ENABLE[5]
+between INT_ENABLE[0] and INT_ENABLE[1]. The scan-in wire of the second flop
+is cut, and SE joins the scan enable net of that flop.
+
+The change touches 45 nets:
+
+* 22 new nets, the outputs of the used spares;
+* 9 nets that lose a pin and are routed again in full, since their old
+  wiring would end on a pin of another net: the three old D nets, the old
+  INT_STATUS gate enable, the two cut scan links and the tie nets of g01, g02
+  and g07;
+* 14 nets that only gain a pin: the queue level terms (3 nets), the two
+  strobes, ahb_hwdata[5], the reset, the three read selects, two scan enable
+  nets and the two clock leaves.
+
+The router cannot add a branch to a routed net: it routes a net from its
+pins, and an existing pin in this area often has no access point except the
+one its own via takes. A net that gains a pin therefore keeps its 1.2 wiring,
+held fixed, and the router draws only a branch from the nearest existing pin
+that it can reach to the new pins. The changed nets are routed alone with
+every other wire held as special wiring, as in release 1.2, and spliced into
+the database.
+
+Layers
+~~~~~~
+
+The route takes M2 and M3 and stops there if the spliced design checks clean
+(M4 and M5 are the next tries). The vias are V1 and V2. The router's pin
+access adds M1 patches, which lie inside the cells' own M1 pins, so the M1
+mask does not change although the database holds more M1 shapes. The nets
+routed again in full lose their old M4 segments and V3 cuts. So the masks of
+V1, M2, V2, M3, V3 and M4 change, and M1, V4, M5, V5, M6, V6 and M7 stay
+exactly as they are. The block has no shapes above M7. The base layers, every
+layer below M1 that a cell draws, do not change.
+
+Hold on the changed nets and leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new pin on a clock leaf delays every flop on it, and a new load on a data
+net delays its paths (DR-21). Before the route, ``make eco3-hold-estimate``
+times each of the 14 nets that gain a pin and the flops on both leaves at SS
+and FF, first on the 1.2 database with its own extraction, then twice with a
+placement estimate, once as it is and once with the change connected. The
+difference of the two estimates on the same path is the shift, and the 1.2
+slack with the shift (improvements left out) is the prediction. The two scan
+enable nets have no path in either mode, since scan_en is a constant in both.
+
+.. list-table:: Estimated hold shift of the change (func mode; shift mode gives the same figures except for the reset, whose shift-mode path starts at fabric_rst_n)
+   :header-rows: 1
+
+   * - Net or leaf
+     - Added load, FF (fF)
+     - 1.2 hold at SS / FF (ps)
+     - Shift at SS / FF (ps)
+     - Predicted at SS / FF (ps)
+   * - INT_STATUS gate leaf (_049_)
+     - 2.63
+     - 57.2 / 16.9
+     - -10.8 / -4.7
+     - 46.4 / 12.1
+   * - setup gate leaf (_050_)
+     - 0.87
+     - 51.8 / 15.8
+     - -3.4 / -1.6
+     - 48.4 / 14.2
+   * - ahb_hwdata[5] behind its hold buffer (net5393)
+     - 5.63
+     - 58.9 / 17.5
+     - +65.1 / +29.5
+     - 58.9 / 17.5
+   * - fabric reset (_1369_)
+     - 5.15
+     - 182.2 / 82.3
+     - +23.5 / +11.3
+     - 182.2 / 82.3
+   * - queue level terms (_095_, _1267_, _1268_)
+     - 2.0 to 2.1
+     - 156.2 to 174.2 / 66.9 to 74.8
+     - +11.7 to +45.5 / +5.9 to +21.0
+     - unchanged
+   * - strobes (eco1_net_1, eco1_net_7)
+     - 2.8 to 3.0
+     - 170.2 to 190.2 / 76.7 to 85.8
+     - +4.2 to +12.0 / +5.4 to +6.1
+     - unchanged
+   * - read selects (eco1_net_37, eco1_net_40, _088_)
+     - 1.1 to 1.3
+     - 123.2 to 133.6 / 51.3 to 58.1
+     - +3.1 to +6.3 / +1.6 to +3.6
+     - unchanged
+
+Every path stays positive. The tightest is the INT_STATUS leaf at FF, which
+keeps about 12 ps against the 8 ps uncertainty that the slack already
+includes, so the spares need no HB4xp67 hold fix.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The targets follow from the mapping above and are set as goals of the
+sign-off configuration ldl_preprocessor_eco3. Its frozen check starts from the
+release 1.2 routed database and keeps ports, pins, pin order, outline,
+placement and base layers, and the layers V4 to M7.
+
+.. list-table:: Targets of release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Basis
+   * - cells added, removed, moved and resized
+     - 0 each
+     - a metal-only change
+   * - nets rerouted (nets_rerouted)
+     - exactly 45
+     - 22 new, 9 routed again, 14 with a branch; the frozen check counts a
+       new net as rerouted, as it did the tie nets of release 1.2
+   * - unchanged masks
+     - base layers, M1, V4, M5, V5, M6, V6, M7 (frozen check: V4 to M7;
+       GDS compare: all of them)
+     - the route stays on M2 and M3 with patches inside the M1 pins, and only
+       removal touches V3 and M4
+   * - hold off the changed nets and leaves
+     - unchanged at SS and FF in both modes
+     - no path outside the change moves
+   * - hold on the changed nets and leaves
+     - positive at SS and FF in both modes, with the shift listed
+     - DR-21
+
+Every figure of release 1.2 stays met on the 1.3 database against the same
+limits: setup and hold in both modes at SS and FF, the IR drop, the three
+power figures, the SLVT share, the clock-gating share, the scan flush and the
+floorplan targets. The two used spare flops are chain flops now and count as
+gated, and the spare check holds the used spares off their tie nets and every
+other spare on its own. A short own script compares the 1.2 and 1.3 GDS layer
+by layer and lists the masks that change. No base layer may differ.

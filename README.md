@@ -89,7 +89,7 @@ releases 1.0 and 1.1 are in doc/release.rst.
 | logic cells at LANES = 4 | about 50,000 | 49,905 (synthesis of the release 1.1 RTL) | synthesis counts |
 | macro area | 5,359 um² | 5,359.4 um² | sign-off goals |
 | outline | fixed at RTL freeze, die area at most 30,451 um² | 246.780 x 123.390 um box, L-shaped die of 24,962 um² | sign-off goals, floorplan |
-| starting utilization | 54% | 54.57% without the spares, 55.17% with them (over the L-shaped core) | `make eco2-check-floorplan` |
+| starting utilization (scan netlist at the floorplan and macros, over the L-shaped core) | 54% | 54.57% without the spares, 55.17% with them; the final figure, with the tree, repair buffers and taps, is 57.73% | `make eco2-check-floorplan` |
 | setup at SS, 5% OCV, 30 ps | slack >= 0 | +24.1 ps (func), +3.36 ns (shift) | sign-off slack |
 | hold at SS and FF, 8 ps | slack >= 0 | +25.2 ps (SS), +9.5 ps (FF) | sign-off slack |
 | clocks | built tree, clock slew at TT <= 60 ps, port skew within 5% of the period | core_clk insertion 102.8 to 220.5 ps at TT, port skew 28.3 ps at SS (limit 52.1), clock slew 33.1 ps | sign-off clocks, `make check-clock-tree` |
