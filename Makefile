@@ -118,7 +118,7 @@ include eco3.mk
 include handoff.mk
 
 # Sign-off
-# The three releases are signed off two at a time, each followed by its own checks, which run
+# The four releases are signed off two at a time, each followed by its own checks, which run
 # whatever the verdict; the target fails if any of them fails. Three side by side need more
 # than the machine's 47 GB at their peaks. OWN_CHECKS names further make targets of the
 # project's own checks on release 1.0.
@@ -131,8 +131,9 @@ OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
 
 .PHONY: signoff-1.0
 
-signoff: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds $(ECO_TREE)/applied
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.0 eco1-signoff eco2-signoff
+signoff: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds \
+    $(METAL_RESULTS)/6_final.gds $(ECO_TREE)/applied $(ECO3_TREE)/applied
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.0 eco1-signoff eco2-signoff eco3-signoff
 
 signoff-1.0: $(RESULTS_DIR)/6_final.gds
 	status=0; \

@@ -1,12 +1,13 @@
 # Hand-off views, the trial top and the read-back checks
 
 # Release
-# Release 1.2 hands off the spare stage's database, release 1.1 (RELEASE=1.1) the functional
-# ECO's and release 1.0 (RELEASE=1.0) the database of the stages above, each with its own
-# sign-off and power runs. Make keeps RESULTS_DIR on the 1.0 folder, and the recipes give the
+# Release 1.3 hands off the metal-only stage's database with its spare table and mask list,
+# release 1.2 (RELEASE=1.2) the spare stage's, release 1.1 (RELEASE=1.1) the functional ECO's
+# and release 1.0 (RELEASE=1.0) the database of the stages above, each with its own sign-off
+# and power runs. Make keeps RESULTS_DIR on the 1.0 folder, and the recipes give the
 # tools the hand-off's layout folder instead, so that the 1.0 stage rules never match the later
 # releases' files.
-RELEASE = 1.2
+RELEASE = 1.3
 ifeq ($(RELEASE),1.0)
 HANDOFF_LAYOUT = $(RESULTS_DIR)
 HANDOFF_SIGNOFF = $(SIGNOFF_DIR)
@@ -20,8 +21,13 @@ HANDOFF_LAYOUT = $(SPARE_RESULTS)
 HANDOFF_SIGNOFF = $(SPARE_SIGNOFF_DIR)
 HANDOFF_POWER = $(SPARE_DIR)/power
 HANDOFF_EXTRA = --spare-table $(SPARE_TABLE)
+else ifeq ($(RELEASE),1.3)
+HANDOFF_LAYOUT = $(METAL_RESULTS)
+HANDOFF_SIGNOFF = $(METAL_SIGNOFF_DIR)
+HANDOFF_POWER = $(METAL_DIR)/power
+HANDOFF_EXTRA = --spare-table $(METAL_TABLE) --mask-list $(METAL_MASKS)
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
 VIEWS_DIR = $(HANDOFF_LAYOUT)/views

@@ -1309,8 +1309,8 @@ nearest the pins of its nets, counting the other gates where they are
 placed, and then moves or swaps gates of one master while that shortens the
 sum of the nets' half-perimeters. AND2 is the scarce master (one in a group),
 so the 22 cells land in three groups: g01 in the AHB registers' own region
-(12 cells), g02 in the status crossing's (6) and g07 of the grid below them
-(4). The farthest pin of any used spare's nets is 21.9 um away.
+(10 cells), g02 in the status crossing's (6) and g07 of the grid below them
+(6). The farthest pin of any used spare's nets is 21.9 um away.
 
 .. list-table:: Used spares
    :header-rows: 1

@@ -20,6 +20,10 @@ CHECKS = [
     ("release 1.1 sign-off lock, design, bench, mutants", ["make", "eco1-signoff-bench"]),
     ("release 1.1 unit and engine benches on the patched copy", ["make", "eco1-unit-tests"]),
     ("release 1.2 sign-off lock, design", ["make", "eco2-signoff-design"]),
+    ("release 1.3 model tests on the patched copy", ["make", "eco3-model-tests"]),
+    ("release 1.3 vectors current", ["make", "eco3-check-generated"]),
+    ("release 1.3 sign-off lock, design, bench, mutants", ["make", "eco3-signoff-bench"]),
+    ("release 1.3 unit and engine benches on the patched copy", ["make", "eco3-unit-tests"]),
 ]
 
 

@@ -187,8 +187,14 @@ def collect(args):
     copy(views / f"{design}.v", out / f"{design}.v", entries, "netlist")
     copy(views / f"{design}_pg.v", out / f"{design}_pg.v", entries, "netlist with supply pins, for LVS")
     if args.spare_table:
-        copy(Path(args.spare_table), out / f"{design}_spares.csv", entries,
-             "spare cells: instance, master, corner x and y in um, size, tie net, group, region")
+        columns = open(args.spare_table).readline().strip()
+        described = "spare cells: instance, master, corner x and y in um, size, tie net, group, region"
+        if columns.endswith(",use"):
+            described += ", and what a used spare now does (empty for a free one)"
+        copy(Path(args.spare_table), out / f"{design}_spares.csv", entries, described)
+    if args.mask_list:
+        copy(Path(args.mask_list), out / f"{design}_masks.csv", entries,
+             "masks against the release before: layer, layer/datatype, whether it differs, XOR area")
     for mode in ["func", "shift"]:
         copy(results / f"6_final_{mode}.sdc", out / f"{design}_{mode}.sdc", entries, f"constraints, {mode} mode")
 
@@ -258,6 +264,7 @@ def main():
     gather.add_argument("--corners", nargs="+", required=True)
     gather.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regex")
     gather.add_argument("--spare-table", help="table of the spare cells, for a release that has them")
+    gather.add_argument("--mask-list", help="masks that a metal-only release changes, from the GDS compare")
     gather.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
