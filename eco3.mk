@@ -330,3 +330,10 @@ METAL_MASKS = $(METAL_DIR)/checks/gds_layers/masks.csv
 eco3-check-masks: $(METAL_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-gds-layers GDS_BEFORE=$(SPARE_RESULTS)/6_final.gds \
 	    GDS_AFTER=$(METAL_RESULTS)/6_final.gds GDS_UNCHANGED='$(METAL_UNCHANGED_LAYERS)' GDS_MASKS=$(METAL_MASKS)
+
+# Wire of each changed net, by layer, in 1.2 and 1.3, for the run record
+.PHONY: eco3-wire-report
+
+eco3-wire-report: $(METAL_RESULTS)/6_final.odb
+	python3 scripts/metal_wire_report.py --before $(SPARE_RESULTS)/6_final.def --after $(METAL_RESULTS)/6_final.def \
+	    --nets $(METAL_RESULTS)/metal_nets.csv --out $(METAL_DIR)/wire.csv

@@ -379,8 +379,11 @@ release 1.2 provides the cells and the rules, and release 1.3 runs the case.
        and the groups of the dense regions get a spare ICGx1 with CLK, ENA and
        SE tied low.
      - release 1.2: the spare check counts one ICGx1 in each of the ten
-       groups of the four dense regions. Release 1.3: equivalence and bench
-       runs on a change with a new register bit.
+       groups of the four dense regions. Release 1.3: INT_STATUS[5] and
+       INT_ENABLE[5] take the leaves of the INT_STATUS and setup gates, and
+       the equivalence and bench runs of ldl_preprocessor_eco3 pass; the
+       fault that clocks INT_STATUS[5] from the read gate's leaf fails
+       equivalence (run record Release 1.3).
    * - DR-17
      - Refilling after placing the spares removes fillers of 1.1 and adds new
        ones, so "no start cell removed" and "cells added equal to the spare and
@@ -419,7 +422,9 @@ release 1.2 provides the cells and the rules, and release 1.3 runs the case.
      - medium
      - Two HB4xp67 per group (33.8 to 48.3 ps at FF).
      - release 1.2: the spare check counts two HB4xp67 in each of the 67
-       groups. Release 1.3: hold at FF in both modes.
+       groups. Release 1.3: hold at SS and FF in both modes on D and SI of
+       both used flops, each spliced between two flops of its own leaf; no
+       HB4xp67 was needed (run record Release 1.3).
    * - DR-20
      - Joining a used spare flop at a chain end puts a long wire from the
        output stage, up to 240 um away in the bottom arm, to the scan_out port
@@ -430,10 +435,93 @@ release 1.2 provides the cells and the rules, and release 1.3 runs the case.
        by cutting one scan-in wire.
      - release 1.2: the scan flush finds the 134 spare flops off every chain
        with their clock and scan pins tied low. Release 1.3: the scan flush
-       and its chain lengths.
+       of the 1.3 netlist through all 16 chains, with the two used spare
+       flops on the fabric_clk chain and 132 free ones off the chains (run
+       record Release 1.3).
 
 Found sound in that review: the cell names and pins (no MUX2 in the kit, SDFH
 with QN only, tie cells without a load limit), the spare area of about
 100 um\ :sup:`2` and 0.4 points of utilization, the SLVT share and the
 leakage. The plan of the free rows later gave 144 um\ :sup:`2` and 0.6 points,
 because it has 67 groups and uses the block's own drive strengths.
+
+Release 1.3 review
+------------------
+
+Release 1.3 is the first metal-only change on the 1.2 spares, the queue-empty
+interrupt. Its plan was reviewed by one reviewer who saw the requirements and
+the whole plan, and who worked the new bits through ordinary operation,
+resets and scan, and against the spares, hold and the sign-off goals. Three
+faults were shown, all fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - INT_STATUS[5] joins the INT_STATUS gate's leaf and INT_ENABLE[5] the
+       setup gate's. Each leaf gains an SDFH clock pin and a branch of up to
+       about 20 um, 3 to 4 fF, which delays every flop on it by several ps at
+       FF, about the 8 ps hold uncertainty. The short path from the status
+       crossing into INT_STATUS[1] to [4], which met hold in 1.2 by a few ps,
+       then fails although the change does not touch it, and so does the goal
+       of hold unchanged on every untouched path.
+     - medium
+     - Before the route, the load and the hold shift of each leaf and of each
+       net that gains a pin are estimated at SS and FF against the 1.2 slack
+       of the paths they reach, the spares are chosen so that all stay
+       positive, a net that gains a pin keeps its 1.2 wiring and gets a
+       branch, and the goal reads: hold unchanged off the change, positive on
+       it, with the shift listed.
+     - the estimate in the specification (section Hold on the changed nets
+       and leaves), and ``make eco3-hold-check`` on the routed 1.3 database:
+       every path the change reaches keeps positive hold at SS and FF in both
+       modes (the INT_STATUS leaf at FF goes from 16.9 to 12.3 ps), and every
+       other endpoint is within 0.05 ps of 1.2 (run record Release 1.3).
+   * - DR-22
+     - The plan said a core reset leaves the queue alone, while the interface
+       as built says that, seen in the fabric domain, it empties the queue and
+       aborts both handshakes. A core reset with one entry queued then had no
+       defined effect on bit 5, and a core reset during the pull of the last
+       entry had no row.
+     - low
+     - The plan follows the interface: bit 5 is raised whenever the level
+       goes from non-zero to zero, by a pull or by a core-reset flush, and not
+       by a fabric reset, which holds it at 0. The rows for a core reset with
+       entries queued, with the queue empty and during the last pull are
+       stated from the handshake as built.
+     - the reset rows of bit 5 in the interface (section Resets), and their
+       cases in the bench's core_reset run and the control bench, on the 1.3
+       RTL and the 1.3 netlist (run record Release 1.3).
+   * - DR-23
+     - A run for each new row takes the bench from 12 runs to about 20, past
+       its budget of 40 seconds.
+     - low
+     - The bit-5 cases are directed sequences inside the existing register
+       run and the two reset runs.
+     - the bench's run list of release 1.3 (12 runs) and its time in the
+       sign-off of ldl_preprocessor_eco3 (run record Release 1.3).
+
+Found sound in that review: the event, clear, read and interrupt rows with
+pushes and pulls at levels 1 and 2, both gate enables against the load
+conditions with a full hold select, the QN-only polarity, a fabric reset in
+the event cycle and the first access after it, the scan splice with SE on
+scan_en, about 19 gates in three or four groups near the registers, about 45
+changed nets, power and the clock-gating share, and the 1.1 ns that the new
+ahb_hwdata[5] paths have after the input budget.
+
+One more fault of the plan came out while the logic was mapped, after the
+review. The plan loaded INT_STATUS[5] through the INT_STATUS gate because its
+enable holds config_pulled and the event implies a pull. The core-reset flush
+that DR-22 added raises the event without a pull, so with the gate's enable
+left as it was, INT_STATUS[5] would miss every flush. The gate's enable gains
+the event as one more OR term, two spare gates in front of its ENA pin, and
+the RTL patch widens the event vector that feeds the enable. The control
+bench's flush cases fail on an RTL copy without that term, and equivalence
+proves the layout's enable against the patched RTL.
+
