@@ -337,3 +337,11 @@ eco3-check-masks: $(METAL_RESULTS)/6_final.gds
 eco3-wire-report: $(METAL_RESULTS)/6_final.odb
 	python3 scripts/metal_wire_report.py --before $(SPARE_RESULTS)/6_final.def --after $(METAL_RESULTS)/6_final.def \
 	    --nets $(METAL_RESULTS)/metal_nets.csv --out $(METAL_DIR)/wire.csv
+
+# Scan chains of release 1.3, in order, with the two used spare flops on the fabric_clk chain
+METAL_CHAINS = $(METAL_RESULTS)/views/scan_chains.csv
+
+$(METAL_CHAINS): $(METAL_RESULTS)/6_final.odb $(METAL_TABLE) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $(METAL_RESULTS)/6_final.def --netlist $(METAL_RESULTS)/6_final.v \
+	    --layout 'release 1.3' --spare-prefix $(SPARE_PREFIX) --used $(METAL_TABLE) --chain-order $@ > $(@D)/tables.rst

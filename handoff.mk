@@ -25,7 +25,8 @@ else ifeq ($(RELEASE),1.3)
 HANDOFF_LAYOUT = $(METAL_RESULTS)
 HANDOFF_SIGNOFF = $(METAL_SIGNOFF_DIR)
 HANDOFF_POWER = $(METAL_DIR)/power
-HANDOFF_EXTRA = --spare-table $(METAL_TABLE) --mask-list $(METAL_MASKS)
+HANDOFF_EXTRA = --spare-table $(METAL_TABLE) --mask-list $(METAL_MASKS) --scan-chains $(METAL_CHAINS)
+HANDOFF_EXTRA_FILES = $(METAL_CHAINS)
 else
 $(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
@@ -64,7 +65,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOU
 	    | tee $(VIEWS_LOG_DIR)/7_views_$*.log
 
 # Hand-off folder
-handoff: $(VIEW_FILES) $(HANDOFF_LAYOUT)/6_final.gds
+handoff: $(VIEW_FILES) $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_EXTRA_FILES)
 	$(PYTHON) scripts/handoff.py collect --design $(DESIGN_NAME) --release $(RELEASE) --results $(HANDOFF_LAYOUT) \
 	    --views $(VIEWS_DIR) --signoff $(HANDOFF_SIGNOFF) --power $(HANDOFF_POWER) --corners $(VIEW_CORNERS) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' $(HANDOFF_EXTRA) --out $(HANDOFF_DIR)

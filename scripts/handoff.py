@@ -192,6 +192,9 @@ def collect(args):
         if columns.endswith(",use"):
             described += ", and what a used spare now does (empty for a free one)"
         copy(Path(args.spare_table), out / f"{design}_spares.csv", entries, described)
+    if args.scan_chains:
+        copy(Path(args.scan_chains), out / f"{design}_scan_chains.csv", entries,
+             "scan chains: chain, position from scan_in, flop")
     if args.mask_list:
         copy(Path(args.mask_list), out / f"{design}_masks.csv", entries,
              "masks against the release before: layer, layer/datatype, whether it differs, XOR area")
@@ -265,6 +268,7 @@ def main():
     gather.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regex")
     gather.add_argument("--spare-table", help="table of the spare cells, for a release that has them")
     gather.add_argument("--mask-list", help="masks that a metal-only release changes, from the GDS compare")
+    gather.add_argument("--scan-chains", help="flops of each scan chain in order, for a release whose chains changed")
     gather.add_argument("--out", required=True)
     args = parser.parse_args()
     try:

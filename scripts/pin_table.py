@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from netlist import Netlist, NetlistError  # noqa: E402
+from netlist import Netlist, NetlistError, spare_flops, spare_uses, split_spare_flops  # noqa: E402
 from scan_flush import FlushError, trace_chains  # noqa: E402
 
 BLOCKS = ("outline", "pins", "supply", "scan")
@@ -293,11 +293,32 @@ def supply_table(pins, layout):
 
 
 # Scan chains
-def scan_table(placed, netlist_path, layout):
+def read_chains(netlist_path, spare_prefix=None, spare_table=None):
+    """The chains of a netlist; free spare flops, named by prefix and marked free in the spare
+    table, are left off them, and used ones must be on them."""
     try:
-        chains = trace_chains(Netlist.read(Path(netlist_path)))
+        netlist = Netlist.read(Path(netlist_path))
+        free, used = frozenset(), {}
+        if spare_prefix is not None:
+            if spare_table is None:
+                free = frozenset(flop.name for flop in spare_flops(netlist, spare_prefix))
+            else:
+                free, used = split_spare_flops(netlist, spare_prefix, spare_uses(spare_table))
+        return trace_chains(netlist, frozenset(free), used)
     except (NetlistError, FlushError, OSError) as error:
         raise TableError(f"scan chains of {netlist_path}: {error}")
+
+
+def chain_order(chains, path):
+    """One line per scan flop: chain, place from scan_in, flop."""
+    with open(path, "w") as handle:
+        handle.write("chain,position,flop\n")
+        for chain in chains:
+            for position, flop in enumerate(chain["flops"]):
+                handle.write(f"{chain['index']},{position},{flop.name}\n")
+
+
+def scan_table(placed, chains, netlist_path, layout):
     positions = {pin["name"]: (edge["name"], position) for pin, edge, _, position, _ in placed}
     rows = []
     for chain in chains:
@@ -354,6 +375,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--netlist", help="final netlist, for the scan chain table")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which stay off the chains while free")
+    parser.add_argument("--used", help="spare table with the use of each spare, whose used flops are chain flops")
+    parser.add_argument("--chain-order", help="also write the flops of each chain in order, from scan_in, as CSV")
     parser.add_argument("--layout", required=True, help="name of the layout in the captions, such as 'commit 471b8c8'")
     parser.add_argument("--doc", help="rewrite the generated blocks of this document instead of printing them")
     args = parser.parse_args()
@@ -368,7 +392,10 @@ def main():
             "supply": supply_table(pins, args.layout),
         }
         if args.netlist:
-            blocks["scan"] = scan_table(placed, args.netlist, args.layout)
+            chains = read_chains(args.netlist, args.spare_prefix, args.used)
+            blocks["scan"] = scan_table(placed, chains, args.netlist, args.layout)
+            if args.chain_order:
+                chain_order(chains, args.chain_order)
         elif args.doc:
             raise TableError("--doc rewrites every block, and the scan block needs --netlist")
         if args.doc:
