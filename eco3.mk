@@ -119,7 +119,7 @@ $(METAL_PLAN): $(METAL_RESULTS)/metal_1_map.inputs
 eco3-connect: $(METAL_RESULTS)/metal_2_connect.odb
 
 $(METAL_RESULTS)/metal_2_connect.inputs: $(METAL_PLAN) $(METAL_START_DB) flow/procs.tcl flow/stages.tcl \
-    flow/metal_connect.tcl FORCE
+    flow/metal_connect.tcl flow/metal_procs.tcl FORCE
 	$(hash_inputs)
 
 $(METAL_RESULTS)/metal_2_connect.odb: $(METAL_RESULTS)/metal_2_connect.inputs
