@@ -20,9 +20,9 @@ netlist by ``python3 scripts/pin_table.py --def DEF --netlist NETLIST
 --layout "layout of commit ..." --doc doc/integration.rst``, which rewrites
 only the parts between the ``generated`` comments. The clock, IR drop and
 power tables are typed in from the sign-off's reports and the project's own
-clock tree report on the same layout. Releases 1.1 and 1.2 keep the outline,
-pins, supply and budgets of release 1.0, and sections Release 1.1 and Release
-1.2 say what changes for the top.
+clock tree report on the same layout. Releases 1.1, 1.2 and 1.3 keep the
+outline, pins, supply and budgets of release 1.0, and sections Release 1.1,
+Release 1.2 and Release 1.3 say what changes for the top.
 
 Outline
 -------
@@ -1145,6 +1145,55 @@ The spares add about 2 uW of leakage at TT and no clock power, so the power
 figures of section Power stand for release 1.2 too (sign-off totals of 46.47,
 35.04 and 31.02 mW). The clock-gating share counts the 134 spare flops as
 ungated flops and is 96.21%, or 97.69% without them.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the queue-empty interrupt (ID 0x4C444C03) as a metal-only
+change on release 1.2. The pins, ports, supply, clocks and budgets are those
+of release 1.2, and so are every cell and its place, fill included, so the
+top needs nothing beyond the new views. The masks of V1, M2, V2, M3, V3 and M4
+change, and the base layers, M1 and everything from V4 up are those of
+release 1.2 (hand-off file ldl_preprocessor_masks.csv, from the layer-by-layer
+compare of the two GDS files).
+
+Firmware sees two new bits. INT_STATUS[5] is set in the fabric_clk cycle in
+which the configuration queue runs dry: a pull takes the last entry, or a core
+reset flushes a queue that held entries. INT_ENABLE[5] enables it onto
+ahb_irq. Both reset to 0, so ahb_irq behaves as in release 1.2 until firmware
+sets INT_ENABLE[5]. Firmware that waits for a packet's configuration can take
+the interrupt instead of polling STATUS[1:0], and after a core reset it tells
+firmware to push its entries again. The bit is set whether it is enabled or
+not, so firmware that compares the whole of INT_STATUS must mask or clear it.
+The LDL preprocessor interface gives every meeting and reset row.
+
+.. list-table:: ahb_irq by release
+   :header-rows: 1
+
+   * - Release
+     - ahb_irq is high while
+   * - 1.0
+     - any bit of INT_STATUS[3:0] & INT_ENABLE[3:0]
+   * - 1.1, 1.2
+     - any bit of INT_STATUS[4:0] & INT_ENABLE[4:0]
+   * - 1.3
+     - any bit of INT_STATUS[5:0] & INT_ENABLE[5:0]
+
+The logic is 20 spare gates and two spare flops in three groups next to the
+AHB registers (g01, g02 and g07). The hand-off's spare table has a column
+``use`` that names what each used spare now does, and it is empty for the
+1,194 spare and tie cells still free. The AHB registers' own group g01 has
+only its second flop, its clock gate, the XOR2, the buffers and the HB4xp67
+cells left, and g02 and g07 have no AND2x2 or inverter left, so the next
+change near the registers draws on g02, g07 and the groups around them. The two new
+flops are on the fabric_clk chain (chain 15, now 214 flops, and still not
+inverting), between INT_STATUS[1] and [2] and between INT_ENABLE[0] and [1],
+so test patterns must come from the 1.3 netlist; the hand-off carries the
+order of every chain (ldl_preprocessor_scan_chains.csv).
+
+Setup and hold of the block are those of release 1.2 to within 0.1 ps at SS,
+TT and FF. The INT_STATUS gate's leaf gained a flop and a branch, and the
+short paths captured on it lost 4.6 ps of hold at FF and keep 12.3 ps.
 
 Estimates
 ---------
