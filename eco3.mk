@@ -280,11 +280,11 @@ eco3-check-spares:
 	    --dense-group-extra '$(call spare_counts,$(SPARE_DENSE_EXTRA))' --groups $(SPARE_GROUPS) \
 	    --region-min '$(SPARE_REGION_MIN)' $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 
-# The floorplan is that of 1.0, with the spares of 1.2
-eco3-check-floorplan: $(METAL_RESULTS)/6_final.odb
+# The floorplan is that of 1.0, with the spares of 1.2; the two used spare flops are chain flops
+eco3-check-floorplan: $(METAL_RESULTS)/6_final.odb $(METAL_TABLE)
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS_DIR)/2_floorplan.def \
 	    --placed $(METAL_RESULTS)/6_final.def --metrics $(SPARE_RESULTS)/spare_3_scratch.json \
-	    --spare-prefix $(SPARE_PREFIX) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+	    --spare-prefix $(SPARE_PREFIX) --used $(METAL_TABLE) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 
 # Farthest AHB register flop from a free spare flop and a free spare clock gate, on 1.2 and 1.3
 spare-reach-report:

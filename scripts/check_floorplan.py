@@ -6,6 +6,10 @@ import json
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist import NetlistError, spare_uses  # noqa: E402
 
 TARGET_UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.5
@@ -447,15 +451,29 @@ class Netlist:
         return flops, ports
 
 
-def check_chains(report, layout, lef, spare_prefix=None):
+def check_chains(report, layout, lef, spare_prefix=None, uses=None):
+    """Sixteen chains from scan_in to scan_out; free spare flops stay off them, and the spare flops
+    that a metal-only change uses (uses: the spare table's use column) are ordinary chain flops."""
     netlist = Netlist(layout, lef)
     scan_flops = {name for name, (master, *_) in layout.components.items() if "SI" in lef.pins[master]}
     spare_flops = set()
+    faults = []
+    used = set()
     if spare_prefix is not None:
         spare_flops = {name for name in scan_flops if name.startswith(spare_prefix)}
+        if uses is not None:
+            unlisted = sorted(spare_flops - set(uses))
+            if unlisted:
+                faults.append("spare flop %s is not in the spare table" % unlisted[0])
+            used = {name for name in spare_flops if uses.get(name)}
+            absent = sorted(name for name, use in uses.items() if use and name not in layout.components)
+            if absent:
+                faults.append("used spare %s of the spare table is not in the layout" % absent[0])
+            spare_flops -= used
         scan_flops -= spare_flops
+    elif uses is not None:
+        faults.append("a spare table needs the spare prefix")
     chained = set()
-    faults = []
     lengths = []
     for index, clock in enumerate(CHAIN_CLOCKS):
         net = netlist.net_of.get(("PIN", "scan_in[%d]" % index))
@@ -495,9 +513,11 @@ def check_chains(report, layout, lef, spare_prefix=None):
     enables = {netlist.source(netlist.net_of.get((flop, "SE")), through=()) for flop in scan_flops}
     if enables != {"scan_en"}:
         faults.append("SE pins reach %s" % ", ".join(sorted(str(item) for item in enables)))
-    if spare_prefix is not None and not spare_flops:
+    if spare_prefix is not None and not spare_flops | used:
         faults.append("no scan flop is named %s*" % spare_prefix)
     spare_note = ", %d spare flops off the chains" % len(spare_flops) if spare_prefix is not None else ""
+    if uses is not None:
+        spare_note += ", %d used spare flops on them" % len(used & chained)
     report.result("scan chains", len(lengths) == 16 and not faults,
                   "%d chains of %d to %d flops, %d flops%s%s" % (
                       len(lengths), min(lengths), max(lengths), len(chained), spare_note,
@@ -516,7 +536,17 @@ def main():
     parser.add_argument("--metrics", required=True, help="figures that the placement stage wrote")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--spare-prefix", help="name prefix of the spare and tie cells in the placed DEF")
+    parser.add_argument("--used", help="spare table of a metal-only change, with the use column; "
+                        "a used spare flop is an ordinary chain flop")
     arguments = parser.parse_args()
+    uses = None
+    if arguments.used is not None:
+        try:
+            uses = spare_uses(arguments.used)
+        except NetlistError as error:
+            print("FAIL spare table          %s" % error)
+            print("1 checks failed")
+            return 1
 
     lef = Lef(arguments.lef)
     report = Report()
@@ -535,7 +565,7 @@ def main():
     check_keepouts(report, placed, lef, outline)
     check_macros(report, placed, lef, outline)
     check_pins(report, placed, outline)
-    check_chains(report, placed, lef, arguments.spare_prefix)
+    check_chains(report, placed, lef, arguments.spare_prefix, uses)
     check_layers(report, json.load(open(arguments.metrics)))
 
     print("%d checks failed" % report.failures if report.failures else "all checks passed")
