@@ -194,8 +194,11 @@ The first beat of a packet waits in the input skid until the core has pulled a
 configuration entry and CONTROL.enable is 1. The two-entry skid takes the first
 beat and the one after it, and est_ready then stays low until the wait ends, so
 no more than those two beats are transferred while the packet waits. While it
-waits, STATUS.waiting_config is 1. The enable is only looked at for the first
-beat, so clearing it lets the current packet finish and holds the next one.
+waits, STATUS.waiting_config is 1, and at all other times it is 0. A first
+beat that has its entry and the enable but finds the Gram buffer full, because
+the detector holds the output back, waits for room with STATUS.waiting_config
+at 0. The enable is only looked at for the first beat, so clearing it lets the
+current packet finish and holds the next one.
 
 Rule breaks
 ~~~~~~~~~~~
@@ -320,6 +323,14 @@ releases 1.0 to 1.2, bit 5 of both registers reads 0 and ignores writes, and
 in release 1.3 it is a register bit like the others (RW1C in INT_STATUS, RW
 in INT_ENABLE, both reset to 0).
 
+STATUS[3] (core busy) is 1 from the cycle in which a packet's first beat
+enters the accumulator until the Gram set of the packet's last tone is
+written, and while any tone waits in the Gram buffer, is in the engine or has
+sets in the factor buffer that are not yet sent. It therefore stays 1 while
+the input pauses in mid-packet or the detector holds the output back, and it
+is 0 after a core reset until the next packet starts. Like waiting_config, it
+reaches STATUS through a two-flop synchronizer.
+
 ahb_irq is high while any bit of INT_STATUS & INT_ENABLE is set, bit 4
 included from release 1.1 and bit 5 in release 1.3, and it changes at the
 same edge as those bits. A
@@ -335,7 +346,9 @@ shift together, before or while the packet's first beat waits. The queue holds
 two entries. At each packet's first beat the core pulls the head entry through
 a four-phase request and acknowledge handshake, in which the fabric side holds
 the entry stable. Each pull sets INT_STATUS[0] and counts PACKETS up by one.
-The core keeps its copy for the whole packet.
+The core keeps its copy for the whole packet. An entry pushed for the next
+packet stays in the queue, and in STATUS[1:0], until that packet's first beat
+arrives, even when the packet before has long ended.
 
 Release 1.3 sets INT_STATUS[5] (queue_empty) in the fabric_clk cycle at whose
 end the queue level goes from non-zero to zero, that is, when STATUS[1:0] is
@@ -447,6 +460,13 @@ sets INT_STATUS[1]. A push that ends at the first or second edge after the
 fall is taken, if the queue has room, and then emptied with the queue without
 a flag. After a core reset, firmware must wait until it reads STATUS[4] = 0
 and then push the entries again.
+
+With test_mode at 1 every reset synchronizer is bypassed by its raw reset
+(LDL preprocessor specification, section Clocks and resets). The logic behind
+the ports then leaves reset with the pin, so est_ready rises at the first
+core_clk edge after core_rst_n rises, and a read of STATUS returns
+STATUS[4] = 1 up to the second fabric_clk edge after the rise instead of the
+fourth. The window still starts at the third edge after the fall.
 
 In release 1.3 the flush of the queue by a core reset sets INT_STATUS[5]
 when the queue held an entry. The pull handshake decides what a core reset

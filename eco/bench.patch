@@ -493,9 +493,9 @@ diff --git a/tb/ldl_preprocessor_tb.sv b/tb/ldl_preprocessor_tb.sv
      end
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
-@@ -1839,6 +2153,8 @@ module ldl_preprocessor_tb;
-       "registers": test_registers();
-       "rule_breaks": test_gapped("rule_breaks");
+@@ -2136,6 +2450,8 @@ module ldl_preprocessor_tb;
+         test_single_breaks();
+       end
        "extremes": test_gapped("extremes");
 +      "saturation": test_saturation();
 +      "saturation_resets": test_saturation_resets();

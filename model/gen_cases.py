@@ -60,6 +60,106 @@ def reciprocal_edge_tones():
     ]
 
 
+def _solve_square(low, high):
+    """A sample (I, Q), I from the top down, with I^2 + Q^2 in [low, high]."""
+    for i_part in range(2047, -1, -1):
+        if high - i_part * i_part < 0:
+            continue
+        q_part = int(np.ceil(np.sqrt(max(low - i_part * i_part, 0))))
+        if q_part <= 2047 and i_part * i_part + q_part * q_part <= high:
+            return i_part, q_part
+    return None
+
+
+def _raw_word(channel, field):
+    """Gram word of one field at shift 0 and noise 0, rounded but not clamped."""
+    diag, lower = lm.gram_sums(channel, lm.STREAMS)
+    if field < lm.STREAMS:
+        return lm.rne(diag[field], lm.ALIGNMENT)
+    key = next(key for key, first in lm.LOWER_FIELDS.items() if field in (first, first + 1))
+    return lm.rne(lower[key][field - lm.LOWER_FIELDS[key]], lm.ALIGNMENT)
+
+
+def _clamp_shows(channel, field):
+    words = lm.gram_words(channel, lm.STREAMS, 0, 0)
+    clamped = list(words)
+    clamped[field] = 32767 if words[field] > 0 else -32768
+    sets, _ = lm.factor_tone(words, lm.STREAMS)
+    clamped_sets, _ = lm.factor_tone(clamped, lm.STREAMS)
+    return [s.data for s in sets] != [s.data for s in clamped_sets]
+
+
+def clamp_edge_tones():
+    """28 tones at shift 0 and noise 0, each with one Gram word one LSB inside a bound.
+
+    The word is 32766 for the four diagonals and for each off-diagonal field,
+    and -32767 for each off-diagonal field. Each tone is drawn until clamping
+    that word onto the bound would change one of its factor sets. A diagonal
+    comes from a Rayleigh channel at 200 LSB whose stream has its own antenna
+    solved for the word. An off-diagonal word comes from two streams that carry
+    the same samples of magnitude 362 (4 * 362^2 / 16 is near 32767), one
+    turned so that the word lies on its axis, with the other streams at 20 LSB,
+    and the column stream's sample on antenna 0 moved by a few LSB onto the
+    word."""
+    rng = np.random.default_rng(8)
+    tones = []
+    targets = [(field, 32766) for field in range(lm.STREAMS)]
+    targets += [(field, word) for field in range(lm.STREAMS, 16) for word in (32766, -32767)]
+    for field, word in targets:
+        while True:
+            draw = rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))
+            if field < lm.STREAMS:
+                channel = channels.from_complex(200 * draw)
+                rest = sum(i * i + q * q for a, row in enumerate(channel) for s, (i, q) in enumerate(row)
+                           if s == field and a != field)
+                sample = _solve_square(16 * word - 8 - rest, 16 * word + 8 - rest)
+                if sample is None:
+                    continue
+                channel[field][field] = sample
+            else:
+                key = next(key for key, first in lm.LOWER_FIELDS.items() if field in (first, first + 1))
+                row, column = key
+                turn = (1 if word > 0 else -1) * (1j if field % 2 else 1)
+                matrix = 20 * draw
+                matrix[:, column] = 362 * np.exp(2j * np.pi * rng.uniform(size=4))
+                matrix[:, row] = matrix[:, column] * np.conj(turn)
+                channel = channels.from_complex(matrix)
+                need = 16 * (word - _raw_word(channel, field))
+                i_row, q_row = channel[0][row]
+                steps = [(d_i, d_q) for d_i in range(-30, 31) for d_q in range(-30, 31)
+                         if abs((i_row * d_q - q_row * d_i if field % 2 else i_row * d_i + q_row * d_q) - need) <= 6]
+                if not steps:
+                    continue
+                i_column, q_column = channel[0][column]
+                channel[0][column] = (channels.clip12(i_column + steps[0][0]), channels.clip12(q_column + steps[0][1]))
+            if _raw_word(channel, field) == word and _clamp_shows(channel, field):
+                tones.append(channel)
+                break
+    return tones
+
+
+def single_break_packets():
+    """Five packets with one kind of rule break each, all raising sequence_error.
+
+    Tone alone (beat 601 of tone 150 says tone 214), antenna alone (beat 1202
+    of tone 300 says antenna 0), a stream count of 3 on beat 900 of a
+    two-stream packet, a first beat with stream count 0 and 4 on the others,
+    and stream count 5 on every beat. The last two run with four streams."""
+    rng = np.random.default_rng(7)
+    packets = []
+    for n in (4, 4, 2, 4, 4):
+        level = 350 if n == 4 else 500
+        noise = 98304 if n == 4 else 65536
+        packets.append(Packet(regular_tones(rng, level, n, noise, 4), n, noise, 4))
+    packets[0].beats[601].tone = 214
+    packets[1].beats[1202].antenna = 0
+    packets[2].beats[900].streams = 3
+    packets[3].beats[0].streams = 0
+    for beat in packets[4].beats:
+        beat.streams = 5
+    return packets
+
+
 def extreme_tones(rng, shift):
     """Review matrices, range corners and their random variants for one packet.
 
@@ -108,9 +208,11 @@ def extreme_tones(rng, shift):
             signs = rng.choice([-1, 1], size=(4, 4))
             tones.append(channels.from_complex(signs * complex(2047, -2047) * rng.uniform(0.5, 1.0, size=(4, 4))))
 
-    # The edge tones replace the last two drawn ones rather than shorten the
-    # draw, which keeps the second packet's random tones independent of them.
+    # The clamp-edge and reciprocal-edge tones replace the last 30 drawn ones
+    # rather than shorten the draw, which keeps the second packet's random
+    # tones independent of them.
     if shift == 0:
+        tones[-30:-2] = clamp_edge_tones()
         tones[-2:] = reciprocal_edge_tones()
     return tones
 
@@ -140,6 +242,8 @@ def build_cases():
         Packet(extreme_tones(rng, 0), 4, 0, 0),
         Packet(extreme_tones(rng, 7), 4, NOISE_MAX, 7),
     ]
+
+    cases["single_breaks"] = single_break_packets()
 
     rng = np.random.default_rng(5)
     tones = regular_tones(rng, 350, 4, 98304, 4)

@@ -14,6 +14,10 @@ module ldl_preprocessor_tb;
   localparam int LONG_STALL = 4000;
   localparam int LATE_STALL = 1000;
 
+  // Throughput at LANES = 4 and the detector's deadline of 24 us for an eighth
+  localparam int TONE_INTERVAL_MAX = 32;
+  localparam int EIGHTH_CYCLES_MAX = 23040;
+
   // The two-entry input skid takes the first beat and the next while the first waits
   localparam int BEATS_TAKEN_WHILE_WAITING = 2;
 
@@ -873,8 +877,15 @@ module ldl_preprocessor_tb;
     span = tone_start_cycle[384] - tone_start_cycle[128];
     interval = (span + 255) / 256;
     $display("FIGURE tone_interval_cycles %0d", interval);
+    if (interval > TONE_INTERVAL_MAX) begin
+      fail($sformatf("one tone every %0d cycles, at most %0d allowed", interval, TONE_INTERVAL_MAX));
+    end
     if (eighth) begin
-      $display("FIGURE eighth_cycles %0d", last_out_cycle[figure_packet] - first_accept_cycle[figure_packet]);
+      span = last_out_cycle[figure_packet] - first_accept_cycle[figure_packet];
+      $display("FIGURE eighth_cycles %0d", span);
+      if (span > EIGHTH_CYCLES_MAX) begin
+        fail($sformatf("eighth in %0d cycles, at most %0d allowed", span, EIGHTH_CYCLES_MAX));
+      end
     end
   endtask
 
@@ -983,6 +994,186 @@ module ldl_preprocessor_tb;
     end
   endtask
 
+  // Rule breaks one at a time
+  // Each packet of case single_breaks holds one kind of rule break, so a
+  // compare that misses its kind leaves sequence_error clear for that packet.
+
+  task automatic expect_packet_flags(input int p, input string what);
+    logic [31:0] status;
+    logic [2:0] flags;
+    flags = 3'(packet_flags(p, 1));
+    ahb_read(REG_INT_STATUS, status);
+    if (status[4:2] !== flags) begin
+      fail($sformatf("packet %0d (%s): INT_STATUS 0x%08h, expected flags %b in bits 4 to 2", p, what, status, flags));
+    end
+    ahb_write(REG_INT_STATUS, INT_PIVOT | INT_SEQUENCE);
+    $display("CHECKED packet %0d of case single_breaks (%s): %0d streams, INT_STATUS 0x%08h", p, what, packet_streams[p], status);
+  endtask
+
+  function automatic longint next_fabric_edge(input longint t);
+    longint first;
+    first = FABRIC_START_PS + FABRIC_HALF_PS;
+    if (t < first) begin
+      return first;
+    end
+    return first + ((t - first) / (2 * FABRIC_HALF_PS) + 1) * 2 * FABRIC_HALF_PS;
+  endfunction
+
+  // Two packets back to back with the detector stopped in the first one's
+  // tail. The Gram buffer then still holds tones 384 to 447 when the second
+  // packet's first beat arrives, so that beat waits with its entry pulled and
+  // CONTROL.enable set, for room and not for its configuration.
+  task automatic bank_wait_boundary(input int p);
+    logic [31:0] status;
+    int beats_before;
+    prepare_outputs(p, 2);
+    prepare_estimates(p);
+    ahb_write(REG_QUEUE, cfg_mem[p]);
+    ahb_write(REG_QUEUE, cfg_mem[p + 1]);
+    fork
+      drive_estimates(p * BEATS_PER_PACKET, 2 * BEATS_PER_PACKET);
+    join_none
+    wait_irq();
+    ahb_write(REG_INT_STATUS, INT_PULLED);
+    pulls_expected++;
+
+    // Detector stopped after tone 350, released by hand
+    wait (out_index >= set_start[p] + 350 * packet_streams[p]);
+    long_stall_left = 1000000;
+    ready_mode = 1;
+    wait_irq();
+    ahb_write(REG_INT_STATUS, INT_PULLED);
+    pulls_expected++;
+    beats_before = est_count;
+    core_cycles(300);
+    if (est_count != BEATS_PER_PACKET + BEATS_TAKEN_WHILE_WAITING || est_count != beats_before || est_ready !== 1'b0) begin
+      fail($sformatf("the second packet's first beat did not wait for the Gram buffer (%0d beats taken, est_ready %b)", est_count, est_ready));
+    end
+    ahb_read(REG_STATUS, status);
+    if (status[4:0] !== 5'b01000) begin
+      fail($sformatf("STATUS 0x%08h with a first beat waiting for room, its entry pulled and CONTROL enabled: expected busy and not waiting_config",
+                     status));
+    end
+    expect_packet_flags(p, "its tail held by the detector");
+
+    long_stall_left = 0;
+    ready_mode = 0;
+    wait (out_index >= out_limit);
+    settle();
+    expect_packet_flags(p + 1, "started after a wait for the Gram buffer");
+  endtask
+
+  // The input stops before the packet's last beat, with the next packet's
+  // entry queued. Only the packet keeps the core busy then. The last beat
+  // comes alone, so the accumulator starts it at once, and it is placed so
+  // that a fabric edge samples the core cycle after its second one. In that
+  // second cycle the position has already wrapped to the next packet's first
+  // beat, and neither waiting_config nor a pull may follow from it.
+  task automatic paused_packet_end(input int p);
+    longint pulse_start;
+    longint fabric_edge;
+    int last_beat;
+    last_beat = (p + 1) * BEATS_PER_PACKET - 1;
+    prepare_outputs(p, 1);
+    prepare_estimates(p);
+    fork
+      drive_estimates(p * BEATS_PER_PACKET, BEATS_PER_PACKET - 1);
+      firmware_feed(p, 1);
+    join
+    ahb_write(REG_QUEUE, cfg_mem[p + 1]);
+
+    // Tones 448 to 510 stay in their Gram bank until its last tone is written
+    wait (out_index >= set_start[p] + 448 * packet_streams[p]);
+    settle();
+    expect_register(REG_STATUS, 32'h1F, 32'h9, "STATUS with the input paused before the last beat of a packet, the next entry queued");
+    expect_register(REG_INT_STATUS, INT_PULLED, 32'h0, "INT_STATUS with the input paused before the last beat");
+
+    // Last beat alone, STATUS read in every fabric cycle after it
+    forever begin
+      @(posedge core_drive_tick);
+      pulse_start = now_ps() - 50 + 3 * core_period_ps;
+      fabric_edge = next_fabric_edge(pulse_start);
+      if (fabric_edge - pulse_start >= 150 && fabric_edge - pulse_start <= core_period_ps - 150) begin
+        break;
+      end
+    end
+    est_valid = 1'b1;
+    est_streams = beat_mem[last_beat][122:120];
+    est_antenna = beat_mem[last_beat][113:112];
+    est_tone = beat_mem[last_beat][104:96];
+    est_data = beat_mem[last_beat][95:0];
+    for (int s = 0; s < 12; s++) begin
+      set_op(s, OP_READ, REG_STATUS);
+    end
+    fork
+      ahb_run(12);
+      begin
+        @(posedge core_sample_tick);
+        if (est_ready !== 1'b1) begin
+          fail("est_ready low for the last beat after the pause");
+        end
+        @(posedge core_drive_tick);
+        est_valid = 1'b0;
+      end
+    join
+    for (int s = 0; s < 12; s++) begin
+      if (op_result[s][STATUS_WAITING] !== 1'b0 || op_result[s][1:0] !== 2'd1) begin
+        fail($sformatf("STATUS 0x%08h in read %0d after the last beat of a packet, with no beat behind it", op_result[s], s));
+      end
+    end
+
+    wait (out_index >= out_limit);
+    settle();
+    expect_register(REG_STATUS, 32'h1F, 32'h1, "STATUS after a packet with the next entry queued and no beat offered");
+    expect_register(REG_PACKETS, '1, pulls_expected, "PACKETS after a packet with the next entry queued and no beat offered");
+    expect_register(REG_INT_STATUS, INT_PULLED, 32'h0, "INT_STATUS after a packet with the next entry queued and no beat offered");
+    expect_packet_flags(p, "paused before its last beat");
+  endtask
+
+  task automatic test_single_breaks();
+    load_case("single_breaks");
+    if (packet_count != 5) begin
+      abort_run("case single_breaks: expected five packets");
+    end
+    cycle_limit = core_cycle + 30000 * packet_count + 40000;
+    bank_wait_boundary(0);
+    paused_packet_end(2);
+
+    // The entry for packet 3 is already queued
+    prepare_outputs(3, 1);
+    prepare_estimates(3);
+    fork
+      drive_estimates(3 * BEATS_PER_PACKET, BEATS_PER_PACKET);
+      begin
+        wait_irq();
+        ahb_write(REG_INT_STATUS, INT_PULLED);
+        pulls_expected++;
+      end
+    join
+    wait (out_index >= out_limit);
+    settle();
+    expect_packet_flags(3, "its entry queued before its first beat");
+
+    // Detector stopped for the last two tones, which then only the factor buffer holds
+    prepare_outputs(4, 1);
+    prepare_estimates(4);
+    fork
+      drive_estimates(4 * BEATS_PER_PACKET, BEATS_PER_PACKET);
+      firmware_feed(4, 1);
+    join
+    wait (out_index >= out_limit - 2 * packet_streams[4]);
+    long_stall_left = 1000000;
+    ready_mode = 1;
+    core_cycles(500);
+    expect_register(REG_STATUS, 32'h1F, 32'h8, "STATUS with the last tones of a packet left in the factor buffer");
+    long_stall_left = 0;
+    ready_mode = 0;
+    wait (out_index >= out_limit);
+    settle();
+    expect_packet_flags(4, "its last tones held by the detector");
+    final_checks(2'b00);
+  endtask
+
   // A drive point in mid-traffic where the next edge would take a beat and no
   // tone has ended in the last 16 cycles, so that TONES stays exact across a
   // reset. One where a factor beat moves as well is preferred.
@@ -1083,6 +1274,96 @@ module ldl_preprocessor_tb;
     end
   endtask
 
+  // STATUS[4] and est_ready around a core reset of an idle core
+  // core_rst_n changes in the first half of a fabric cycle and of a core
+  // cycle, and STATUS is read in every fabric cycle from there on, read s
+  // ending at edge s + 1 after the change. With test_mode at 1 the fabric's own
+  // synchronizer of the core reset is bypassed, so STATUS[4] falls two edges
+  // sooner after the release, and so does est_ready's rise.
+  task automatic place_reset_change();
+    longint core_phase;
+    @(posedge fabric_drive_tick);
+    for (int step = 0; step < 110; step++) begin
+      core_phase = (now_ps() - core_half_ps) % core_period_ps;
+      if (core_phase >= 100 && core_phase <= core_half_ps - 120) begin
+        return;
+      end
+      #0.010;
+    end
+    abort_run("no place for a core reset change in the first half of both clocks");
+  endtask
+
+  task automatic core_reset_windows(input logic scan_mode);
+    string mode;
+    int last_edge;
+    int ready_low_edges;
+    bit saw_ready;
+    mode = scan_mode ? "test_mode 1" : "test_mode 0";
+    test_mode = scan_mode;
+    for (int s = 0; s < 8; s++) begin
+      set_op(s, OP_READ, REG_STATUS);
+    end
+
+    // Fall, STATUS[4] from the third edge
+    place_reset_change();
+    core_rst_n = 1'b0;
+    #0.020;
+    if (est_ready !== 1'b0 || fac_valid !== 1'b0) begin
+      fail($sformatf("est_ready or fac_valid not low at once when core_rst_n fell (%s)", mode));
+    end
+    ahb_run(8, 1'b1);
+    for (int s = 0; s < 8; s++) begin
+      if (op_result[s][STATUS_CORE_RESET] !== (s + 1 >= 3)) begin
+        fail($sformatf("STATUS 0x%08h at edge %0d after core_rst_n fell (%s), core in reset expected from edge 3", op_result[s], s + 1, mode));
+      end
+    end
+    core_cycles(20);
+
+    // Rise, STATUS[4] up to the fourth edge, or the second with the bypass
+    last_edge = scan_mode ? 2 : 4;
+    place_reset_change();
+    core_rst_n = 1'b1;
+    ready_low_edges = 0;
+    saw_ready = 1'b0;
+    fork
+      ahb_run(8, 1'b1);
+      for (int edge_count = 0; edge_count < 8 && !saw_ready; edge_count++) begin
+        @(posedge core_sample_tick);
+        if (est_ready === 1'b1) begin
+          saw_ready = 1'b1;
+        end else begin
+          ready_low_edges++;
+        end
+      end
+    join
+    for (int s = 0; s < 8; s++) begin
+      if (op_result[s][STATUS_CORE_RESET] !== (s + 1 <= last_edge)) begin
+        fail($sformatf("STATUS 0x%08h at edge %0d after core_rst_n rose (%s), core in reset expected up to edge %0d",
+                       op_result[s], s + 1, mode, last_edge));
+      end
+    end
+    if (ready_low_edges != (scan_mode ? 1 : 3)) begin
+      fail($sformatf("est_ready low for %0d edges after core_rst_n rose (%s), expected %0d", ready_low_edges, mode, scan_mode ? 1 : 3));
+    end
+    test_mode = 1'b0;
+    expect_register(REG_STATUS, 32'h1F, 32'h0, {"STATUS after a core reset of the idle core with ", mode});
+  endtask
+
+  // A core reset while a first beat waits on an empty queue drops the pull
+  // that it started, so a later push stays queued until the next first beat.
+  task automatic reset_with_pull_pending();
+    prepare_estimates(0);
+    drive_estimates(0, 1);
+    core_cycles(100);
+    expect_register(REG_STATUS, 32'h1F, 32'h4, "STATUS with a first beat waiting on an empty queue");
+    pulse_core_reset();
+    ahb_write(REG_QUEUE, cfg_mem[0]);
+    core_cycles(200);
+    expect_register(REG_STATUS, 32'h1F, 32'h1, "STATUS after a push that follows a core reset of a waiting first beat");
+    expect_register(REG_INT_STATUS, INT_PULLED, 32'h0, "INT_STATUS after a push that follows a core reset of a waiting first beat");
+    expect_register(REG_PACKETS, '1, pulls_expected, "PACKETS after a push that follows a core reset of a waiting first beat");
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] status;
     int tones_before;
@@ -1169,6 +1450,9 @@ module ldl_preprocessor_tb;
     if (status[1:0] !== 2'd0) begin
       fail($sformatf("STATUS 0x%08h: queue level %0d after the core reset, expected 0", status, status[1:0]));
     end
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_WAITING] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h after the core reset, the first beat offered: expected waiting_config and not busy", status));
+    end
     if (est_count > BEATS_TAKEN_WHILE_WAITING) begin
       fail($sformatf("%0d beats taken after the core reset with the queue empty", est_count));
     end
@@ -1180,6 +1464,11 @@ module ldl_preprocessor_tb;
     settle();
     final_checks(packet_flags(0, 1));
     $display("CHECKED core reset alone in mid-traffic: handshakes while asserted, the emptied queue, the kept registers, a push while held, and the whole packet after the release");
+
+    core_reset_windows(1'b0);
+    reset_with_pull_pending();
+    core_reset_windows(1'b1);
+    $display("CHECKED core reset of the idle core with test_mode 0 and 1: STATUS core in reset from the third fabric edge to the fourth or second after the release, est_ready after three or one edges, no pull after a reset of a waiting first beat");
   endtask
 
   // A QUEUE write cut by fabric_rst_n in its data or address phase, with the
@@ -1630,7 +1919,7 @@ module ldl_preprocessor_tb;
     expect_register(REG_PACKETS, '1, 32'h0, "PACKETS after a write");
     expect_register(REG_TONES, '1, 32'h0, "TONES after a write");
 
-    // Misaligned and sub-word writes do nothing, such reads give the word
+    // Misaligned, sub-word and wider writes do nothing, such reads give the word
     ahb_write(REG_CONTROL + 1, 32'hFFFF_FFFF);
     ahb_write(REG_CONTROL + 2, 32'hFFFF_FFFF);
     ahb_write(REG_CONTROL + 3, 32'hFFFF_FFFF);
@@ -1641,13 +1930,19 @@ module ldl_preprocessor_tb;
     ahb_write(REG_QUEUE + 1, cfg_mem[0]);
     ahb_write(REG_QUEUE, cfg_mem[0], 3'd1);
     ahb_write(REG_QUEUE, cfg_mem[0], 3'd0);
-    expect_register(REG_CONTROL, '1, 32'h0, "CONTROL after misaligned and sub-word writes");
-    expect_register(REG_INT_ENABLE, '1, 32'h0, "INT_ENABLE after misaligned and sub-word writes");
-    expect_register(REG_STATUS, '1, 32'h0, "STATUS after misaligned and sub-word pushes");
+    for (int size = 3; size < 8; size++) begin
+      ahb_write(REG_CONTROL, 32'hFFFF_FFFF, 3'(size));
+      ahb_write(REG_INT_ENABLE, 32'hFFFF_FFFF, 3'(size));
+      ahb_write(REG_QUEUE, cfg_mem[0], 3'(size));
+    end
+    expect_register(REG_CONTROL, '1, 32'h0, "CONTROL after misaligned, sub-word and wider writes");
+    expect_register(REG_INT_ENABLE, '1, 32'h0, "INT_ENABLE after misaligned, sub-word and wider writes");
+    expect_register(REG_STATUS, '1, 32'h0, "STATUS after misaligned, sub-word and wider pushes");
     expect_register(REG_ID + 1, '1, ID_VALUE, "ID read at a misaligned address");
     expect_register(REG_ID + 3, '1, ID_VALUE, "ID read at a misaligned address");
     expect_register(REG_ID, '1, ID_VALUE, "ID read as a byte", 3'd0);
     expect_register(REG_ID + 2, '1, ID_VALUE, "ID read as a halfword", 3'd1);
+    expect_register(REG_ID, '1, ID_VALUE, "ID read as a doubleword", 3'd3);
 
     // Queue of two entries, a third push lost
     ahb_write(REG_QUEUE, cfg_mem[0]);
@@ -1837,7 +2132,10 @@ module ldl_preprocessor_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "registers": test_registers();
-      "rule_breaks": test_gapped("rule_breaks");
+      "rule_breaks": begin
+        test_gapped("rule_breaks");
+        test_single_breaks();
+      end
       "extremes": test_gapped("extremes");
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase

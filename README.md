@@ -55,12 +55,23 @@ Open points, none of them a miss against a target:
   0x7FFF, and a compare changed so that it can no longer fire on its word,
   because an off-diagonal word at a bound always comes with a diagonal at
   0x7FFF and a diagonal is never negative.
-- The same restricted draws left about 30 survivors in the release 1.0 logic
-  of the accumulator (packet_active, waiting_config, the sum_streams load, the
-  reset synchronizer's clock, the tone and antenna mismatch compares, where
-  other breaks of the rule-break packet raise sequence_error too). The
-  sign-off's own draws hold none of them. They are listed here for a later
-  change of the 1.0 bench, which releases 1.1 and 1.2 leave as it is.
+- Sixteen draws restricted to the accumulator (with the top's wiring, which a
+  draw cannot leave out) caught 456 of 480 and 310 of 320 mutants on the
+  release 1.0 bench, up from 432 and 277. These figures come from draws on
+  the change before it was committed, with a configuration that was not
+  kept; no committed target repeats them yet. The rule-breaks run now adds a case
+  with one kind of rule break per packet, a first beat that waits for room in
+  the Gram buffer, a pause before a packet's last beat with the next entry
+  queued, and last tones held in the factor buffer. The core reset run checks
+  the STATUS[4] window and est_ready after a release, also with test_mode at
+  1, and the extremes run holds one Gram word one LSB inside each bound. The
+  34 survivors change nothing at the ports: samples of absent streams, the
+  clear of config_loaded (read only at a first beat), the per-packet loads of
+  sum_streams and sum_shift, take_config without cfg_request, the reset of
+  gram_write, the negative clamp of a diagonal, and clock gates whose extra
+  loads nothing reads. The Gram buffer on the falling clock edge only moves
+  when a tone is admitted, which the interface leaves free, and bit 18 of
+  PACKETS needs 262,144 pulls.
 - Release 1.3's cases of the spare review (a used spare flop's clock and hold,
   its place in a chain) can only run once a change uses a spare.
 - The frozen check of release 1.2 compares no filler, so the 5,390 fillers
