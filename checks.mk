@@ -15,7 +15,7 @@ SCAN_FLUSH_FLAGS ?=
 CLOCK_GATING_FLAGS ?=
 
 .PHONY: check-scan check-slvt check-clock-gating check-netlist check-scan-faults check-power \
-    check-clock-tree clock-tree-cases test-checks check-gds-layers test-gds-layers
+    check-clock-tree clock-tree-cases test-checks check-gds-layers test-gds-layers mutants-accumulator
 
 # Netlist checks
 check-scan:
@@ -83,7 +83,8 @@ clock-tree-cases:
 test-checks:
 	python3 -m pytest -q tests/scripts/test_scan_flush.py tests/scripts/test_check_vt_share.py \
 	    tests/scripts/test_check_clock_gating.py tests/scripts/test_check_power.py \
-	    tests/scripts/test_clock_tree_report.py tests/scripts/test_check_floorplan_chains.py
+	    tests/scripts/test_clock_tree_report.py tests/scripts/test_check_floorplan_chains.py \
+	    tests/scripts/test_mutant_draws.py
 
 # Four-state run: no control output unknown after reset
 check-xstate:
@@ -111,3 +112,9 @@ check-gds-layers:
 # flow's interpreter and fail rather than skip when it cannot import klayout.
 test-gds-layers:
 	PYTHON_EXE=$(PYTHON) python3 -m pytest -q -rs tests/scripts/test_compare_gds_layers.py
+
+# Sixteen mutant draws restricted to the accumulator on the release 1.0 bench (every other child
+# of the top kept free of mutants; the top's own wiring stays in each draw), summed by draw
+mutants-accumulator:
+	python3 scripts/mutant_draws.py --config signoff/ldl_preprocessor.toml --module ldl_gram_accumulator \
+	    --seeds 16 --jobs 4 --out $(CHECKS_DIR)/mutant_draws

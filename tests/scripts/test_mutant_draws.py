@@ -1,0 +1,58 @@
+"""mutant_draws.py with a stand-in signoff command on PATH: it sums the draws' tables, and fails on
+an unknown module and on a draw that leaves no table."""
+
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts" / "mutant_draws.py"
+
+STAND_IN = """#!/bin/sh
+# stand-in: writes a mutants table unless the seed is 2
+out=""; seed=""
+while [ $# -gt 0 ]; do
+  case "$1" in --out) out="$2"; shift;; --seed) seed="$2"; shift;; esac; shift
+done
+[ "$seed" = "$BAD_SEED" ] && exit 1
+mkdir -p "$out/mutants"
+printf 'number,draw,verdict,run,change\\n0,all,caught,test=a,x\\n1,all,survived,,y\\n2,control,caught,test=b,z\\n' \\
+  > "$out/mutants/mutants.csv"
+"""
+
+
+def run(tmp_path, modules, bad_seed="0"):
+    bin_dir = tmp_path / "bin"
+    bin_dir.mkdir(exist_ok=True)
+    stand_in = bin_dir / "signoff"
+    stand_in.write_text(STAND_IN)
+    stand_in.chmod(0o755)
+    env = dict(os.environ, PATH="%s:%s" % (bin_dir, os.environ["PATH"]), BAD_SEED=bad_seed)
+    command = [sys.executable, str(SCRIPT), "--config", "signoff/ldl_preprocessor.toml", "--seeds", "2",
+               "--out", str(tmp_path / "out")]
+    for module in modules:
+        command += ["--module", module]
+    return subprocess.run(command, capture_output=True, text=True, env=env)
+
+
+def test_sums_the_draws(tmp_path):
+    result = run(tmp_path, ["ldl_gram_accumulator"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "total: all caught 2, all survived 2, control caught 2" in result.stdout
+    config = (tmp_path / "out" / "restricted.toml").read_text()
+    assert 'module = "ldl_ahb_regs"' in config
+    assert 'module = "ldl_gram_accumulator"' not in config
+
+
+def test_unknown_module_fails(tmp_path):
+    result = run(tmp_path, ["no_such_module"])
+    assert result.returncode == 1
+    assert "MUTANT DRAWS FAIL" in result.stdout
+
+
+def test_draw_without_table_fails(tmp_path):
+    result = run(tmp_path, ["ldl_gram_accumulator"], bad_seed="2")
+    assert result.returncode == 1
+    assert "seed 2: no mutants.csv" in result.stdout
+    assert "MUTANT DRAWS FAIL" in result.stdout
