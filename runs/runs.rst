@@ -153,3 +153,21 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,487
+   * - Release 1.3: queue-empty interrupt in metal only
+     - working tree on the sources of 89850f9 (stage scripts of e0e9693)
+     - metal-only stage on the 1.2 database to GDS, signoff of ldl_preprocessor_eco3 with --record (SIGNOFF PASS), make eco3-checks (floorplan check failed on the used spare flops, fixed in f985c0d)
+     - +24.1
+     - 0
+     - +9.47 (FF)
+     - 0
+     - 0
+     - 8,487
+   * - Release 1.3: queue-empty interrupt in metal only (release run)
+     - 15af55b
+     - make signoff --release, clean checkout, four configurations two at a time; not finished when this table was committed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

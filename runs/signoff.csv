@@ -50,3 +50,20 @@ ldl_preprocessor_eco2,setup_slack_ns,0.024121
 ldl_preprocessor_eco2,synth_cells,50060
 ldl_preprocessor_eco2,timed_endpoints,38526
 ldl_preprocessor_eco2,wire_length_um,371300
+ldl_preprocessor_eco3,bench_eighth_cycles,17041
+ldl_preprocessor_eco3,bench_tone_interval_cycles,32
+ldl_preprocessor_eco3,bench_window_end_ns,18272
+ldl_preprocessor_eco3,bench_window_start_ns,66
+ldl_preprocessor_eco3,cell_area_um2,8486.58
+ldl_preprocessor_eco3,core_area_um2,29655.3
+ldl_preprocessor_eco3,die_area_um2,30450.2
+ldl_preprocessor_eco3,excepted_endpoints,452
+ldl_preprocessor_eco3,exceptions,16
+ldl_preprocessor_eco3,hold_slack_ns,0.009473
+ldl_preprocessor_eco3,max_delays_ns,13.5417
+ldl_preprocessor_eco3,period_ns,1.04167
+ldl_preprocessor_eco3,power_mw,46.4679
+ldl_preprocessor_eco3,setup_slack_ns,0.024116
+ldl_preprocessor_eco3,synth_cells,50078
+ldl_preprocessor_eco3,timed_endpoints,38534
+ldl_preprocessor_eco3,wire_length_um,371598

@@ -15,6 +15,28 @@ left to the channel estimator's SRAM stack.
 
 ## Status
 
+**Release 1.3 is built but not yet released.** It adds the queue-empty
+interrupt (INT_STATUS[5], INT_ENABLE[5], ID 0x4C444C03) to release 1.2 as a
+metal-only change: `make eco3` maps a 20-gate, 2-flop list onto 22 spares of
+groups g01, g02 and g07 of the 1.2 database, cuts their inputs from the tie
+nets, clocks the two flops from the INT_STATUS and setup gates' leaves,
+splices them into the fabric scan chain, routes the 45 changed nets with every
+other wire held (up to M3) and writes the GDS. Masks M2, V1, V2, M3, V3 and
+M4 change; the base layers, M1 and V4 to M7 do not. On the working tree with
+the sources of commit 89850f9, `make eco3-signoff SIGNOFF_FLAGS=--record` gave
+**SIGNOFF PASS** for ldl_preprocessor_eco3 (30 checks; setup +24.1 ps, hold
++9.47 ps; 0 cells added, removed, moved or resized and 45 nets rerouted, each
+at its goal; both planted faults caught), and every own check passed but the
+floorplan check, whose scan-chain part did not yet know used spare flops
+(fixed in f985c0d, not rerun on a 1.3 database since); the power and IR
+results of that run were not read before its build folder was lost. The
+clean-checkout release run of releases 1.0 to 1.3 on commit 15af55b was
+started and had not finished when this status was committed, so release 1.3
+has no release-bar sign-off yet. The run record is
+runs/r12_release_1_3_metal_only.rst; `make handoff` now builds release 1.3
+(doc/integration.rst, section Release 1.3). Release 1.2 below stays the
+released state.
+
 **Release 1.2 is commit fbfa46d, and it is signed off.** It has the function
 of release 1.1 (ID 0x4C444C02) and adds 67 groups of spare cells, 1,216 spare
 and tie cells in all, to the base layers of the 1.1 routed database, so that
@@ -57,9 +79,9 @@ Open points, none of them a miss against a target:
   0x7FFF and a diagonal is never negative.
 - Sixteen draws restricted to the accumulator (with the top's wiring, which a
   draw cannot leave out) caught 456 of 480 and 310 of 320 mutants on the
-  release 1.0 bench, up from 432 and 277. These figures come from draws on
-  the change before it was committed, with a configuration that was not
-  kept; no committed target repeats them yet. The rule-breaks run now adds a case
+  release 1.0 bench, up from 432 and 277 (`make mutants-accumulator`, seeds
+  1 to 16, on commit 15af55b; 8 proved equivalent and 9 set aside were
+  replaced within their draws). The rule-breaks run now adds a case
   with one kind of rule break per packet, a first beat that waits for room in
   the Gram buffer, a pause before a packet's last beat with the next entry
   queued, and last tones held in the factor buffer. The core reset run checks
@@ -72,8 +94,13 @@ Open points, none of them a miss against a target:
   loads nothing reads. The Gram buffer on the falling clock edge only moves
   when a tone is admitted, which the interface leaves free, and bit 18 of
   PACKETS needs 262,144 pulls.
-- Release 1.3's cases of the spare review (a used spare flop's clock and hold,
-  its place in a chain) can only run once a change uses a spare.
+- Release 1.3 (open, from the list of its change): the clean-checkout release
+  run of 1.0 to 1.3, the floorplan check with the used spares on a 1.3
+  database, the three power figures and the IR share on 1.3, and the
+  hand-off of 1.3 built from a release run. The endpoint hold compare of 1.3
+  takes a tolerance of 0.05 ps, set after its first run showed fringe
+  coupling moving endpoints by up to 0.036 ps (run record, Hold of the
+  change). Free spare flops are not simulated.
 - The frozen check of release 1.2 compares no filler, so the 5,390 fillers
   that the stage takes out and the 813 it adds are counted by the stage, not
   by the sign-off. Its netlist keep does not see a spare input moved to a net
