@@ -285,8 +285,11 @@ same target on that database:
        in no chain". The check knew only free spare flops and stopped the
        fabric chain at the first used one. Commit f985c0d gives it the 1.3
        spare table (``--used``), with tests that a used flop left off its
-       chain and a spliced flop marked free both fail. It has not run on a
-       1.3 database since.
+       chain and a spliced flop marked free both fail. On the 1.3 database
+       that the release run rebuilt from the clean checkout (below),
+       ``make eco3-check-floorplan`` passed: 16 chains of 214 to 572 flops,
+       8,763 flops, 132 free spare flops off the chains, 2 used spare flops
+       on them, all nine checks passed.
    * - power figures and IR share
      - their results were not read before the build folder was lost; they
        are not claimed here
@@ -296,10 +299,19 @@ Clean-checkout release run
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
 15af55b, which rebuilds 1.0 to 1.3 from the committed files and signs off all
-four with their own checks, started at 15:41 UTC on 2026-12-22 and had not
-finished when this record was committed. Release 1.3 is therefore not yet
-released: its SIGNOFF PASS under the release bars, the floorplan check with
-the used spares, and the power and IR figures on 1.3 are open.
+four with their own checks, started at 15:41 UTC on 2026-12-22. It rebuilt
+the four layouts in 31 minutes; the 1.3 stage mapped the same 22 spares and
+routed clean with M3 on top at try 2, as in the record run. The checkout was
+then moved forward to commit 80b293c, which changes only the record files and
+adds the ldl_preprocessor_eco3 rows of runs/signoff.csv that the record check
+of 1.3 needs; the sign-offs of 1.0 and 1.1 had started on 15af55b. At 17:01
+both had passed every check reported so far (lock to sdc, bench, coverage,
+equiv, lvs, power and routing among them; the 1.0 bench is the one that item
+8 changed), with mutants, gatesim, drc, ir and the rest still running, and the
+sign-offs of 1.2 and 1.3 not started. The run ends with the session, so it
+had not finished when this record was committed. Release 1.3 is therefore
+not yet released: its SIGNOFF PASS under the release bars, and the power and
+IR figures of the own checks on 1.3, are open.
 
 Not checked
 -----------

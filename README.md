@@ -28,8 +28,9 @@ the sources of commit 89850f9, `make eco3-signoff SIGNOFF_FLAGS=--record` gave
 +9.47 ps; 0 cells added, removed, moved or resized and 45 nets rerouted, each
 at its goal; both planted faults caught), and every own check passed but the
 floorplan check, whose scan-chain part did not yet know used spare flops
-(fixed in f985c0d, not rerun on a 1.3 database since); the power and IR
-results of that run were not read before its build folder was lost. The
+(fixed in f985c0d; on the 1.3 database rebuilt by the release run it passed,
+with the 2 used spare flops on the fabric chain); the power and IR results of
+that run were not read before its build folder was lost. The
 clean-checkout release run of releases 1.0 to 1.3 on commit 15af55b was
 started and had not finished when this status was committed, so release 1.3
 has no release-bar sign-off yet. The run record is
@@ -95,9 +96,9 @@ Open points, none of them a miss against a target:
   when a tone is admitted, which the interface leaves free, and bit 18 of
   PACKETS needs 262,144 pulls.
 - Release 1.3 (open, from the list of its change): the clean-checkout release
-  run of 1.0 to 1.3, the floorplan check with the used spares on a 1.3
-  database, the three power figures and the IR share on 1.3, and the
-  hand-off of 1.3 built from a release run. The endpoint hold compare of 1.3
+  run of 1.0 to 1.3 (started on 15af55b, ended with the session before the
+  1.2 and 1.3 sign-offs began), the three power figures and the IR share on
+  1.3, and the hand-off of 1.3 built from a release run. The endpoint hold compare of 1.3
   takes a tolerance of 0.05 ps, set after its first run showed fringe
   coupling moving endpoints by up to 0.036 ps (run record, Hold of the
   change). Free spare flops are not simulated.
