@@ -114,6 +114,9 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
 include eco.mk
 include eco3.mk
 
+# Release 2.0, the 1,080 MHz grade, built from RTL
+include grade1080.mk
+
 # Hand-off views, trial top and read-back checks, of release 1.1 unless RELEASE=1.0
 include handoff.mk
 

@@ -84,7 +84,7 @@ test-checks:
 	python3 -m pytest -q tests/scripts/test_scan_flush.py tests/scripts/test_check_vt_share.py \
 	    tests/scripts/test_check_clock_gating.py tests/scripts/test_check_power.py \
 	    tests/scripts/test_clock_tree_report.py tests/scripts/test_check_floorplan_chains.py \
-	    tests/scripts/test_mutant_draws.py
+	    tests/scripts/test_mutant_draws.py tests/scripts/test_worklist.py
 
 # Four-state run: no control output unknown after reset
 check-xstate:
