@@ -28,12 +28,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard design.json) constraints/func.sdc tool
 
 synth: $(SYNTH_NETLIST)
 
-# A synthesis run into folder $(1) of the RTL files $(2), with the settings above
+# A synthesis run into folder $(1) of the RTL files $(2), with the settings above and any
+# further settings $(3), such as sdc=FILE
 define synthesize
 	rm -rf $(1)
 	mkdir -p $(1)
 	$(SYNTH) tools/synth.tcl out=$(1) lanes=$(LANES) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) \
-	    threads=$(SYNTH_THREADS) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	    threads=$(SYNTH_THREADS) $(3) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h 'FLOW-04[0-6]' $(1)/synth.log >> $(1)/counts.txt
 	cat $(1)/counts.txt
 endef
