@@ -15,3 +15,71 @@ grade1080-worklist: $(GRADE_WORKLIST_DB)
 	TIMING_DB=$(GRADE_WORKLIST_DB) TIMING_CORNER=slow CHECK_THREADS=4 SDC_FILE=$(GRADE_SDC) \
 	    $(PNR) scripts/setup_endpoints.tcl > $(GRADE_DIR)/worklist/endpoints.log 2>&1
 	python3 scripts/worklist.py $(GRADE_DIR)/worklist/endpoints.log | tee $(GRADE_DIR)/worklist/worklist.txt
+
+# Sources
+# The patches in grade1080/ apply on top of the release 1.3 patched copy, in a copy of their
+# own. Each patch touches its own files, so they apply in any order. The copy's design
+# description gives core_clk the grade's period, which the sign-off's bench runs take.
+GRADE_TREE = $(GRADE_DIR)/tree
+GRADE_PATCHES = $(sort $(wildcard grade1080/*.patch))
+GRADE_PERIOD_NS = 0.925926
+GRADE_RTL_FILES = $(addprefix $(GRADE_TREE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+GRADE_SYNTH_DIR = $(GRADE_DIR)/synth
+GRADE_SYNTH_NETLIST = $(GRADE_SYNTH_DIR)/ldl_preprocessor.v
+
+.PHONY: grade1080-tree grade1080-synth grade1080-unit-tests grade1080-bench
+
+grade1080-tree: $(GRADE_TREE)/applied
+grade1080-synth: $(GRADE_SYNTH_NETLIST)
+
+$(GRADE_TREE)/applied: $(ECO3_TREE)/applied $(GRADE_PATCHES) grade1080.mk
+	rm -rf $(GRADE_TREE)
+	mkdir -p $(GRADE_TREE)
+	cp -r $(addprefix $(ECO3_TREE)/,rtl tb model tests design.json) $(GRADE_TREE)/
+	rm -f $(GRADE_TREE)/tb/xcheck_tree.f
+	for patch in $(GRADE_PATCHES); do \
+	    patch -d $(GRADE_TREE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	find $(GRADE_TREE) -name '*.orig' -o -name '*.rej' | { ! grep .; }
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	    clock = next(c for c in design["clocks"] if c["port"] == "core_clk"); \
+	    clock.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
+	    open(path, "w").write(json.dumps(design, indent=1) + "\n")' $(GRADE_TREE)/design.json $(GRADE_PERIOD_NS)
+	sed -e 's#^\(-[yv] \)\?\(rtl\|tb\)/#\1$(GRADE_TREE)/\2/#' -e 's#^\(-y \)\(rtl\|tb/models\)$$#\1$(GRADE_TREE)/\2#' \
+	    tb/xcheck.f > $(GRADE_TREE)/tb/xcheck_tree.f
+	touch $@
+
+$(GRADE_RTL_FILES): $(GRADE_TREE)/applied ;
+
+# Synthesis of the grade, at its own SDC
+$(GRADE_DIR)/synth.inputs: $(GRADE_RTL_FILES) $(GRADE_SDC) tools/synth.tcl FORCE
+	$(hash_inputs)
+
+$(GRADE_SYNTH_NETLIST): $(GRADE_DIR)/synth.inputs
+	$(call synthesize,$(GRADE_SYNTH_DIR),$(GRADE_RTL_FILES),sdc=$(GRADE_SDC))
+
+# Unit and engine testbenches of the grade's copy, run as for release 1.3
+GRADE_UNIT_DIR = $(GRADE_DIR)/units
+
+grade1080-unit-tests: $(GRADE_TREE)/applied
+	@mkdir -p $(GRADE_UNIT_DIR)
+	@passed=0; failed=0; \
+	for list in $(ECO_UNIT_LISTS); do \
+	    top=$$(basename $$list .f); \
+	    log=$(GRADE_UNIT_DIR)/$$top.log; \
+	    if (cd $(GRADE_TREE) && $(SIM) -f $$list --top $$top --seed 1) > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS  $$top"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$top (log $$log)"; grep -m 5 -e ERROR -e 'BENCH FAIL' $$log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "unit benches: $$passed passed, $$failed failed"; \
+	PYTHONPATH=$(abspath scripts) python3 -m pytest -q $(GRADE_TREE)/tests/engine || failed=$$((failed + 1)); \
+	PYTHONPATH=$(abspath scripts) python3 $(GRADE_TREE)/tests/engine/run_engine_tb.py \
+	    --build $(abspath $(GRADE_DIR)/engine) || failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
+# The sign-off's bench on the grade's copy, at its period
+grade1080-bench: $(GRADE_TREE)/applied
+	signoff run signoff/ldl_preprocessor_1080.toml --only lock,design,bench -j 4 --out $(GRADE_DIR)/bench

@@ -1,4 +1,4 @@
-# ldl_preprocessor: the implementation settings that release 1.0 and its ECO share
+# ldl_preprocessor: the implementation settings that every release and grade share
 
 [power]
 workload = "$power_run"
@@ -123,14 +123,6 @@ sources.VSS = [
   ["M7", 244.800, 55.0]
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # The kit's fakeram ships no usable model, and the fakeregfile model has the wrong ports
 [[macro]]
 name = "fakeram7_64x256"
@@ -186,21 +178,3 @@ from = ["fabric_rst_n"]
 to = ["u_fabric_reset.first_stage", "u_fabric_reset.second_stage"]
 modes = ["func"]
 reason = "the raw fabric reset reaches only its synchronizer"
-
-# Scan ports in functional mode: the limits give them no budget, because they carry nothing with
-# scan_en low. The constraints keep half a period each way so that the chain ends stay timed.
-[[timing.port]]
-name = "scan_in[15]"
-modes = ["func"]
-input_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = "scan_out[15]"
-modes = ["func"]
-output_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5208]
-output_ns = [0.0, 0.5208]

@@ -1,5 +1,5 @@
 # ldl_preprocessor: implementation side of the sign-off
-include = ["signoff/ldl_preprocessor.limits.toml", "signoff/ldl_preprocessor.common.toml"]
+include = ["signoff/ldl_preprocessor.limits.toml", "signoff/ldl_preprocessor.common.toml", "signoff/ldl_preprocessor.modes.toml"]
 design = "design.json"
 patience = 3
 

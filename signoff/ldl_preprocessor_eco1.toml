@@ -1,6 +1,6 @@
 # ldl_preprocessor_eco1: release 1.1, the Gram saturation ECO on the release 1.0 database
 # Its sources are the patched copy that make builds from eco/.
-include = ["signoff/ldl_preprocessor.limits.toml", "signoff/ldl_preprocessor.common.toml"]
+include = ["signoff/ldl_preprocessor.limits.toml", "signoff/ldl_preprocessor.common.toml", "signoff/ldl_preprocessor.modes.toml"]
 design = "build/eco1/tree/design.json"
 patience = 3
 

@@ -1,6 +1,6 @@
 # ldl_preprocessor_eco2: release 1.2, spare cells in the base layers of the release 1.1 database
 # Its function is that of release 1.1, so it reads the patched copy and its synthesis.
-include = ["signoff/ldl_preprocessor.limits.toml", "signoff/ldl_preprocessor.common.toml"]
+include = ["signoff/ldl_preprocessor.limits.toml", "signoff/ldl_preprocessor.common.toml", "signoff/ldl_preprocessor.modes.toml"]
 design = "build/eco1/tree/design.json"
 patience = 3
 

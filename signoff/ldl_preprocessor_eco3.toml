@@ -1,7 +1,7 @@
 # ldl_preprocessor_eco3: release 1.3, the queue-empty interrupt, built in metal only on the
 # spares of the release 1.2 database. Its sources are the copy that make builds from eco/ and
 # then eco3/.
-include = ["signoff/ldl_preprocessor.limits.toml", "signoff/ldl_preprocessor.common.toml"]
+include = ["signoff/ldl_preprocessor.limits.toml", "signoff/ldl_preprocessor.common.toml", "signoff/ldl_preprocessor.modes.toml"]
 design = "build/eco3/tree/design.json"
 patience = 3
 
