@@ -525,3 +525,99 @@ the RTL patch widens the event vector that feeds the enable. The control
 bench's flush cases fail on an RTL copy without that term, and equivalence
 proves the layout's enable against the patched RTL.
 
+
+Release 2.0 review
+------------------
+
+Release 2.0 is the 1,080 MHz grade of release 1.3. Its plan was reviewed by
+two reviewers, each given the requirements, the whole plan and the grade's
+limits. They worked a tone at the new clock, the recurrence at its limit, the
+locked bench and the power runs, the drop-in, and the budgets of period,
+ports, area, power and cells. The first report ended after two faults, so the
+second reviewer worked the section again. Seven faults were shown, all fixed
+in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-24
+     - The leakage stage swaps cells to higher thresholds until each path
+       stands at its 20 ps floor. A scheduler decode path with 300 ps before
+       that stage and 24 ps after it misses by about 92 ps at the grade's
+       period, level with the accumulator, although with its old cells it
+       keeps about 184 ps, and it would take an RTL change that it does not
+       need.
+     - medium
+     - The work list comes from timing before any leakage stage: the 1.0
+       routed database as the route stage wrote it, with the grade's
+       constraints, and then the grade's own first placement.
+     - the work list in the specification (section Release 2.0, Work list),
+       from ``make grade1080-worklist`` on the 1.0 route-stage database
+       (commit 060a8c0); no scheduler decode path is on it.
+   * - DR-25
+     - A bench changed in the ID alone keeps core_clk at 960 MHz, so the
+       workload, idle and two-stream runs give 960 MHz activity, and the
+       reset, first-access and bit-5 cases never meet the fabric clock at the
+       grade's ratio of 2.7.
+     - medium
+     - The grade's design description gives 0.925926 ns, every run of its
+       bench passes that period, and the grade changes no bench file.
+     - ``make grade1080-tree`` (design description of the copy) and the
+       bench of ldl_preprocessor_1080 at that period (``make
+       grade1080-bench``), then the period that each own power run prints.
+   * - DR-26
+     - The grade runs tb/ with the 1.1 and 1.3 bench patches. With only tb/
+       locked, a grade patch that loosened the bit-5 read check of the 1.3
+       patch would still pass the lock.
+     - medium
+     - The grade has no bench patch. The lock holds tb/, the vectors and the
+       1.1 bench, model and vector patches now, and the 1.3 bench and test
+       patches once the 1.3 mutant cases are in.
+     - the lock check in CI and in the sign-off of every level.
+   * - DR-27
+     - The worst 1.x path is about 1,017.7 ps, of which a 750 ps stage with
+       5% derate is 787.5 ps, so about 230 ps is not logic. A stage scaled to
+       665 ps then needs about 928 ps, 2.5 ps over the period.
+     - medium
+     - About 640 ps of logic per stage at synthesis, (925.9 - 24 - 230) /
+       1.05.
+     - the grade's synthesis and its placed timing at SS (specification,
+       section Release 2.0, Budgets).
+   * - DR-28
+     - The floorplan check holds the starting utilization at 54% within 1.5
+       points. Release 1.2 stands at 55.17% with spares, so 2,000 added cells
+       (about 330 um², 1.3 points) take the grade to about 56.3%, past the
+       bound, while the plan only asked to measure it.
+     - medium
+     - The grade is held to the same check and tolerance, spares counted.
+       Every change is counted in cells and area at synthesis, cheap changes
+       first. The spare stage may take fewer groups with its reach stated,
+       and a miss stands in the pending list with its figure.
+     - the floorplan check of the grade in CI and in ``make signoff``.
+   * - DR-29
+     - The limits of 1.x hold cells at 100,000, twice the specification's
+       50,000, while the grade's first draft held 104,000, twice its own
+       estimate.
+     - low
+     - 100,000, with an estimate of about 50,500.
+     - the sign-off's size check of ldl_preprocessor_1080.
+   * - DR-30
+     - The ten RAMs alone take 31.5 mW at the scaled figures of the IR check,
+       so a full load of about 21 mW "with the RAMs" cannot be the same
+       quantity.
+     - low
+     - 21 mW is the full load with the RAMs at their Liberty power, and the
+       static drop uses the scaled figures.
+     - the grade's power and IR figures in its run record.
+
+Found sound in that review: the period, the 115.7 ps taken from each core
+port, the 91.7 ps deficit of the worst path, the slack left at fac_ready,
+23,040 cycles as 21.3 us, the recurrence of 15 plus at most one cycle against
+16, the scaled RAM figures, the static drop of about 0.48%, and the bounding
+box against the die-area goal.

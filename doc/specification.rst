@@ -23,8 +23,11 @@ function, the Gram saturation event, and is built from the patches in eco/ as
 a functional ECO on the 1.0 layout (section Release 1.1 as an ECO). Release
 1.2 has the function of 1.1 and adds spare cells to its base layers, so that
 later changes can be made in metal only (section Release 1.2: spare cells).
-All three are described here, and a section or row that holds for some
-releases only says so.
+Release 1.3 adds the queue-empty interrupt in metal only on those spares
+(section Release 1.3: queue-empty interrupt in metal only). Release 2.0 is a
+1,080 MHz grade of release 1.3, built from RTL (section Release 2.0: the
+1,080 MHz grade). All of them are described here, and a section or row that
+holds for some releases only says so.
 
 Data flow
 ---------
@@ -1483,3 +1486,206 @@ floorplan targets. The two used spare flops are chain flops now and count as
 gated, and the spare check holds the used spares off their tie nets and every
 other spare on its own. A short own script compares the 1.2 and 1.3 GDS layer
 by layer and lists the masks that change. No base layer may differ.
+
+Release 2.0: the 1,080 MHz grade
+--------------------------------
+
+Release 2.0 runs core_clk at 1,080 MHz, 27 times the eighth's sample rate
+(925.926 ps), with the function, register map and ID (0x4C444C03) of release
+1.3 and the same outline, pins and memories, so that it drops into the slot of
+release 1.x and firmware sees no difference. fabric_clk stays at 400 MHz and
+scan shift at 100 MHz. It is a new mask set built from RTL. Its sources are
+the patches in grade1080/, which apply on top of the release 1.3 copy
+(``make grade1080-tree``) and change RTL timing alone. The copy's design
+description gives core_clk the grade's period, so every bench run of the
+grade, the power and flush runs included, runs at 925.926 ps. The sign-off
+level is ldl_preprocessor_1080, and its functional constraints
+(constraints/func_1080.sdc) differ from those of 1.x only in the period and in
+the figures that are a period or half of one (the crossing and raw-reset
+bounds and the scan port budgets).
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of the block holds at the grade's clock, and none is relaxed.
+
+.. list-table:: Targets of release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - setup, func
+     - at SS with 5% OCV and 30 ps uncertainty at 925.926 ps (fabric_clk
+       2,500 ps with 75 ps)
+   * - hold
+     - at SS and FF with 8 ps, both modes
+   * - port budgets
+     - est\_ 417 ps, fac\_ 469 ps, ahb\_ 1.25 ns, as in 1.x
+   * - tone interval, eighth
+     - at most 32 cycles, at most 23,040 cycles (21.3 us at the grade's clock)
+   * - pivot recurrence
+     - at most 16 cycles
+   * - starting utilization
+     - 54%, by the floorplan check of 1.x with its tolerance, spares counted
+   * - SLVT share, clock gating
+     - at most 35% of cells, at least 90% of flops
+   * - power at TT, bench at 1,080 MHz
+     - idle standard cells at most 15% and two-stream at most 45% of full load
+   * - static IR drop
+     - at most 3% per rail, RAMs at 4.5 mW (64x256) and 2.8125 mW (128x64);
+       the block's grid within its 1.5% share
+   * - outline, pins, layers, chains
+     - those of release 1.3 (die area at most 30,451 um²), M1 to M7, 16 chains
+   * - cells
+     - at most 100,000, about 50,500 expected
+
+Budgets at the grade's clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst functional path of release 1.3 needs 1,017.6 ps at SS. Of that, a
+750 ps stage with the 5% late derate takes 787.5 ps, so about 230 ps is clock
+to output, setup, wires and uncertainty. That part does not shrink with the
+period, so the whole 115.7 ps by which the period shrinks comes off the
+logic. Keeping the 24 ps that release 1.3 closed with, a stage may hold
+(925.9 - 24 - 230) / 1.05 = 640 ps of logic at synthesis. Scaling the 750 ps
+budget with the period instead (665 ps) would give a path of about 928 ps,
+which misses by 2.5 ps (DR-27).
+
+Each core port keeps its budget in picoseconds, so 115.7 ps less of the period
+is left inside the block. We timed the 1.0 routed database as the route stage
+wrote it with the grade's constraints (``make grade1080-worklist`` on the
+sources of commit 060a8c0). The slack left at each interface is below.
+
+.. list-table:: Port slack at SS with the grade's constraints, 1.0 route-stage database
+   :header-rows: 1
+
+   * - Interface
+     - Inside the block
+     - Worst slack
+   * - est\_ inputs to the input skid
+     - 925.9 - 417 - 30 ps
+     - 174.9 ps
+   * - est_ready from its flop
+     - 925.9 - 417 - 30 ps
+     - 227.2 ps
+   * - fac_ready to the output skid
+     - 925.9 - 469 - 30 ps
+     - 14.8 ps
+   * - fac\_ outputs from their flops
+     - 925.9 - 469 - 30 ps
+     - 129.0 ps
+   * - scan_in and scan_out of chains 0 to 14
+     - 463.0 ps each way
+     - 181.5 ps and 159.9 ps
+   * - ahb\_ inputs and outputs
+     - 2,500 - 1,250 - 75 ps, unchanged
+     - 620.1 ps and 879.7 ps
+
+fac_ready is the tight one. It reaches the output skid's flops through a few
+gates and a wire from the bottom edge, so the flop that it loads must stay
+close to its pin, and the grade's placement is checked for that port first.
+
+Area. The grade must meet the starting utilization of 1.x in the same outline.
+Release 1.2 stands at 54.57% without its spares and 55.17% with them (cells of
+the scan netlist 7,828.2 um², spare and tie cells 144.3 um², macros
+5,359.4 um², core 24,166.9 um²), against the check's upper bound of 55.5%.
+With the same spares the grade has 80 um² (a third of a point) to spend on
+added cells, and 225 um² without any spares. Synthesis alone spends part of
+that: the unchanged 1.3 RTL synthesized at the grade's constraints gives
+51,009 cells and 12,452.4 um² against 50,088 cells and 12,353.6 um² at
+960 MHz (``make grade1080-synth`` and ``make eco3-synth``, commit 5cb76fb),
+98.8 um² more from sizing for the shorter period. Every change is therefore
+counted in cells and area at its first synthesis, cheap changes come first,
+and a change that buys no slack is taken out again. If the spares do not fit
+under the bound, the spare stage takes fewer groups with their reach stated,
+and a miss stands in the pending list with its figure.
+
+Power. Idle power is mostly the clock tree, which scales with the clock as
+full load does, so the idle share stays near the 11.9% of release 1.2 while the
+cell mix stays. Standard-cell leakage at TT is about 14 nW per SLVT cell, so
+even the full SLVT cap (about 20,000 cells) adds about 0.3 mW and leaves the
+idle share near 13.5%. Full load rises with the clock by about 12.5%, from
+18.47 mW in release 1.2 to about 21 mW with the RAMs at their Liberty power.
+The static drop uses the RAM power scaled to the clock (4.5 mW per 64x256 RAM
+and 2.8125 mW per 128x64 RAM, 31.5 mW for the ten), and the 0.423% on VSS of
+release 1.2 then becomes about 0.48%, well within the block's 1.5%. All
+three estimates are checked by the grade's own power and IR runs.
+
+Work list
+~~~~~~~~~
+
+The leakage stage of 1.x swaps every cell that has slack to a higher
+threshold until its path stands at its floor of 20 ps, so timing the routed
+1.x databases at the grade's period would list paths that only lost their fast
+cells (DR-24). The work list therefore comes from the 1.0 routed database as
+the route stage wrote it (5_route.odb, before any repair or leakage stage),
+timed at SS in both modes with the grade's constraints by
+``make grade1080-worklist`` (commit 060a8c0). The shift mode is clean
+(+3,431.9 ps). In func, 564 endpoints miss, the worst by 85.3 ps, with a total
+of -23.7 ns. By unit and register stage they fall into seven classes.
+
+.. list-table:: Work list at 925.926 ps, SS, 1.0 route-stage database
+   :header-rows: 1
+
+   * - Class
+     - Endpoints (registers, from)
+     - Count
+     - Worst
+     - Change
+   * - A. accumulator products
+     - g_product.registered and g_square.square_bits, from the operand
+       registers (straight)
+     - 78
+     - -85.3 ps
+     - the 12x12 products over two stages, partial products registered
+   * - B. accumulator sums
+     - sum, from sum, from the products and from product_first
+     - 28
+     - -54.5 ps
+     - the first-product select registered beside each group of sums, and
+       the sum fed from the product registers alone
+   * - C. lane multiply
+     - partial, from factor_a and factor_b
+     - 225
+     - -82.4 ps
+     - the 17x17 multiplies rebalanced with the read stage
+   * - D. lane sum and round
+     - total_re and total_im, from sum_kind, partial and the negate flags;
+       result, from round_exponent and total_re
+     - 177
+     - -77.5 ps
+     - the rounding folded into the add, the kind decode registered ahead
+   * - E. reciprocal Newton step
+     - refined and product_top, from scale_seed, error, newton_normal and
+       seed
+     - 32
+     - -82.8 ps
+     - the eight stages rebalanced inside the same eight cycles
+   * - F. reciprocal seed
+     - seed and slope, from fraction and normal
+     - 14
+     - -57.8 ps
+     - as class E
+   * - G. sequencer operand hold
+     - c_held and x_held, from the ring
+     - 10
+     - -14.9 ps
+     - the ring's decode registered one cycle earlier
+
+Classes C and D lie on the pivot recurrence (cycles 10 to 13 of its table).
+Their three stages miss by 82, 69 and 78 ps at once, about 230 ps together,
+so rebalancing alone may not close them. In that case one cycle is added to
+the lane, which takes the recurrence's pipeline from 14 to 15 cycles. That is
+allowed only if the schedule generator then shows the worst pair at 16 cycles
+or less, the tone interval at 32 and the same number of context ages, and its
+figures for the grade are then given here. No other class is on the
+recurrence. Classes A and B lengthen the accumulator by at most one cycle,
+which moves the Gram write and everything after it by one cycle. The
+interface fixes no such latency: the saturation event follows the Gram write
+by one cycle, as before, and est_ready, the skid and the handshakes keep
+their cycles.
+
+What is left after the RTL changes goes to faster flavours on the critical
+cones, and then the leakage stage runs with its floors derived again for the
+grade's period. Threshold swaps keep their footprint, and sizing after the
+floorplan does not count at the start.
