@@ -32,7 +32,11 @@ GRADE_SYNTH_NETLIST = $(GRADE_SYNTH_DIR)/ldl_preprocessor.v
 grade1080-tree: $(GRADE_TREE)/applied
 grade1080-synth: $(GRADE_SYNTH_NETLIST)
 
-$(GRADE_TREE)/applied: $(ECO3_TREE)/applied $(GRADE_PATCHES) grade1080.mk
+# The list of patches is hashed, so that a patch taken out also makes the copy again.
+$(GRADE_DIR)/tree.inputs: $(ECO3_TREE)/applied $(GRADE_PATCHES) grade1080.mk FORCE
+	$(hash_inputs)
+
+$(GRADE_TREE)/applied: $(GRADE_DIR)/tree.inputs
 	rm -rf $(GRADE_TREE)
 	mkdir -p $(GRADE_TREE)
 	cp -r $(addprefix $(ECO3_TREE)/,rtl tb model tests design.json) $(GRADE_TREE)/
