@@ -1,7 +1,8 @@
 # Release 1.1: the Gram saturation event, as a functional ECO on the release 1.0 database
-# The patches in eco/ apply to a copy of the sources under ECO_TREE, so the committed files stay
-# those of release 1.0 and the stages above still rebuild its database, which is the ECO's start.
 
+# Sources
+# The patches in eco/ apply to a copy, so that the committed files still rebuild the release
+# 1.0 database, which is the ECO's start.
 ECO_DIR ?= build/eco1
 ECO_TREE = $(ECO_DIR)/tree
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch eco/vectors.patch)

@@ -1,12 +1,8 @@
 # Hand-off views, the trial top and the read-back checks
 
 # Release
-# Release 1.3 hands off the metal-only stage's database with its spare table and mask list,
-# release 1.2 (RELEASE=1.2) the spare stage's, release 1.1 (RELEASE=1.1) the functional ECO's
-# and release 1.0 (RELEASE=1.0) the database of the stages above, each with its own sign-off
-# and power runs. Make keeps RESULTS_DIR on the 1.0 folder, and the recipes give the
-# tools the hand-off's layout folder instead, so that the 1.0 stage rules never match the later
-# releases' files.
+# Make keeps RESULTS_DIR on the 1.0 folder, and the recipes give the tools the hand-off's
+# layout folder instead, so that the 1.0 stage rules never match the later releases' files.
 RELEASE = 1.3
 ifeq ($(RELEASE),1.0)
 HANDOFF_LAYOUT = $(RESULTS_DIR)

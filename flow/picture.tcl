@@ -1,7 +1,7 @@
 # Picture of the placed block for the documents
-# Run by the open tool, which reads DEF but not the databases of the flow. Each unit of the RTL
-# (the first part of a flat instance name) gets its own colour and a label at its centre.
 set_thread_count $::env(NUM_CORES)
+
+# The open tool cannot read the flow's databases, so the picture is drawn from DEF
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef

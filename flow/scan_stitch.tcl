@@ -1,8 +1,4 @@
 # Scan chains by location
-# Chains 0 to 14 take the core_clk flops and chain 15 the fabric_clk flops. The core flops are
-# cut into 15 horizontal bands of equal count, and each band's chain snakes through it in an
-# even number of lanes about 2 um high, so that it starts and ends at the left edge beside its
-# ports. The bands take the core port pairs in the order of their height on that edge.
 set block [ord::get_db_block]
 set core_chains 15
 set lane_height 2.0

@@ -1,8 +1,4 @@
 # Scan flops in place of plain flops
-# The kit's scan flops have two pins more than their plain twins, so the master cannot be
-# swapped in place. Each flop is rebuilt under its own name with the same nets on D, CLK and
-# QN. SE joins scan_en, and SI joins the D net until the chains are stitched, so that no
-# input floats and the flop keeps its function whatever SE holds.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
@@ -26,6 +22,8 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
   }
+  # The scan twin has two pins more, so its master cannot be swapped in place. The flop is
+  # rebuilt under its own name, and SI joins the D net until the chains are stitched.
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $twin $name]
   foreach pin {D CLK QN} {

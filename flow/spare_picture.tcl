@@ -1,6 +1,7 @@
 # Picture of the release 1.2 layout with every spare cell marked and each group labelled
-# Run by the open tool, which reads DEF but not the databases of the flow.
 set_thread_count $::env(NUM_CORES)
+
+# The open tool cannot read the flow's databases, so the picture is drawn from DEF
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef

@@ -1,10 +1,9 @@
 // Two-entry configuration queue and the fabric half of the pull handshake.
-// Firmware pushes {shift, noise} entries, and the core pulls the head with a
-// four-phase request/acknowledge handshake. A pull copies the head into
-// held_data and raises acknowledge, which falls again once the request has
-// fallen. While the core is in reset the queue is empty, pushes are lost and
-// the handshake is aborted. After a reset or an abort, ready stays low until
-// request is seen low, so a stale request is never served.
+// Firmware pushes {shift, noise} entries, and the core pulls the head into
+// held_data with a four-phase request/acknowledge handshake. While the core is
+// in reset the queue is empty, pushes are lost and the handshake is aborted.
+// After a reset or an abort, ready stays low until request is seen low, so a
+// stale request is never served.
 module ldl_config_queue (
   input  logic        clk,
   input  logic        rst_n,

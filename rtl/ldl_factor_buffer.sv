@@ -1,6 +1,6 @@
-// Factor buffer. Eight two-port macros form two banks of 256-bit rows, and a
-// set goes to bank index[0], row {tone[5:0], index[1]}. Each row has a valid
-// flag and each tone slot a complete flag. The reader sends tones in order,
+// Factor buffer of eight two-port macros in two banks of 256-bit rows, where a
+// set goes to bank index[0], row {tone[5:0], index[1]}, with a valid flag per
+// row and a complete flag per tone slot. The reader sends tones in order,
 // and each tone's written sets in index order once the engine has finished
 // the tone; the stream that is last follows from how many sets come after.
 // A room counter holds the engine to 64 tones admitted and not fully sent.

@@ -1,10 +1,9 @@
-// One update lane. It reads its operands in one cycle, multiplies in two and
-// rounds in one, and the result is written in the fifth cycle. Four 17x17
-// multipliers form either a complex 16x16 product (PROD) or a complex 32-bit
-// product times a real mantissa (MADD, MSUB), where each 32-bit part is split
-// into a signed high and an unsigned low half. SCALE and FMTR use the same
-// rounding path with a 16-bit input and with 2^e. A product that its MADD or
-// MSUB does not read four cycles later waits in a small local register file.
+// One update lane. Four 17x17 multipliers form either a complex 16x16 product
+// (PROD) or a complex 32-bit product times a real mantissa (MADD, MSUB), where
+// each 32-bit part is split into a signed high and an unsigned low half. SCALE
+// and FMTR use the same rounding path with a 16-bit input and with 2^e. A
+// product that its MADD or MSUB does not read four cycles later waits in a
+// small local register file.
 module ldl_update_lane
   import ldl_schedule_pkg::*;
 #(

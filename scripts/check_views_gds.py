@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the hand-off GDS with the abstract: outline, pin shapes and labels, and nothing drawn
-in the notch or above the block's top layer."""
+"""Compares the hand-off GDS with the abstract."""
 import argparse
 import re
 import sys

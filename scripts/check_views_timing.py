@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Times the hand-off netlist with its SS parasitics and func constraints, and compares the worst
-setup slack with the sign-off's."""
+"""Worst setup slack of the hand-off netlist against the sign-off's."""
 import argparse
 import json
 import os

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of an ECO: the endpoints whose logic differs between two synthesized netlists,
-and the patched netlist's fan-in cones of those endpoints, for the layout flow to copy."""
+"""Functional patch of an ECO, from two synthesized netlists."""
 import argparse
 import gzip
 import hashlib

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Hold of a changed database against its start, endpoint by endpoint.
-
-Reads the logs of scripts/hold_endpoints.tcl for the start and the changed database at one
-corner. An endpoint that the change cannot reach must keep its slack within the tolerance; one
-that it reaches (listed as AFFECTED by the changed database's log) or that is new must have
-positive slack, and its shift is listed.
-"""
+"""Hold of a changed database against its start, endpoint by endpoint."""
 import argparse
 import re
 import sys

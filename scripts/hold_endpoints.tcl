@@ -1,6 +1,4 @@
 # Worst hold slack of every endpoint of a routed database in both modes, at one corner a session
-# With METAL_NETS, the session also lists the endpoints that a metal-only change can reach: the
-# fan-out of each changed net, and the data pins and fan-out of the flops on a changed leaf.
 source [file join [file dirname [info script]] .. flow procs.tcl]
 source [file join [file dirname [info script]] .. flow stages.tcl]
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]

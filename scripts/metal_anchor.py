@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Lists the branch anchors that had no access point in a scratch route, or whose branch left a
-marker on the spliced design, so that a new try branches those nets from their next existing pin.
-
-Exits 0 when it listed a pin, so that the route can be tried again, and 1 when the log shows no
-such failure, which leaves the failure to the route.
-"""
+"""Branch anchors of a metal-only route to be left out of the next try."""
 import argparse
 import csv
 import re
@@ -35,6 +30,7 @@ def main():
             nets = re.findall(r"net:(\S+)", handle.read())
         pins += [used[net.replace("\\", "")] for net in nets if net.replace("\\", "") in used]
     added = [pin for pin in dict.fromkeys(pins) if pin in anchors and pin not in listed]
+    # Exit 1 when nothing new is listed, so that the route's own failure stands
     if not added:
         print(f"ANCHOR: no branch anchor without access in {args.log}")
         return 1

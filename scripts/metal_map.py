@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Maps a hand-written gate list onto free spare cells of a routed layout, for a metal-only change.
-
-Each gate of the list goes to a free spare of its role near the pins of its nets. A spare flop is
-spliced into the scan chain on its own clock leaf, into the link that is nearest to it. The
-result is the plan (one row per used spare), the Tcl that makes the connections, the spare table
-with the use of each spare, and the nets that the route must treat: new nets, nets rerouted in
-full because they lose a pin, and nets that only gain a pin, which keep their wiring and get a
-branch from their nearest existing pin.
-"""
+"""Maps the gate list of a metal-only change onto free spares of a routed layout."""
 import argparse
 import csv
 import math

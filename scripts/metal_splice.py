@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Splices the wiring of a metal-only change from a scratch DEF into the connected one.
-
-A new net, or one routed again in full, takes its wiring from the scratch DEF, where it must have
-the same pins. A net that only gained pins keeps its wiring and gets the branch that the scratch
-DEF drew from its nearest existing pin, appended as further routing statements.
-"""
+"""Splices the wiring of a metal-only change from a scratch DEF into the connected one."""
 import argparse
 import csv
 import re

@@ -1,8 +1,4 @@
 # Hold slack of the paths that a metal-only change reaches, at one corner a session
-# Each net that gains a pin is timed through; each clock leaf that gains a flop is timed at the
-# data pins of the flops on it. TIMING_PARASITICS is "spef" for the database's extraction or
-# "estimate" for a placement estimate, and METAL_APPLY=1 makes the change's connections first,
-# so that two estimate sessions give the shift that the change causes before it is routed.
 source [file join [file dirname [info script]] .. flow procs.tcl]
 source [file join [file dirname [info script]] .. flow stages.tcl]
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]

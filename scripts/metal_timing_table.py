@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Hold table of a metal-only change: the start's slack on each net that gains a pin and each
-clock leaf that gains a flop, the shift that a placement estimate gives for the change, and,
-once it is routed, the slack of the new database on the same path and its worst path, new
-paths included.
-
-Each input is a log of scripts/metal_timing.tcl, named KIND.CORNER.log in one folder: start
-(the start's extraction), estimate_before and estimate_after (placement estimates without and
-with the connections), and routed (the new database's extraction), which may be missing before
-the route. The table fails when a predicted or routed slack is negative.
-"""
+"""Hold table of a metal-only change, from the logs of metal_timing.tcl."""
 import argparse
 import csv
 import os

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Wire length of each net of a metal-only change, by layer, in the start and the new DEF.
-
-Lengths are the centre lines of the routed segments, in um; vias and patches count as none.
-"""
+"""Wire length of each net of a metal-only change by layer, in the start and the new DEF."""
 import argparse
 import csv
 import re

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Mutant draws restricted to some modules: writes a configuration that includes a sign-off
-configuration and keeps every other module of the design free of mutants, runs the sign-off's
-mutants check once for each seed, and sums the verdicts of mutants.csv by draw (all modules,
-control logic). The top's own logic cannot be kept and stays in every draw.
-
-A draw that does not finish, or a mutants.csv that is missing or has a line that this script
-cannot read, fails the whole run."""
+"""Sign-off mutant draws restricted to some modules, summed by draw."""
 
 import argparse
 import csv

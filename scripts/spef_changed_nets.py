@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Nets whose extracted capacitance or resistance differs between two SPEF files.
-
-A metal-only change moves the parasitics of the nets it routes and, through the fringe of its
-new wires, of their neighbours. The names of those nets go to --out, one a line.
-"""
+"""Nets whose extracted capacitance or resistance differs between two SPEF files."""
 import argparse
 import re
 import sys

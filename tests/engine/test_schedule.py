@@ -1,4 +1,4 @@
-"""Checks of the schedule generator: each check fails on a bad schedule, and the tables compute the model's sets."""
+"""Checks of the schedule generator."""
 
 import copy
 import sys

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: the INT_STATUS[5] spare flop takes its clock from the read gate's leaf.
-
-The read gate's leaf is the nearest one to the flop, and its enable is a read, not the bit's
-load condition. The clock pin leaves the INT_STATUS gate's leaf net and joins the read gate's
-in the DEF, which is rewritten in place.
-"""
+"""Deliberate test bug: the INT_STATUS[5] spare flop takes its clock from the read gate's leaf."""
 
 import re
 import sys

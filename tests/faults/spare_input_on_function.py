@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: one spare input moves from its group's tie net to a net of the function.
-
-The first input of the first NAND2 spare leaves its tie net and joins the first net of the AHB
-registers in the DEF, which is rewritten in place.
-"""
+"""Deliberate test bug: one spare input moves from its group's tie net to a net of the function."""
 
 import re
 import sys

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: the spare flop that release 1.3 uses for INT_STATUS[5] moves by one site.
-
-A metal-only change must leave every cell where it was, so the DEF, rewritten in place, is no
-longer a metal-only change of release 1.2.
-"""
+"""Deliberate test bug: the spare flop that release 1.3 uses for INT_STATUS[5] moves by one site."""
 
 import re
 import sys

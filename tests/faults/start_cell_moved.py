@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: one cell of release 1.1 moves by one site in the final DEF.
-
-This is what a legalization that makes room for a spare would do to a start cell. The first
-cell of the AHB registers moves one site to the right, and the DEF is rewritten in place.
-"""
+"""Deliberate test bug: one cell of release 1.1 moves by one site in the final DEF."""
 
 import re
 import sys

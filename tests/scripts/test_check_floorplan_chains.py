@@ -1,5 +1,4 @@
-"""Scan chain check of check_floorplan.py on small layouts that the test writes: free spare flops
-stay off the chains, and a spare flop that a metal-only change uses is an ordinary chain flop."""
+"""Scan chain check of check_floorplan.py on small layouts."""
 
 import sys
 from pathlib import Path

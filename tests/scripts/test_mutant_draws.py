@@ -1,5 +1,4 @@
-"""mutant_draws.py with a stand-in signoff command on PATH: it sums the draws' tables, and fails on
-an unknown module and on a draw that leaves no table."""
+"""Tests of mutant_draws.py with a stand-in signoff command."""
 
 import os
 import subprocess

@@ -1,5 +1,4 @@
-// Eighteen flops behind one clock gate and two spare flops, one tied through a TIELO and one to a constant,
-// so 18 of 20 flops (90%) are gated
+// Eighteen gated flops and two tied spare flops: 18 of 20 (90%) gated
 module gating_spares (clock, enable, d, q);
  input clock;
  input enable;

@@ -1,5 +1,4 @@
-// spares.v after a metal-only change: spare_g01_sdfh_0 holds u_regs.status behind the clock gate,
-// so 19 of 20 flops (95%) are gated
+// spares.v after a metal-only change: 19 of 20 flops (95%) gated
 module gating_spares (clock, enable, d, q, status);
  input clock;
  input enable;

@@ -1,5 +1,4 @@
-# Two spare groups (g01 on the grid, g02 in the AHB registers with its clock gate) beside three logic cells,
-# a macro, fill and a tap; every logic cell is within 20 um of a group, the macro, filler and tap are not
+# Two spare groups beside three logic cells, a macro, fill and a tap
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

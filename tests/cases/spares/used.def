@@ -1,5 +1,4 @@
-# The good case after a metal-only change: spare_g01_nand2_0 forms n_status_next from n_state and n_data,
-# and spare_g02_sdfh_0 registers it on clk and drives the new port status
+# The good case after a metal-only change that uses spare_g01_nand2_0 and spare_g02_sdfh_0
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
