@@ -183,7 +183,8 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb flow/gds.py
 METAL_TIMING_DIR = $(METAL_DIR)/timing
 METAL_TIMING = METAL_NETS=$(METAL_RESULTS)/metal_nets.csv METAL_CONNECT_TCL=$(METAL_RESULTS)/metal_connect_nets.tcl \
     CHECK_THREADS=2 $(PNR) scripts/metal_timing.tcl
-METAL_HOLD_TOLERANCE_PS = 0.05
+# Largest slack change that the rounding of the two parasitics files and reports can cause
+METAL_HOLD_TOLERANCE_PS = 0.018
 
 .PHONY: eco3-hold-estimate eco3-hold-check
 

@@ -482,7 +482,10 @@ faults were shown, all fixed in the plan.
        and leaves), and ``make eco3-hold-check`` on the routed 1.3 database:
        every path the change reaches keeps positive hold at SS and FF in both
        modes (the INT_STATUS leaf at FF goes from 16.9 to 12.3 ps), and every
-       other endpoint is within 0.05 ps of 1.2 (run record Release 1.3).
+       other endpoint must stay within the 0.018 ps that the rounding of the
+       parasitics and reports allows (specification, section Hold on the
+       changed nets and leaves); on the databases of the release run on
+       97c3f94 they moved by at most 0.002 ps.
    * - DR-22
      - The plan said a core reset leaves the queue alone, while the interface
        as built says that, seen in the fabric domain, it empties the queue and

@@ -1443,6 +1443,40 @@ Every path stays positive. The tightest is the INT_STATUS leaf at FF, which
 keeps about 12 ps against the 8 ps uncertainty that the slack already
 includes, so the spares need no HB4xp67 hold fix.
 
+After the route, ``make eco3-hold-check`` times every endpoint of both modes
+at SS and FF on the 1.2 and the 1.3 database, each with its own extraction.
+An endpoint is reached by the change when it lies in the fan-out of a changed
+net or of a net whose extraction differs by more than the rounding below,
+and a reached clock pin stands for its register's data and asynchronous
+reset pins. A reached endpoint must keep positive hold. Every other endpoint
+must keep its slack within a tolerance that covers the rounding of the files
+alone.
+
+The extraction prints each capacitance (in pF) and resistance (in ohm) to six
+significant digits, so a printed value lies within 5 x 10^-6 of the
+extracted one, and two files that hold the same parasitics differ by at most
+10^-5 in any value or net total. A larger difference in a net's total marks
+the net as changed. Wire delays go as the product of R and C, and a cell's
+delay and slew grow less than in proportion to its load and input slew, so
+such rounding moves each stage's delay by at most 2 x 10^-5 of itself. Hold
+slack is the data arrival less the required time. On the 1.3 database of the
+clean-checkout release run on commit 97c3f94 their magnitudes add up to at
+most 853.5 ps (u_engine.ring[25] D at SS in shift mode, less at FF), which
+gives 2 x 10^-5 x 853.5 ps = 0.017 ps. The slack is printed in ps to three
+decimals, so each of the two reports adds up to 0.0005 ps, and the tolerance
+is 0.018 ps.
+
+The first compare of release 1.3 took 0.05 ps, set after it had seen 0.036
+ps at SS. That movement is not rounding. It is on the RESETN pins of the two
+fabric reset synchronizer flops in shift mode, whose data comes from a port
+and whose capture clock starts at clknet_0_fabric_clk. The new wires moved
+that net's extraction by 9.5 x 10^-5 of its total, under the 10^-4 that the
+compare then took as rounding, and the reach did not yet follow a clock to
+the reset pins. We timed the 1.2 and 1.3 databases of the same release run
+with the endpoint script and compare as they are now. 5,077 endpoints are
+reached, all with positive hold (worst 29.2 ps at SS and 10.5 ps at FF), and
+the other 33,370 move by at most 0.001 ps at SS and 0.002 ps at FF.
+
 Targets of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -33,8 +33,8 @@ foreach mode {func shift} {
 # Endpoints that the change reaches
 # The change reaches the fan-out of each net it routes and of each net whose extraction it
 # moves (METAL_EXTRA_NETS, the neighbours of its wires). A clock pin in that fan-out stands for
-# its register: the register's data pins and its own fan-out are reached, and behind a clock
-# gate, every register on the gated clock.
+# its register: the register's data and asynchronous reset pins and its own fan-out are
+# reached, and behind a clock gate, every register on the gated clock.
 proc escaped {name} {
   return [string map {[ \[ ] \]} $name]
 }
@@ -56,7 +56,7 @@ proc reach_from {objects} {
       set pin_name [get_property $pin lib_pin_name]
       if {$pin_name ne "CLK"} continue
       set cell_name [escaped [get_full_name $cell]]
-      foreach data {D SI ENA SE} {
+      foreach data {D SI ENA SE RESETN SETN} {
         foreach item [get_pins -quiet $cell_name/$data] {
           puts "AFFECTED [get_full_name $item]"
         }

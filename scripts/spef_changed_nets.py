@@ -45,8 +45,8 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--relative", type=float, default=1e-4,
-                        help="smallest relative change counted, above the files' rounding")
+    parser.add_argument("--relative", type=float, default=1e-5,
+                        help="smallest relative change counted; two files printed to six digits differ by less")
     args = parser.parse_args()
     before = read(args.before)
     after = read(args.after)

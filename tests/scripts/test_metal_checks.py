@@ -1,4 +1,5 @@
 """Tests of the hold checks of a metal-only change, on small hand-written logs."""
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -13,9 +14,12 @@ def run(*arguments):
     return result.returncode, result.stdout
 
 
+TOLERANCE = re.search(r"^METAL_HOLD_TOLERANCE_PS = (\S+)$", (ROOT / "eco3.mk").read_text(), re.M).group(1)
+
+
 def compare(after):
     return run("scripts/hold_compare.py", "--before", str(HOLD / "before.log"), "--after", str(HOLD / after),
-               "--tolerance-ps", "0.05")
+               "--tolerance-ps", TOLERANCE)
 
 
 def test_compare_passes_within_tolerance_and_lists_reached_endpoints():
@@ -29,6 +33,13 @@ def test_compare_fails_on_an_endpoint_that_moves_outside_the_change():
     code, output = compare("after_moved.log")
     assert code == 1
     assert "u_a.q_reg/D: 20.000 to 19.500 ps, not reached by the change" in output
+
+
+def test_compare_fails_on_a_shift_just_above_the_tolerance():
+    assert float(TOLERANCE) < 0.019
+    code, output = compare("after_above.log")
+    assert code == 1
+    assert "u_a.q_reg/D: 20.000 to 19.981 ps, not reached by the change" in output
 
 
 def test_compare_fails_on_negative_slack_where_the_change_reaches():

@@ -98,10 +98,13 @@ Open points, none of them a miss against a target:
 - Release 1.3 (open, from the list of its change): the clean-checkout release
   run of 1.0 to 1.3 (started on 15af55b, ended with the session before the
   1.2 and 1.3 sign-offs began), the three power figures and the IR share on
-  1.3, and the hand-off of 1.3 built from a release run. The endpoint hold compare of 1.3
-  takes a tolerance of 0.05 ps, set after its first run showed fringe
-  coupling moving endpoints by up to 0.036 ps (run record, Hold of the
-  change). Free spare flops are not simulated.
+  1.3, and the hand-off of 1.3 built from a release run. The endpoint hold
+  compare of 1.3 takes a tolerance of 0.018 ps, derived from the printed
+  precision of the parasitics and the slack reports (specification, section
+  Hold on the changed nets and leaves). The 0.036 ps that its first run saw
+  came from a fabric clock net whose extraction the change moved, which the
+  compare now counts as reached; `make eco3-hold-check` has not been run as a
+  whole since. Free spare flops are not simulated.
 - The frozen check of release 1.2 compares no filler, so the 5,390 fillers
   that the stage takes out and the 813 it adds are counted by the stage, not
   by the sign-off. Its netlist keep does not see a spare input moved to a net
