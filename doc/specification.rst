@@ -284,7 +284,10 @@ mantissa is never low, and it is 1 LSB high for 1,231 of the 16,384
 normalized inputs.
 
 The unit is fully pipelined with a latency of 8 cycles (normalize 1, seed 2,
-Newton 4, rescale 1). A copy register at every lane takes its result.
+Newton 4, rescale 1). A copy register at every lane takes its result. The
+1,080 MHz grade keeps the latency and the results and stages the work as
+normalize 1, seed 3, Newton 2 and rescale 2 (section Release 2.0: the
+1,080 MHz grade, Changes).
 
 Engine primitives
 ~~~~~~~~~~~~~~~~~
@@ -1723,3 +1726,74 @@ What is left after the RTL changes goes to faster flavours on the critical
 cones, and then the leakage stage runs with its floors derived again for the
 grade's period. Threshold swaps keep their footprint, and sizing after the
 floorplan does not count at the start.
+
+Changes
+~~~~~~~
+
+Synthesis builds every path just to the clock, so the grade's synthesis shows
+a change mostly as area, and its slack only at placement. The work list is
+timed on a netlist that was sized for 1,041.7 ps, so a class on it may close
+once synthesis sizes the same RTL for 925.9 ps. We therefore synthesized and
+placed the unchanged 1.3 RTL at the grade's constraints before any change.
+Placed at SS with ideal clocks, it missed by 61.7 ps on 26 endpoints (total
+-541.4 ps), all in the lanes: the multiply stage (partial from factor_a) and
+the round stage (result). Classes A, B and G placed with 45 ps or more to
+spare, so the accumulator and the sequencer keep their 1.3 RTL. Two patches
+change the engine, and neither moves a cycle.
+
+.. list-table:: Changes of the grade, at synthesis (925.926 ps, SS)
+   :header-rows: 1
+
+   * - Change
+     - Class
+     - Cells (registers)
+     - Area
+   * - none, the 1.3 RTL at the grade's constraints
+     - \-
+     - 51,009 (8,771)
+     - 12,452.4 um²
+   * - lane: the rounding increment becomes the carry into the add of c,
+       and the sum stage forms the shift 14 - e (grade1080/engine_lane.patch)
+     - D
+     - 49,718 (8,771)
+     - 12,346.4 um² (-106.0)
+   * - reciprocal unit: the Newton error from three product bits, at most one
+       multiply per stage (grade1080/engine_recip.patch)
+     - E, F
+     - 48,868 (8,748)
+     - 12,234.2 um² (-112.1)
+
+In the lane, the round stage of 1.x adds the rounding increment and then adds
+or subtracts c, two carry chains in a row. The grade folds the increment into
+the carry-in of the add or subtract, so one chain remains, and the register
+between the sum and round stages holds 14 - e instead of e. In the
+reciprocal unit, xn·w0 >> 14 lies between 2\ :sup:`17` - 3 and
+2\ :sup:`17` + 2 for every normalized pivot (checked for all 16,384 against
+the model), so e1 = 2\ :sup:`17` + δ with δ from -2 to 3. The Newton stage
+takes δ from three bits of a truncated product and forms w0·2\ :sup:`17` +
+w0·δ in place of a 17x19 multiply, and the stage that this frees splits the
+seed's second multiply from its subtraction. An assertion in the unit checks
+the bound on δ in simulation. Both units give the same results as in 1.3 for
+every input.
+
+With both patches, placement at SS with ideal clocks improved from -61.7 ps
+to -13.7 ps (total -24.6 ps on 3 endpoints, all in the lane multiply stage),
+within the 46 ps that the plan allows at placement, and after the clock tree
+and global route setup closed with +24.8 ps against +21.1 ps without them.
+The cells at route shrank from 8,481.0 to 8,201.0 um². These are trial runs of
+the 1.x flow on the grade's netlist. Tried and taken out again, because they
+bought no slack or cost more area than they saved: registered first-product
+flags in the accumulator (+10.7 um², worst path of the unit untouched),
+operand copies, Booth recoding and a two-stage multiply in the accumulator
+(up to +181 um², no gain over sizing), a second ring register in the
+sequencer, decoded kind flags in the lane's sum stage (+64 um²), a
+hand-written Booth multiplier in the lane (-43.7 to -7.6 ps at placement for
++185 um²) and a copy of factor_b per product.
+
+No latency constant of the schedule changed, so the schedule generator's
+figures for LANES = 4 stay those of 1.x: II 32, 5 context ages, tone latency
+147 cycles and a worst pivot pair of 15 cycles against the limit of 16. The 12
+bench runs pass on the grade's RTL at 925.926 ps, with a tone interval of 32
+cycles and an eighth of 17,065 cycles (21.1 us), the same as the unchanged
+1.3 RTL at that period.
+
