@@ -1794,6 +1794,6 @@ No latency constant of the schedule changed, so the schedule generator's
 figures for LANES = 4 stay those of 1.x: II 32, 5 context ages, tone latency
 147 cycles and a worst pivot pair of 15 cycles against the limit of 16. The 12
 bench runs pass on the grade's RTL at 925.926 ps, with a tone interval of 32
-cycles and an eighth of 17,065 cycles (21.1 us), the same as the unchanged
+cycles and an eighth of 17,065 cycles (15.8 us), the same as the unchanged
 1.3 RTL at that period.
 
