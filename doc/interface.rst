@@ -17,6 +17,18 @@ spares: one more event, queue_empty in INT_STATUS[5], and a new ID. The ports,
 their timing and everything else below are the same in all releases, and the
 text names a release only where they differ.
 
+Release 2.0 is a faster grade of release 1.3, with the patches in grade1080/
+applied on top of those of 1.3. core_clk runs at 1,080 MHz (925.926 ps)
+instead of 960 MHz, and the function, the registers and the ID (0x4C444C03)
+are those of release 1.3. Every cycle that this document fixes is that of
+release 1.3, counted in cycles of the same clock, and the port budgets are the
+same in picoseconds. The grade's changes move no cycle inside the block
+either: an eighth of four-stream tones takes 17,065 core_clk cycles from the
+first beat to the last set in the testbench's workload run at both clocks,
+15.8 us at 1,080 MHz. fabric_clk stays at 400 MHz, so a crossing takes 2.7
+core_clk cycles per fabric_clk cycle instead of 2.4, and the rules above that
+count fabric_clk cycles are unchanged.
+
 Ports
 -----
 
