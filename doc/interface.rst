@@ -23,11 +23,13 @@ instead of 960 MHz, and the function, the registers and the ID (0x4C444C03)
 are those of release 1.3. Every cycle that this document fixes is that of
 release 1.3, counted in cycles of the same clock, and the port budgets are the
 same in picoseconds. The grade's changes move no cycle inside the block
-either: an eighth of four-stream tones takes 17,065 core_clk cycles from the
-first beat to the last set in the testbench's workload run at both clocks,
-15.8 us at 1,080 MHz. fabric_clk stays at 400 MHz, so a crossing takes 2.7
-core_clk cycles per fabric_clk cycle instead of 2.4, and the rules above that
-count fabric_clk cycles are unchanged.
+either. fabric_clk stays at 400 MHz, so a fabric_clk cycle is 2.7 core_clk
+cycles instead of 2.4, and the rules above that count fabric_clk cycles are
+unchanged. The crossings therefore take a few more core_clk cycles: in the
+testbench's workload run an eighth of four-stream tones takes 17,065 core_clk
+cycles from the first beat to the last set (15.8 us), against 17,041 at
+960 MHz, and the unchanged 1.3 RTL gives the same 17,065 at the grade's
+clock.
 
 Ports
 -----
