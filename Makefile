@@ -135,7 +135,7 @@ OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
 .PHONY: signoff-1.0
 
 signoff: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds \
-    $(METAL_RESULTS)/6_final.gds $(ECO_TREE)/applied $(ECO3_TREE)/applied
+    $(METAL_RESULTS)/6_final.gds $(ECO_TREE)/applied $(ECO3_TREE)/applied $(ECO3_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.0 eco1-signoff eco2-signoff eco3-signoff
 
 signoff-1.0: $(RESULTS_DIR)/6_final.gds

@@ -265,7 +265,7 @@ METAL_CHECK_VARS = RESULTS_DIR=$(METAL_RESULTS) SIGNOFF_DIR=$(METAL_SIGNOFF_DIR)
 
 .PHONY: eco3-signoff eco3-checks eco3-check-spares eco3-check-floorplan spare-reach-report
 
-eco3-signoff: $(METAL_RESULTS)/6_final.gds $(ECO3_TREE)/applied
+eco3-signoff: $(METAL_RESULTS)/6_final.gds $(ECO3_TREE)/applied $(ECO3_SYNTH_NETLIST)
 	status=0; \
 	$(SIGNOFF) run signoff/ldl_preprocessor_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco3-checks || status=1; \
