@@ -306,6 +306,18 @@ spare-reach-report:
 eco3-signoff-bench: $(ECO3_TREE)/applied
 	signoff run signoff/ldl_preprocessor_eco3.toml --only lock,design,bench,mutants -j 8 --out $(METAL_DIR)/ci_signoff
 
+# Sixteen mutant draws restricted to the logic of release 1.3 on its bench: the AHB registers
+# and the configuration queue that exports the queue level to them (every other child of the
+# top kept free of mutants; the top's own wiring stays in each draw), summed by draw
+MUTANT_DRAW_JOBS ?= 4
+
+.PHONY: mutants-queue-empty
+
+mutants-queue-empty: $(ECO3_TREE)/applied
+	python3 scripts/mutant_draws.py --config signoff/ldl_preprocessor_eco3.toml --design $(ECO3_TREE)/design.json \
+	    --module ldl_ahb_regs --module ldl_config_queue --seeds 16 --jobs $(MUTANT_DRAW_JOBS) \
+	    --out $(ECO3_DIR)/mutant_draws
+
 # Picture of release 1.3: the corner of the AHB registers with the used spares and the changed nets
 METAL_PICTURE = doc/images/eco3.png
 

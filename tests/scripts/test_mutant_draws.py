@@ -1,5 +1,6 @@
-"""mutant_draws.py with a stand-in signoff command on PATH: it sums the draws' tables, and fails on
-an unknown module and on a draw that leaves no table."""
+"""mutant_draws.py with a stand-in signoff command on PATH: it sums the draws' tables, keeps neither
+of two modules given, and fails on an unknown module, also when it comes second, and on a draw
+that leaves no table."""
 
 import os
 import subprocess
@@ -43,6 +44,24 @@ def test_sums_the_draws(tmp_path):
     config = (tmp_path / "out" / "restricted.toml").read_text()
     assert 'module = "ldl_ahb_regs"' in config
     assert 'module = "ldl_gram_accumulator"' not in config
+
+
+def test_two_modules(tmp_path):
+    result = run(tmp_path, ["ldl_ahb_regs", "ldl_config_queue"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    config = (tmp_path / "out" / "restricted.toml").read_text()
+    assert "draws restricted to ldl_ahb_regs, ldl_config_queue" in config
+    assert 'module = "ldl_ahb_regs"' not in config
+    assert 'module = "ldl_config_queue"' not in config
+    assert 'module = "ldl_gram_accumulator"' in config
+    assert 'module = "ldl_status_cdc"' in config
+
+
+def test_unknown_second_module_fails(tmp_path):
+    result = run(tmp_path, ["ldl_ahb_regs", "ldl_config_queues"])
+    assert result.returncode == 1
+    assert "MUTANT DRAWS FAIL: ldl_config_queues is not a module" in result.stdout
+    assert not (tmp_path / "out" / "restricted.toml").exists()
 
 
 def test_unknown_module_fails(tmp_path):
