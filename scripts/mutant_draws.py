@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--module", action="append", required=True, help="module that the draws are restricted to")
     parser.add_argument("--seeds", type=int, default=16, help="draws with --seed 1 to N")
+    parser.add_argument("--first-seed", type=int, default=1, help="start the draws at this seed instead of 1")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -61,7 +62,10 @@ def main():
 
     totals = {}
     failed = False
-    for seed in range(1, args.seeds + 1):
+    if not 1 <= args.first_seed <= args.seeds:
+        print("MUTANT DRAWS FAIL: first seed %d is not within 1 to %d" % (args.first_seed, args.seeds))
+        return 1
+    for seed in range(args.first_seed, args.seeds + 1):
         out = args.out / ("seed_%d" % seed)
         command = ["signoff", "run", str(config.relative_to(ROOT)) if config.is_relative_to(ROOT) else str(config),
                    "--only", "mutants", "--seed", str(seed), "-j", str(args.jobs), "--out", str(out)]

@@ -1,6 +1,6 @@
 """mutant_draws.py with a stand-in signoff command on PATH: it sums the draws' tables, keeps neither
-of two modules given, and fails on an unknown module, also when it comes second, and on a draw
-that leaves no table."""
+of two modules given, starts at a later seed when asked, and fails on an unknown module, also when
+it comes second, on a first seed past the last, and on a draw that leaves no table."""
 
 import os
 import subprocess
@@ -23,7 +23,7 @@ printf 'number,draw,verdict,run,change\\n0,all,caught,test=a,x\\n1,all,survived,
 """
 
 
-def run(tmp_path, modules, bad_seed="0"):
+def run(tmp_path, modules, bad_seed="0", first_seed=None):
     bin_dir = tmp_path / "bin"
     bin_dir.mkdir(exist_ok=True)
     stand_in = bin_dir / "signoff"
@@ -34,6 +34,8 @@ def run(tmp_path, modules, bad_seed="0"):
                "--out", str(tmp_path / "out")]
     for module in modules:
         command += ["--module", module]
+    if first_seed is not None:
+        command += ["--first-seed", str(first_seed)]
     return subprocess.run(command, capture_output=True, text=True, env=env)
 
 
@@ -75,3 +77,16 @@ def test_draw_without_table_fails(tmp_path):
     assert result.returncode == 1
     assert "seed 2: no mutants.csv" in result.stdout
     assert "MUTANT DRAWS FAIL" in result.stdout
+
+
+def test_first_seed(tmp_path):
+    result = run(tmp_path, ["ldl_ahb_regs"], first_seed=2)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "seed 1:" not in result.stdout
+    assert "total: all caught 1, all survived 1, control caught 1" in result.stdout
+
+
+def test_first_seed_beyond_the_last_fails(tmp_path):
+    result = run(tmp_path, ["ldl_ahb_regs"], first_seed=3)
+    assert result.returncode == 1
+    assert "MUTANT DRAWS FAIL: first seed 3" in result.stdout
