@@ -338,6 +338,11 @@ write takes effect at the end of its data phase. A read returns the value that
 the register takes at the end of the read's address phase, so a read right
 after a write to the same register returns the written value.
 
+ahb_hrdata changes only at the end of a read's address phase, and holds the
+last word read through writes, idle cycles and transfers to other
+subordinates. It is 0 after every fabric_clk edge at which the fabric domain
+is in reset, and stays 0 until the first read after the release.
+
 Configuration queue
 ~~~~~~~~~~~~~~~~~~~
 
