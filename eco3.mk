@@ -309,16 +309,18 @@ eco3-signoff-bench: $(ECO3_TREE)/applied
 # Sixteen mutant draws restricted to the logic of release 1.3 on its bench: the AHB registers
 # and the configuration queue that exports the queue level to them (every other child of the
 # top kept free of mutants; the top's own wiring stays in each draw), summed by draw
-# A second make with MUTANT_DRAW_FIRST and another MUTANT_DRAW_OUT runs the later seeds beside it.
+# Two makes can share the seeds, each with its own MUTANT_DRAW_FIRST to MUTANT_DRAW_LAST and
+# MUTANT_DRAW_OUT.
 MUTANT_DRAW_JOBS ?= 4
 MUTANT_DRAW_FIRST ?= 1
+MUTANT_DRAW_LAST ?= 16
 MUTANT_DRAW_OUT ?= $(ECO3_DIR)/mutant_draws
 
 .PHONY: mutants-queue-empty
 
 mutants-queue-empty: $(ECO3_TREE)/applied
 	python3 scripts/mutant_draws.py --config signoff/ldl_preprocessor_eco3.toml --design $(ECO3_TREE)/design.json \
-	    --module ldl_ahb_regs --module ldl_config_queue --seeds 16 --first-seed $(MUTANT_DRAW_FIRST) \
+	    --module ldl_ahb_regs --module ldl_config_queue --seeds $(MUTANT_DRAW_LAST) --first-seed $(MUTANT_DRAW_FIRST) \
 	    --jobs $(MUTANT_DRAW_JOBS) --out $(MUTANT_DRAW_OUT)
 
 # Picture of release 1.3: the corner of the AHB registers with the used spares and the changed nets
