@@ -95,6 +95,42 @@ Open points, none of them a miss against a target:
   loads nothing reads. The Gram buffer on the falling clock edge only moves
   when a tone is admitted, which the interface leaves free, and bit 18 of
   PACKETS needs 262,144 pulls.
+- Sixteen draws restricted to the logic of release 1.3, the AHB registers and
+  the configuration queue that exports the queue level (with the top's
+  wiring), caught 462 of 480 and 308 of 320 mutants on the 1.3 bench of
+  commit 2c7879a (`make mutants-queue-empty`, seeds 1 to 16; 15 proved
+  equivalent and 6 set aside were replaced within their draws). The register
+  run and both reset runs now check that ahb_hrdata changes only at the end
+  of a read's address phase and is 0 after every fabric_clk edge in fabric
+  reset, and the register run sends one entry from queue slot 0 and then from
+  slot 1 with the same packet and compares the factor beats, since no case's
+  entry sets bits 4 or 21 of the noise term. On commit 43e5432 seeds 1 to 7
+  and 9 to 13 were drawn again and caught 355 of 360 and 237 of 240, up from
+  346 and 230 in the same draws, and every former survivor of the read data,
+  its read gate, its reset value, the address decode and the two slot bits
+  was caught. Seeds 8 and 14 to 16 were stopped unfinished. Inverting
+  core_clk at the synchronizer that gates est_ready and fac_valid moves its
+  release to the second falling edge after core_rst_n rises, which is always
+  ahead of the third rising edge, where the flop behind est_ready first
+  rises, while fac_valid's flop stays low until a tone is done and the
+  assertion is asynchronous either way, so both ports are equal in every
+  cycle. The queue's acknowledge and ready, when a reset no longer clears
+  them or ready rises after a reset without waiting for the request to fall,
+  change only how soon a pull that a fabric reset interrupted is taken again.
+  During that reset CONTROL.enable is 0 and the queue is empty, so no pull
+  starts, and an acknowledge that the reset meets has been high for a whole
+  fabric_clk cycle, so the core takes the entry either way. A request that
+  waits is then kept instead of withdrawn and raised again, so the retried
+  pull can come a few fabric_clk cycles sooner once firmware pushes and
+  enables (worked from the RTL, not measured). At a core reset the request
+  falls first and the acknowledge follows it while the fabric still sees the
+  reset. The interface fixes no such latency, and the same entry reaches the
+  same packet. Still open are gram_holding and engine_busy dropped from
+  core_busy (STATUS[3]). The bench reads STATUS[3] once in mid-packet and
+  after the traffic, whether the factor buffer's count of admitted tones
+  covers both terms at a packet's tail was not worked out, and the better
+  case, STATUS polled from a packet's last beat to its last set, is not
+  written yet.
 - Release 1.3 (open, from the list of its change): the clean-checkout release
   run of 1.0 to 1.3 (started on 15af55b, ended with the session before the
   1.2 and 1.3 sign-offs began), the three power figures and the IR share on
