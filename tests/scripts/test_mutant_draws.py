@@ -21,7 +21,7 @@ printf 'number,draw,verdict,run,change\\n0,all,caught,test=a,x\\n1,all,survived,
 """
 
 
-def run(tmp_path, modules, bad_seed="0"):
+def run(tmp_path, modules, bad_seed="0", first_seed=None):
     bin_dir = tmp_path / "bin"
     bin_dir.mkdir(exist_ok=True)
     stand_in = bin_dir / "signoff"
@@ -32,6 +32,8 @@ def run(tmp_path, modules, bad_seed="0"):
                "--out", str(tmp_path / "out")]
     for module in modules:
         command += ["--module", module]
+    if first_seed is not None:
+        command += ["--first-seed", str(first_seed)]
     return subprocess.run(command, capture_output=True, text=True, env=env)
 
 
@@ -42,6 +44,24 @@ def test_sums_the_draws(tmp_path):
     config = (tmp_path / "out" / "restricted.toml").read_text()
     assert 'module = "ldl_ahb_regs"' in config
     assert 'module = "ldl_gram_accumulator"' not in config
+
+
+def test_two_modules(tmp_path):
+    result = run(tmp_path, ["ldl_ahb_regs", "ldl_config_queue"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    config = (tmp_path / "out" / "restricted.toml").read_text()
+    assert "draws restricted to ldl_ahb_regs, ldl_config_queue" in config
+    assert 'module = "ldl_ahb_regs"' not in config
+    assert 'module = "ldl_config_queue"' not in config
+    assert 'module = "ldl_gram_accumulator"' in config
+    assert 'module = "ldl_status_cdc"' in config
+
+
+def test_unknown_second_module_fails(tmp_path):
+    result = run(tmp_path, ["ldl_ahb_regs", "ldl_config_queues"])
+    assert result.returncode == 1
+    assert "MUTANT DRAWS FAIL: ldl_config_queues is not a module" in result.stdout
+    assert not (tmp_path / "out" / "restricted.toml").exists()
 
 
 def test_unknown_module_fails(tmp_path):
@@ -55,3 +75,16 @@ def test_draw_without_table_fails(tmp_path):
     assert result.returncode == 1
     assert "seed 2: no mutants.csv" in result.stdout
     assert "MUTANT DRAWS FAIL" in result.stdout
+
+
+def test_first_seed(tmp_path):
+    result = run(tmp_path, ["ldl_ahb_regs"], first_seed=2)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "seed 1:" not in result.stdout
+    assert "total: all caught 1, all survived 1, control caught 1" in result.stdout
+
+
+def test_first_seed_beyond_the_last_fails(tmp_path):
+    result = run(tmp_path, ["ldl_ahb_regs"], first_seed=3)
+    assert result.returncode == 1
+    assert "MUTANT DRAWS FAIL: first seed 3" in result.stdout
