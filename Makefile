@@ -6,7 +6,10 @@ SHELL := /bin/bash
 
 # Tool commands (SYNTH, PNR) and the synthesis rule
 -include tools/tools.mk
-include flow/config.mk
+# Layout settings: those of release 1.0, or a file that includes them and sets what differs
+FLOW_CONFIG ?= flow/config.mk
+include $(FLOW_CONFIG)
+FLOW_SETTINGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
 include ci.mk
 include checks.mk
 
@@ -36,11 +39,11 @@ picture: $(PICTURE) $(ROUTED_PICTURE)
 # Stage inputs
 # A stage is redone when the content of one of its inputs changes, not its date: each stage
 # depends on a list of input hashes that is only rewritten when it differs.
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/config.mk flow/procs.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SETTINGS) flow/procs.tcl \
     flow/floorplan.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) flow/config.mk flow/procs.tcl \
+PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) $(FLOW_SETTINGS) flow/procs.tcl \
     flow/place.tcl flow/scan_stitch.tcl
-STAGE_INPUTS = $(SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk flow/procs.tcl flow/stages.tcl
+STAGE_INPUTS = $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_SETTINGS) flow/procs.tcl flow/stages.tcl
 CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(STAGE_INPUTS) flow/cts.tcl
 ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(STAGE_INPUTS) flow/route.tcl
 ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(STAGE_INPUTS) flow/eco.tcl \

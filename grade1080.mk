@@ -83,3 +83,30 @@ grade1080-unit-tests: $(GRADE_TREE)/applied
 # The sign-off's bench on the grade's copy, at its period
 grade1080-bench: $(GRADE_TREE)/applied
 	signoff run signoff/ldl_preprocessor_1080.toml --only lock,design,bench -j 4 --out $(GRADE_DIR)/bench
+
+# Layout
+# The stages of release 1.0 run on the grade's netlist in a make of their own, with the settings
+# of flow/config_1080.mk, which include those of 1.0 and set what differs.
+GRADE_RESULTS = $(GRADE_DIR)/flow
+GRADE_FLOW = $(MAKE) --no-print-directory FLOW_CONFIG=flow/config_1080.mk
+
+.PHONY: grade1080-floorplan grade1080-place grade1080-cts grade1080-route grade1080-eco \
+    grade1080-leakage grade1080-final grade1080
+
+grade1080-floorplan: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) floorplan
+
+grade1080-place: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) place
+
+# Placed timing
+# Every setup endpoint of the grade's placed database below the margin, in both modes at SS, with
+# the wires estimated from the placement, grouped by unit and register as the work list is.
+.PHONY: grade1080-placed-timing
+
+grade1080-placed-timing: grade1080-place
+	@mkdir -p $(GRADE_DIR)/placed_timing
+	TIMING_DB=$(GRADE_RESULTS)/3_place.odb TIMING_CORNER=slow TIMING_PARASITICS=placement CHECK_THREADS=$(NUM_CORES) \
+	    SDC_FILE=$(GRADE_SDC) $(PNR) scripts/setup_endpoints.tcl > $(GRADE_DIR)/placed_timing/endpoints.log 2>&1
+	grep '^ENDPOINTS' $(GRADE_DIR)/placed_timing/endpoints.log
+	python3 scripts/worklist.py $(GRADE_DIR)/placed_timing/endpoints.log | tee $(GRADE_DIR)/placed_timing/worklist.txt

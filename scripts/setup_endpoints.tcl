@@ -1,4 +1,4 @@
-# Worst setup slack of every endpoint of a routed database in both modes, at one corner
+# Worst setup slack of every endpoint of a routed or placed database in both modes, at one corner
 source [file join [file dirname [info script]] .. flow procs.tcl]
 source [file join [file dirname [info script]] .. flow stages.tcl]
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
@@ -14,9 +14,20 @@ foreach mode {func shift} {
   define_scene ${mode}_$corner -mode $mode -liberty $files
 }
 read_db $::env(TIMING_DB)
-read_modes 1
-foreach mode {func shift} {
-  read_spef -corner ${mode}_$corner [file rootname $::env(TIMING_DB)].spef
+
+# Parasitics
+# A routed database comes with the router's extraction beside it. A placed one has no tree and no
+# wires, so its clocks stay ideal, the port budgets count from the clock edge, and the wires are
+# estimated from the placement, as the placement stage does.
+if {[info exists ::env(TIMING_PARASITICS)] && $::env(TIMING_PARASITICS) eq "placement"} {
+  read_modes 0
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+} else {
+  read_modes 1
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_$corner [file rootname $::env(TIMING_DB)].spef
+  }
 }
 
 # Endpoints below the margin
