@@ -99,6 +99,22 @@ grade1080-floorplan: $(GRADE_SYNTH_NETLIST)
 grade1080-place: $(GRADE_SYNTH_NETLIST)
 	$(GRADE_FLOW) place
 
+# Floorplan check
+# The spare groups of release 1.2 join the grade's routed database in a later stage, so the
+# starting utilization is judged with the plan's spare and tie cells added, as for 1.2: every one
+# of the SPARE_GROUPS groups, and the clock gate of each group in a dense region. The 1.2 plan
+# has exactly the least count of SPARE_REGION_MIN there.
+GRADE_SPARE_DENSE_GROUPS = 10
+
+.PHONY: grade1080-check-floorplan
+
+grade1080-check-floorplan: grade1080-place
+	python3 scripts/check_floorplan.py --floorplan $(GRADE_RESULTS)/2_floorplan.def \
+	    --placed $(GRADE_RESULTS)/3_place.def --metrics $(GRADE_RESULTS)/3_place.json \
+	    --planned-group '$(call spare_counts,$(SPARE_GROUP) $(SPARE_TIES:%=%:tie:1))' \
+	    --planned-groups $(SPARE_GROUPS) --planned-dense-extra '$(call spare_counts,$(SPARE_DENSE_EXTRA))' \
+	    --planned-dense-groups $(GRADE_SPARE_DENSE_GROUPS) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+
 # Placed timing
 # Every setup endpoint of the grade's placed database below the margin, in both modes at SS, with
 # the wires estimated from the placement, grouped by unit and register as the work list is.
