@@ -19,7 +19,8 @@ grade1080-worklist: $(GRADE_WORKLIST_DB)
 # Sources
 # The patches in grade1080/ apply on top of the release 1.3 patched copy, in a copy of their
 # own. Each patch touches its own files, so they apply in any order. The copy's design
-# description gives core_clk the grade's period, which the sign-off's bench runs take.
+# description gives core_clk the grade's period, which the sign-off's bench runs take, and
+# names the grade's SDC.
 GRADE_TREE = $(GRADE_DIR)/tree
 GRADE_PATCHES = $(sort $(wildcard grade1080/*.patch))
 GRADE_PERIOD_NS = 0.925926
@@ -44,7 +45,8 @@ $(GRADE_TREE)/applied: $(ECO3_TREE)/applied $(GRADE_PATCHES) grade1080.mk
 	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
 	    clock = next(c for c in design["clocks"] if c["port"] == "core_clk"); \
 	    clock.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
-	    open(path, "w").write(json.dumps(design, indent=1) + "\n")' $(GRADE_TREE)/design.json $(GRADE_PERIOD_NS)
+	    design["flow"]["sdc"] = [sys.argv[3]]; \
+	    open(path, "w").write(json.dumps(design, indent=1) + "\n")' $(GRADE_TREE)/design.json $(GRADE_PERIOD_NS) $(GRADE_SDC)
 	sed -e 's#^\(-[yv] \)\?\(rtl\|tb\)/#\1$(GRADE_TREE)/\2/#' -e 's#^\(-y \)\(rtl\|tb/models\)$$#\1$(GRADE_TREE)/\2#' \
 	    tb/xcheck.f > $(GRADE_TREE)/tb/xcheck_tree.f
 	touch $@
@@ -98,6 +100,40 @@ grade1080-floorplan: $(GRADE_SYNTH_NETLIST)
 
 grade1080-place: $(GRADE_SYNTH_NETLIST)
 	$(GRADE_FLOW) place
+
+grade1080-cts: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) cts
+
+grade1080-route: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) route
+
+grade1080-eco: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) eco
+
+grade1080-leakage: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) leakage
+
+grade1080-final: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) final
+
+# Spares
+# The spare stage of release 1.2 runs on the grade's final database, with the 1.2 recipe, grid
+# and keep-outs, so that the grade's masks carry spares for later metal-only changes. Its final
+# database and GDS are the grade's layout.
+GRADE_SPARE_DIR = $(GRADE_DIR)/spares
+GRADE_SPARE_RESULTS = $(GRADE_SPARE_DIR)/flow
+GRADE_SPARES = $(GRADE_FLOW) SPARE_DIR=$(GRADE_SPARE_DIR) SPARE_START_DB=$(GRADE_RESULTS)/6_final.odb
+
+.PHONY: grade1080-spare-plan grade1080-spares
+
+grade1080-spare-plan: grade1080-final
+	$(GRADE_SPARES) eco2-plan
+
+grade1080-spares: grade1080-final
+	$(GRADE_SPARES) eco2-final
+
+grade1080: grade1080-final
+	$(GRADE_SPARES) eco2
 
 # Floorplan check
 # The spare groups of release 1.2 join the grade's routed database in a later stage, so the

@@ -6,3 +6,10 @@ export SYNTH_NETLIST_FILES = build/grade1080/synth/ldl_preprocessor.v
 export SDC_FILE = constraints/func_1080.sdc
 export RESULTS_DIR = build/grade1080/flow
 export SIGNOFF_DIR = build/signoff/ldl_preprocessor_1080
+
+# Leakage recovery
+# The floors of 1.0 stand at the grade's period. The setup floor is twice the repair margin, kept
+# for the hold buffers of a later ECO, and the hold floor is the hold repair margin. Neither the
+# delay of a hold buffer, nor the repair margins, nor the 6 ps by which the router's extraction
+# reads under the sign-off's shrinks with the period, so 20 ps and 10 ps stay in picoseconds
+# and the setup floor grows from 1.9% to 2.2% of the period.
