@@ -162,3 +162,16 @@ grade1080-placed-timing: grade1080-place
 	    SDC_FILE=$(GRADE_SDC) $(PNR) scripts/setup_endpoints.tcl > $(GRADE_DIR)/placed_timing/endpoints.log 2>&1
 	grep '^ENDPOINTS' $(GRADE_DIR)/placed_timing/endpoints.log
 	python3 scripts/worklist.py $(GRADE_DIR)/placed_timing/endpoints.log | tee $(GRADE_DIR)/placed_timing/worklist.txt
+
+# Landing checks of the grade: the sign-off's lock and design checks on its configuration, and
+# its constraints and taps on the placed layout
+GRADE_CI_JOBS ?= 8
+
+.PHONY: grade1080-signoff-design grade1080-signoff-early
+
+grade1080-signoff-design: $(GRADE_TREE)/applied
+	signoff run signoff/ldl_preprocessor_1080.toml --only lock,design -j $(GRADE_CI_JOBS) --out $(GRADE_DIR)/ci_signoff
+
+grade1080-signoff-early: grade1080-place
+	signoff run signoff/ldl_preprocessor_1080.toml --early $(GRADE_RESULTS)/3_place.def -j $(GRADE_CI_JOBS) \
+	    --out $(GRADE_DIR)/ci_early

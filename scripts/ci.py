@@ -3,9 +3,15 @@
 import os
 import subprocess
 import sys
+import threading
 import time
 
 SIGNOFF = "signoff/ldl_preprocessor.toml"
+
+# The patched copies that both lanes read are made once, before either starts.
+FIRST = [
+    ("patched copies of releases 1.1, 1.3 and 2.0", ["make", "grade1080-tree"]),
+]
 
 CHECKS = [
     ("model and script tests", ["python3", "-m", "pytest", "-q", "tests/model", "tests/scripts", "tests/engine"]),
@@ -26,26 +32,55 @@ CHECKS = [
     ("release 1.3 unit and engine benches on the patched copy", ["make", "eco3-unit-tests"]),
 ]
 
+# The grade's checks share no output with the others, so they run beside them, on 4 threads.
+GRADE_THREADS = ["NUM_CORES=4", "SYNTH_THREADS=4", "GRADE_CI_JOBS=4"]
+GRADE_CHECKS = [
+    ("release 2.0 sign-off lock, design", ["make", "grade1080-signoff-design"] + GRADE_THREADS),
+    ("release 2.0 flow through global placement", ["make", "grade1080-place"] + GRADE_THREADS),
+    ("release 2.0 sign-off early on the placed DEF", ["make", "grade1080-signoff-early"] + GRADE_THREADS),
+]
 
-def main():
-    os.makedirs("build/ci", exist_ok=True)
-    passed = 0
-    failed = 0
-    for name, command in CHECKS:
+output_lock = threading.Lock()
+
+
+def run(checks, results):
+    for name, command in checks:
         start = time.time()
         log_path = os.path.join("build/ci", name.replace(" ", "_").replace(",", "") + ".log")
         with open(log_path, "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
         minutes = (time.time() - start) / 60
         verdict = "PASS" if result.returncode == 0 else "FAIL"
-        print(f"{verdict}  {name}  ({minutes:.1f} min, log {log_path})", flush=True)
-        if result.returncode == 0:
-            passed += 1
-        else:
-            failed += 1
-            with open(log_path) as log:
-                lines = log.readlines()
-            sys.stdout.write("".join("    " + line for line in lines[-30:]))
+        with output_lock:
+            print(f"{verdict}  {name}  ({minutes:.1f} min, log {log_path})", flush=True)
+            if result.returncode != 0:
+                with open(log_path) as log:
+                    lines = log.readlines()
+                sys.stdout.write("".join("    " + line for line in lines[-30:]))
+                sys.stdout.flush()
+        results.append(result.returncode == 0)
+
+
+def main():
+    os.makedirs("build/ci", exist_ok=True)
+    start = time.time()
+    results = []
+    run(FIRST, results)
+    grade_results = []
+    grade_lane = threading.Thread(target=run, args=(GRADE_CHECKS, grade_results))
+    if all(results):
+        grade_lane.start()
+    else:
+        for name, command in GRADE_CHECKS:
+            print(f"FAIL  {name}  (not run: the patched copies were not made)", flush=True)
+            grade_results.append(False)
+    run(CHECKS, results)
+    if grade_lane.is_alive():
+        grade_lane.join()
+    results += grade_results
+    passed = results.count(True)
+    failed = results.count(False)
+    print(f"all checks took {(time.time() - start) / 60:.1f} min")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
