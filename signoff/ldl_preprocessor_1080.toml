@@ -5,10 +5,11 @@ design = "build/grade1080/tree/design.json"
 patience = 3
 
 # Bench run that gives the activity for power, set by the power figures check for each of its
-# runs, and the folder of the layout, which a run on a copy of it can set
+# runs, and the folder of the layout, which a run on a copy of it can set. The grade's layout is
+# the final database of its spare stage.
 [vars]
 power_run = "test=workload"
-layout = "build/grade1080/flow"
+layout = "build/grade1080/spares/flow"
 
 [files]
 synth = "build/grade1080/synth/ldl_preprocessor.v"
