@@ -39,8 +39,9 @@ picture: $(PICTURE) $(ROUTED_PICTURE)
 # Stage inputs
 # A stage is redone when the content of one of its inputs changes, not its date: each stage
 # depends on a list of input hashes that is only rewritten when it differs.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SETTINGS) flow/procs.tcl \
-    flow/floorplan.tcl flow/scan_swap.tcl
+    flow/floorplan.tcl flow/scan_swap.tcl $(filter-out flow/floorplan.tcl,$(FLOORPLAN_SCRIPT)) $(PIN_PLACES)
 PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) $(FLOW_SETTINGS) flow/procs.tcl \
     flow/place.tcl flow/scan_stitch.tcl
 STAGE_INPUTS = $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_SETTINGS) flow/procs.tcl flow/stages.tcl
@@ -86,7 +87,7 @@ $(RESULTS_DIR)/6_final.inputs: $(FINAL_INPUTS) FORCE
 
 # Stages
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.inputs
-	$(call run_stage,flow/floorplan.tcl)
+	$(call run_stage,$(FLOORPLAN_SCRIPT))
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.inputs
 	$(call run_stage,flow/place.tcl)

@@ -116,6 +116,12 @@ grade1080-leakage: $(GRADE_SYNTH_NETLIST)
 grade1080-final: $(GRADE_SYNTH_NETLIST)
 	$(GRADE_FLOW) final
 
+# Pins of release 1.x, which the grade's floorplan keeps, written from the 1.3 routed DEF
+.PHONY: grade1080-pin-places
+
+grade1080-pin-places: $(METAL_RESULTS)/6_final.odb
+	python3 scripts/pin_places.py --def $(METAL_RESULTS)/6_final.def --out flow/pins_1x.csv
+
 # Spares
 # The spare stage of release 1.2 runs on the grade's final database, with the 1.2 recipe, grid
 # and keep-outs, so that the grade's masks carry spares for later metal-only changes. Its final
