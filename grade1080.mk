@@ -130,7 +130,7 @@ GRADE_SPARE_DIR = $(GRADE_DIR)/spares
 GRADE_SPARE_RESULTS = $(GRADE_SPARE_DIR)/flow
 GRADE_SPARES = $(GRADE_FLOW) SPARE_DIR=$(GRADE_SPARE_DIR) SPARE_START_DB=$(GRADE_RESULTS)/6_final.odb
 
-.PHONY: grade1080-spare-plan grade1080-spares
+.PHONY: grade1080-spare-plan grade1080-spares grade1080-check-spares
 
 grade1080-spare-plan: grade1080-final
 	$(GRADE_SPARES) eco2-plan
@@ -140,6 +140,11 @@ grade1080-spares: grade1080-final
 
 grade1080: grade1080-final
 	$(GRADE_SPARES) eco2
+
+# The floorplan check with the spares that the stage placed, and the spare check against the
+# 1.2 plan's figures
+grade1080-check-spares: grade1080
+	$(GRADE_SPARES) -k eco2-check-floorplan eco2-check-spares
 
 # Floorplan check
 # The spare groups of release 1.2 join the grade's routed database in a later stage, so the
