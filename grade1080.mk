@@ -156,7 +156,7 @@ GRADE_SPARE_DENSE_GROUPS = 10
 .PHONY: grade1080-check-floorplan
 
 grade1080-check-floorplan: grade1080-place
-	python3 scripts/check_floorplan.py --floorplan $(GRADE_RESULTS)/2_floorplan.def \
+	python3 scripts/check_floorplan_planned.py --floorplan $(GRADE_RESULTS)/2_floorplan.def \
 	    --placed $(GRADE_RESULTS)/3_place.def --metrics $(GRADE_RESULTS)/3_place.json \
 	    --planned-group '$(call spare_counts,$(SPARE_GROUP) $(SPARE_TIES:%=%:tie:1))' \
 	    --planned-groups $(SPARE_GROUPS) --planned-dense-extra '$(call spare_counts,$(SPARE_DENSE_EXTRA))' \

@@ -232,7 +232,7 @@ def check_outline(report, layout, lef):
     return outline
 
 
-def check_utilization(report, layout, lef, outline, label, spares=None, planned=None):
+def check_utilization(report, layout, lef, outline, label, spares=None):
     cells = macros = 0.0
     for name, (master, x, y, orientation) in layout.components.items():
         width, height = lef.size[master]
@@ -240,17 +240,6 @@ def check_utilization(report, layout, lef, outline, label, spares=None, planned=
             macros += width * height
         elif spares is None or name not in spares:
             cells += width * height
-    if planned is not None:
-        # A layout that gets its spares later is judged with the plan's spare and tie cells added
-        without = 100 * (cells + macros) / outline.core_area()
-        count = sum(planned.values())
-        spare_area = sum(lef.size[master][0] * lef.size[master][1] * number for master, number in planned.items())
-        utilization = 100 * (cells + spare_area + macros) / outline.core_area()
-        report.result(label, count > 0 and abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                      "%.2f%% with the planned spares, %.2f%% without (cells %.1f, %d planned spare and tie "
-                      "cells %.1f, macros %.1f, core %.1f um2)" % (
-                          utilization, without, cells, count, spare_area, macros, outline.core_area()))
-        return
     if spares is None:
         utilization = 100 * (cells + macros) / outline.core_area()
         report.result(label, abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -535,22 +524,6 @@ def check_chains(report, layout, lef, spare_prefix=None, uses=None):
                       (": " + "; ".join(faults[:6])) if faults else ""))
 
 
-def planned_spares(group, groups, dense_extra, dense_groups):
-    """Spare and tie cells of a plan by master: every group's cells, and the extra cells of the
-    groups in the dense regions."""
-    counts = defaultdict(int)
-    for text, times, option in ((group, groups, "--planned-group"), (dense_extra, dense_groups, "--planned-dense-extra")):
-        for item in text.split(","):
-            item = item.strip()
-            if not item:
-                continue
-            match = re.fullmatch(r"(\S+?)\s*=\s*(\d+)", item)
-            if not match:
-                raise ValueError("cannot read %r in %s" % (item, option))
-            counts[match.group(1)] += int(match.group(2)) * times
-    return dict(counts)
-
-
 def check_layers(report, metrics):
     layers = (metrics.get("min_routing_layer"), metrics.get("max_routing_layer"))
     report.result("routing layers", layers == ROUTING_LAYERS, "%s to %s" % layers)
@@ -565,15 +538,7 @@ def main():
     parser.add_argument("--spare-prefix", help="name prefix of the spare and tie cells in the placed DEF")
     parser.add_argument("--used", help="spare table of a metal-only change, with the use column; "
                         "a used spare flop is an ordinary chain flop")
-    parser.add_argument("--planned-group", help="cells of every planned spare group, ties included, "
-                        "as MASTER=COUNT,...; for a layout whose spares come in a later stage")
-    parser.add_argument("--planned-groups", type=int, default=0, help="number of planned spare groups")
-    parser.add_argument("--planned-dense-extra", default="", help="cells added in the planned groups of "
-                        "the dense regions, as MASTER=COUNT,...")
-    parser.add_argument("--planned-dense-groups", type=int, default=0, help="number of planned dense groups")
     arguments = parser.parse_args()
-    if arguments.planned_group is not None and arguments.spare_prefix is not None:
-        parser.error("--planned-group is for a layout without spares, --spare-prefix for one with them")
     uses = None
     if arguments.used is not None:
         try:
@@ -592,21 +557,7 @@ def main():
         placed = Def(arguments.placed)
         spares = {name: lef.size[master] for name, (master, *_) in placed.components.items()
                   if name.startswith(arguments.spare_prefix)}
-    planned = None
-    if arguments.planned_group is not None:
-        try:
-            planned = planned_spares(arguments.planned_group, arguments.planned_groups,
-                                     arguments.planned_dense_extra, arguments.planned_dense_groups)
-        except ValueError as error:
-            print("FAIL spare plan           %s" % error)
-            print("1 checks failed")
-            return 1
-        unknown = sorted(master for master in planned if master not in lef.size)
-        if unknown:
-            print("FAIL spare plan           %s is in no LEF" % unknown[0])
-            print("1 checks failed")
-            return 1
-    check_utilization(report, floorplan, lef, outline, "start utilization", spares, planned)
+    check_utilization(report, floorplan, lef, outline, "start utilization", spares)
 
     if placed is None:
         placed = Def(arguments.placed)
