@@ -19,7 +19,8 @@ grade1080-worklist: $(GRADE_WORKLIST_DB)
 # Sources
 # The patches in grade1080/ apply on top of the release 1.3 patched copy, in a copy of their
 # own. Each patch touches its own files, so they apply in any order. The copy's design
-# description gives core_clk the grade's period, which the sign-off's bench runs take.
+# description gives core_clk the grade's period, which the sign-off's bench runs take, and
+# names the grade's SDC.
 GRADE_TREE = $(GRADE_DIR)/tree
 GRADE_PATCHES = $(sort $(wildcard grade1080/*.patch))
 GRADE_PERIOD_NS = 0.925926
@@ -48,7 +49,8 @@ $(GRADE_TREE)/applied: $(GRADE_DIR)/tree.inputs
 	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
 	    clock = next(c for c in design["clocks"] if c["port"] == "core_clk"); \
 	    clock.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
-	    open(path, "w").write(json.dumps(design, indent=1) + "\n")' $(GRADE_TREE)/design.json $(GRADE_PERIOD_NS)
+	    design["flow"]["sdc"] = [sys.argv[3]]; \
+	    open(path, "w").write(json.dumps(design, indent=1) + "\n")' $(GRADE_TREE)/design.json $(GRADE_PERIOD_NS) $(GRADE_SDC)
 	sed -e 's#^\(-[yv] \)\?\(rtl\|tb\)/#\1$(GRADE_TREE)/\2/#' -e 's#^\(-y \)\(rtl\|tb/models\)$$#\1$(GRADE_TREE)/\2#' \
 	    tb/xcheck.f > $(GRADE_TREE)/tb/xcheck_tree.f
 	touch $@
@@ -87,3 +89,104 @@ grade1080-unit-tests: $(GRADE_TREE)/applied
 # The sign-off's bench on the grade's copy, at its period
 grade1080-bench: $(GRADE_TREE)/applied
 	signoff run signoff/ldl_preprocessor_1080.toml --only lock,design,bench -j 4 --out $(GRADE_DIR)/bench
+
+# Layout
+# The stages of release 1.0 run on the grade's netlist in a make of their own, with the settings
+# of flow/config_1080.mk, which include those of 1.0 and set what differs.
+GRADE_RESULTS = $(GRADE_DIR)/flow
+GRADE_FLOW = $(MAKE) --no-print-directory FLOW_CONFIG=flow/config_1080.mk
+
+.PHONY: grade1080-floorplan grade1080-place grade1080-cts grade1080-route grade1080-eco \
+    grade1080-leakage grade1080-final grade1080
+
+grade1080-floorplan: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) floorplan
+
+grade1080-place: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) place
+
+grade1080-cts: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) cts
+
+grade1080-route: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) route
+
+grade1080-eco: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) eco
+
+grade1080-leakage: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) leakage
+
+grade1080-final: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) final
+
+# Pins of release 1.x, which the grade's floorplan keeps, written from the 1.3 routed DEF
+.PHONY: grade1080-pin-places
+
+grade1080-pin-places: $(METAL_RESULTS)/6_final.odb
+	python3 scripts/pin_places.py --def $(METAL_RESULTS)/6_final.def --out flow/pins_1x.csv
+
+# Spares
+# The spare stage of release 1.2 runs on the grade's final database, with the 1.2 recipe, grid
+# and keep-outs, so that the grade's masks carry spares for later metal-only changes. Its final
+# database and GDS are the grade's layout.
+GRADE_SPARE_DIR = $(GRADE_DIR)/spares
+GRADE_SPARE_RESULTS = $(GRADE_SPARE_DIR)/flow
+GRADE_SPARES = $(GRADE_FLOW) SPARE_DIR=$(GRADE_SPARE_DIR) SPARE_START_DB=$(GRADE_RESULTS)/6_final.odb
+
+.PHONY: grade1080-spare-plan grade1080-spares grade1080-check-spares
+
+grade1080-spare-plan: grade1080-final
+	$(GRADE_SPARES) eco2-plan
+
+grade1080-spares: grade1080-final
+	$(GRADE_SPARES) eco2-final
+
+grade1080: grade1080-final
+	$(GRADE_SPARES) eco2
+
+# The floorplan check with the spares that the stage placed, and the spare check against the
+# 1.2 plan's figures
+grade1080-check-spares: grade1080
+	$(GRADE_SPARES) -k eco2-check-floorplan eco2-check-spares
+
+# Floorplan check
+# The spare groups of release 1.2 join the grade's routed database in a later stage, so the
+# starting utilization is judged with the plan's spare and tie cells added, as for 1.2: every one
+# of the SPARE_GROUPS groups, and the clock gate of each group in a dense region. The 1.2 plan
+# has exactly the least count of SPARE_REGION_MIN there.
+GRADE_SPARE_DENSE_GROUPS = 10
+
+.PHONY: grade1080-check-floorplan
+
+grade1080-check-floorplan: grade1080-place
+	python3 scripts/check_floorplan_planned.py --floorplan $(GRADE_RESULTS)/2_floorplan.def \
+	    --placed $(GRADE_RESULTS)/3_place.def --metrics $(GRADE_RESULTS)/3_place.json \
+	    --planned-group '$(call spare_counts,$(SPARE_GROUP) $(SPARE_TIES:%=%:tie:1))' \
+	    --planned-groups $(SPARE_GROUPS) --planned-dense-extra '$(call spare_counts,$(SPARE_DENSE_EXTRA))' \
+	    --planned-dense-groups $(GRADE_SPARE_DENSE_GROUPS) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+
+# Placed timing
+# Every setup endpoint of the grade's placed database below the margin, in both modes at SS, with
+# the wires estimated from the placement, grouped by unit and register as the work list is.
+.PHONY: grade1080-placed-timing
+
+grade1080-placed-timing: grade1080-place
+	@mkdir -p $(GRADE_DIR)/placed_timing
+	TIMING_DB=$(GRADE_RESULTS)/3_place.odb TIMING_CORNER=slow TIMING_PARASITICS=placement CHECK_THREADS=$(NUM_CORES) \
+	    SDC_FILE=$(GRADE_SDC) $(PNR) scripts/setup_endpoints.tcl > $(GRADE_DIR)/placed_timing/endpoints.log 2>&1
+	grep '^ENDPOINTS' $(GRADE_DIR)/placed_timing/endpoints.log
+	python3 scripts/worklist.py $(GRADE_DIR)/placed_timing/endpoints.log | tee $(GRADE_DIR)/placed_timing/worklist.txt
+
+# Landing checks of the grade: the sign-off's lock and design checks on its configuration, and
+# its constraints and taps on the placed layout
+GRADE_CI_JOBS ?= 8
+
+.PHONY: grade1080-signoff-design grade1080-signoff-early
+
+grade1080-signoff-design: $(GRADE_TREE)/applied
+	signoff run signoff/ldl_preprocessor_1080.toml --only lock,design -j $(GRADE_CI_JOBS) --out $(GRADE_DIR)/ci_signoff
+
+grade1080-signoff-early: grade1080-place
+	signoff run signoff/ldl_preprocessor_1080.toml --early $(GRADE_RESULTS)/3_place.def -j $(GRADE_CI_JOBS) \
+	    --out $(GRADE_DIR)/ci_early
