@@ -97,40 +97,57 @@ Open points, none of them a miss against a target:
   PACKETS needs 262,144 pulls.
 - Sixteen draws restricted to the logic of release 1.3, the AHB registers and
   the configuration queue that exports the queue level (with the top's
-  wiring), caught 462 of 480 and 308 of 320 mutants on the 1.3 bench of
-  commit 2c7879a (`make mutants-queue-empty`, seeds 1 to 16; 15 proved
-  equivalent and 6 set aside were replaced within their draws). The register
-  run and both reset runs now check that ahb_hrdata changes only at the end
-  of a read's address phase and is 0 after every fabric_clk edge in fabric
-  reset, and the register run sends one entry from queue slot 0 and then from
-  slot 1 with the same packet and compares the factor beats, since no case's
-  entry sets bits 4 or 21 of the noise term. On commit 43e5432 seeds 1 to 7
-  and 9 to 13 were drawn again and caught 355 of 360 and 237 of 240, up from
-  346 and 230 in the same draws, and every former survivor of the read data,
-  its read gate, its reset value, the address decode and the two slot bits
-  was caught. Seeds 8 and 14 to 16 were stopped unfinished. Inverting
-  core_clk at the synchronizer that gates est_ready and fac_valid moves its
-  release to the second falling edge after core_rst_n rises, which is always
-  ahead of the third rising edge, where the flop behind est_ready first
-  rises, while fac_valid's flop stays low until a tone is done and the
-  assertion is asynchronous either way, so both ports are equal in every
-  cycle. The queue's acknowledge and ready, when a reset no longer clears
-  them or ready rises after a reset without waiting for the request to fall,
-  change only how soon a pull that a fabric reset interrupted is taken again.
-  During that reset CONTROL.enable is 0 and the queue is empty, so no pull
-  starts, and an acknowledge that the reset meets has been high for a whole
-  fabric_clk cycle, so the core takes the entry either way. A request that
-  waits is then kept instead of withdrawn and raised again, so the retried
-  pull can come a few fabric_clk cycles sooner once firmware pushes and
-  enables (worked from the RTL, not measured). At a core reset the request
-  falls first and the acknowledge follows it while the fabric still sees the
-  reset. The interface fixes no such latency, and the same entry reaches the
-  same packet. Still open are gram_holding and engine_busy dropped from
-  core_busy (STATUS[3]). The bench reads STATUS[3] once in mid-packet and
-  after the traffic, whether the factor buffer's count of admitted tones
-  covers both terms at a packet's tail was not worked out, and the better
-  case, STATUS polled from a packet's last beat to its last set, is not
-  written yet.
+  wiring), caught 462 of 480 and 308 of 320 mutants on the 1.3 bench of commit
+  2c7879a (`make mutants-queue-empty`, seeds 1 to 16; 15 proved equivalent and
+  6 set aside were replaced within their draws). The register run and both
+  reset runs now check that ahb_hrdata changes only at the end of a read's
+  address phase and is 0 after every fabric_clk edge in fabric reset, and the
+  register run sends one entry from queue slot 0 and then from slot 1 with the
+  same packet and compares the factor beats, since no case's entry sets bits 4
+  or 21 of the noise term. With these cases the sixteen draws caught 474 of
+  480 and 317 of 320, with 15 proved equivalent and 6 set aside (seeds 1 to 7
+  and 9 to 13 on commit 43e5432, seeds 8 and 14 to 16 on commit 7a293f3, whose
+  RTL and bench differ from 43e5432 only in comments). Every former survivor
+  of the read data, its read gate, its reset value, the address decode and the
+  two slot bits was caught. Inverting core_clk at the synchronizer that gates
+  est_ready and fac_valid moves its release to the second falling edge after
+  core_rst_n rises, which is always ahead of the third rising edge, where the
+  flop behind est_ready first rises, while fac_valid's flop stays low until a
+  tone is done and the assertion is asynchronous either way, so both ports are
+  equal in every cycle. The queue's acknowledge and ready, when a reset no
+  longer clears them or ready rises after a reset without waiting for the
+  request to fall, change only how soon a pull that a fabric reset interrupted
+  is taken again. During that reset CONTROL.enable is 0 and the queue is
+  empty, so no pull starts, and an acknowledge that the reset meets has been
+  high for a whole fabric_clk cycle, so the core takes the entry either way. A
+  request that waits is then kept instead of withdrawn and raised again, so
+  the retried pull can come a few fabric_clk cycles sooner once firmware
+  pushes and enables (worked from the RTL, not measured). At a core reset the
+  request falls first and the acknowledge follows it while the fabric still
+  sees the reset. The interface fixes no such latency, and the same entry
+  reaches the same packet.
+- Two survivors of the release 1.3 draws drop a term from core_busy
+  (STATUS[3]). Without engine_busy, STATUS[3] falls four core cycles sooner
+  after a four-stream packet and eight after a two-stream one (seen in the
+  rule-breaks run on the 1.3 copy of commit 7a293f3). The engine and the
+  factor buffer's count both take a tone in the cycle of its admission, and
+  the count falls only when the tone's last set has been sent, so engine_busy
+  is 1 alone only in the engine's tail after that. The interface gives no time
+  between the last set and the fall of STATUS[3], so both are correct. Without
+  gram_holding, core_busy is 0 for about 30 core cycles after the last Gram
+  bank of a packet passes to an idle engine, until the engine admits its first
+  tone at a frame's end. The rule-breaks run makes that case when it pauses
+  the input before a packet's last beat, and with bit 3 added to the check of
+  its twelve STATUS reads after that beat, the mutant reads 0 in reads 4 to 11
+  and in the first three reads of a poll that follows them. The RTL reads 0 in
+  read 4 as well. packet_active falls at the edge that takes the write of tone
+  511, and the Gram buffer's holding flag follows writer_owns one cycle later,
+  so core_busy is 0 for one core cycle whenever the engine and the factor
+  buffer are empty at that hand-over, and the synchronizer passes it on when a
+  fabric_clk edge falls in that cycle. This breaks the rule for STATUS[3] (LDL
+  preprocessor interface, section Registers), and it is open in the RTL. The
+  check is not in the bench, since it fails on the RTL (tried on a copy of the
+  1.3 bench, not committed), and the gram_holding survivor stays open with it.
 - Release 1.3 (open, from the list of its change): the clean-checkout release
   run of 1.0 to 1.3 (started on 15af55b, ended with the session before the
   1.2 and 1.3 sign-offs began), the three power figures and the IR share on
