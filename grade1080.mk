@@ -190,3 +190,13 @@ grade1080-signoff-design: $(GRADE_TREE)/applied
 grade1080-signoff-early: grade1080-place
 	signoff run signoff/ldl_preprocessor_1080.toml --early $(GRADE_RESULTS)/3_place.def -j $(GRADE_CI_JOBS) \
 	    --out $(GRADE_DIR)/ci_early
+
+# Picture of the grade's routed layout with its spares
+GRADE_PICTURE = doc/images/grade1080.png
+
+.PHONY: grade1080-picture
+
+grade1080-picture: grade1080
+	@mkdir -p $(GRADE_DIR)/logs
+	PICTURE_DEF=$(GRADE_SPARE_RESULTS)/6_final.def PICTURE_FILE=$(GRADE_PICTURE) PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(GRADE_DIR)/logs/picture.log

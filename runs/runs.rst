@@ -164,10 +164,65 @@ means the stage was not reached or the figure was not measured.
      - 8,487
    * - Release 1.3: queue-empty interrupt in metal only (release run)
      - 15af55b
-     - make signoff --release, clean checkout, four configurations two at a time; not finished when this table was committed
+     - make signoff --release, clean checkout, four configurations two at a time; stopped with the session before the 1.2 and 1.3 sign-offs
      - \-
      - \-
      - \-
      - \-
      - \-
      - \-
+   * - Release 1.3: queue-empty interrupt in metal only (release run)
+     - 97c3f94
+     - make signoff --release, clean checkout: SIGNOFF PASS for 1.0, 1.1 and 1.2; 1.3 failed size, equiv, gatesim, faults and record, its synthesis never built (fixed in 9d909bf)
+     - +24.1 (1.3)
+     - 0
+     - +9.47 (FF)
+     - 0
+     - 0
+     - 8,487
+@@REL5@@
+   * - Release 2.0: work list and first full pass (work list)
+     - 060a8c0
+     - 1.0 route-stage database timed at SS with the grade's SDC (make grade1080-worklist), 564 failing endpoints
+     - -85.3
+     - -23,748
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Release 2.0: work list and first full pass (1.3 RTL placed)
+     - 85cae38
+     - grade placement of the unchanged 1.3 RTL with the 1.x pins, ideal clocks, estimated wires
+     - -19.0
+     - -279.0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Release 2.0: work list and first full pass (1.3 RTL, full pass)
+     - aa26e28
+     - unchanged 1.3 RTL to GDS with spares, signoff of ldl_preprocessor_1080: 28 checks pass, record fails (no row yet)
+     - +24.2
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 8,589
+   * - Release 2.0: work list and first full pass (grade RTL placed)
+     - b933f69
+     - grade placement with the lane and reciprocal patches, ideal clocks, estimated wires; one unrepaired flop
+     - -72.6
+     - -866.5
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Release 2.0: work list and first full pass (grade RTL, full pass)
+     - b933f69
+     - grade RTL to GDS with spares (make grade1080), by the router's extraction; sign-off not run
+     - +19.0
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 8,214

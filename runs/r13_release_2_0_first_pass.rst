@@ -1,0 +1,271 @@
+Release 2.0: work list and first full pass of the 1,080 MHz grade
+==================================================================
+
+The grade runs core_clk at 925.926 ps with the function of release 1.3. This
+record covers the work list, the RTL changes judged at placement, the
+floorplan check, and the first full pass to GDS and sign-off. Every layout ran
+the 1.0 stages with the grade's settings (flow/config_1080.mk) at 4 threads
+beside a release run of 1.0 to 1.3, so their times are longer than alone.
+
+Work list
+---------
+
+``make grade1080-worklist`` times the 1.0 routed database as the route stage
+wrote it (before the repair and leakage stages) at SS with the grade's
+constraints, on the sources of commit 060a8c0. The shift mode is clean. In
+func, 564 endpoints miss:
+
+::
+
+   func: 564 endpoints below the margin, worst -85.298 ps, total -23748.466 ps
+   unit                                      register     from                        count    worst
+   u_gram_accumulator.g_multiply.g_product   registered   u_gram_accumulator.straight    69    -85.3
+   u_engine.u_recip                          refined      scale_seed                     10    -82.8
+   u_engine.g_lane.u_lane                    partial      factor_b                       38    -82.4
+   u_engine.g_lane.u_lane                    partial      factor_a                      187    -81.5
+   u_engine.g_lane.u_lane                    result       round_exponent                109    -77.5
+
+The specification (section Release 2.0, Work list) sorts them into seven
+classes. That netlist was sized for 1,041.7 ps, so a class can close once
+synthesis sizes the same RTL for the shorter period. The first trial
+therefore placed the unchanged 1.3 RTL synthesized at the grade's
+constraints (51,009 cells, 12,452.4 um²).
+
+Placement trials
+----------------
+
+Placed timing is at SS with scan flops, clock gates, 5% OCV and the 30 ps
+uncertainty, ideal clocks and estimated wires (``make
+grade1080-placed-timing``). The plan allows about -46 ps here.
+
+.. list-table:: Placed timing, func at SS
+   :header-rows: 1
+
+   * - netlist and floorplan
+     - worst
+     - total
+     - failing
+     - where
+   * - 1.3 RTL, pins spread by the 1.0 floorplan (43f97c4)
+     - -61.7 ps
+     - -541.4 ps
+     - 26
+     - lane multiply and round stages
+   * - 1.3 RTL, pins of release 1.x (85cae38)
+     - -19.0 ps
+     - -279.0 ps
+     - 16
+     - lane round stage (result from total_im), multiply
+   * - grade RTL with both engine patches, pins of 1.x (b933f69)
+     - -72.6 ps
+     - -866.5 ps
+     - 25
+     - lane 1 multiply, all from one flop (factor_b[0][2])
+
+Placement runs no timing repair, so a single small flop that drives a wide
+load stays as synthesis left it until the tree stage repairs it. The -61.7 ps
+of the first trial came from one SDFHx1 (lane 2, factor_a[3][2]) that drove
+23.7 fF at a slew of 261 ps, and every one of the 25 endpoints of the last
+trial starts at lane 1's factor_b[0][2]. In the 1.3 RTL the accumulator, the
+reciprocal unit and the sequencer placed with 18 ps or more to spare. Neither
+figure says much about the RTL beyond that flop, and the figures after the
+tree stage below are the ones the changes are judged by.
+
+The first trial also showed that the 1.0 floorplan spreads the left and
+bottom pins by the netlist, so the grade's pins did not match those of 1.x (the
+sign-off's frozen check found 370 pins moved and 359 out of order). The
+grade's floorplan (flow/floorplan_1080.tcl) now runs that of 1.0 and then
+puts every signal pin at the layer, centre and size of release 1.3, from the
+table flow/pins_1x.csv that scripts/pin_places.py writes from the 1.3 routed
+DEF.
+
+The RTL changes
+---------------
+
+Two patches change the engine (specification, section Release 2.0,
+Changes). Both keep every cycle, so the schedule and the bench figures stay
+as they are, and both shrink the netlist.
+
+.. list-table:: Synthesis at the grade's constraints
+   :header-rows: 1
+
+   * - sources
+     - cells
+     - registers
+     - area (um²)
+   * - release 1.3 at 960 MHz (``make eco3-synth``)
+     - 50,088
+     - 8,771
+     - 12,353.6
+   * - release 1.3 at 1,080 MHz
+     - 51,009
+     - 8,771
+     - 12,452.4
+   * - with the lane patch
+     - 49,718
+     - 8,771
+     - 12,346.4
+   * - with the lane and reciprocal patches (``make grade1080-synth``, ed4c9dc)
+     - 48,868
+     - 8,748
+     - 12,234.2
+
+Changes that were tried and taken out again are listed in the
+specification. The accumulator's flag copies, operand copies, Booth recoding
+and two-stage multiply bought nothing that sizing did not give for less
+area.
+
+Floorplan check
+---------------
+
+``make grade1080-check-floorplan`` runs the floorplan check of 1.x on the
+grade's placed layout and adds the planned spare and tie cells of the release
+1.2 plan (67 groups, 1,216 cells, 144.3 um²), since the spare stage only runs
+after routing.
+
+::
+
+   1.3 RTL:    FAIL start utilization  55.72% with the planned spares, 55.12% without
+   grade RTL:  PASS start utilization  54.81% with the planned spares, 54.21% without (cells 7741.1,
+               1216 planned spare and tie cells 144.3, macros 5359.4, core 24166.9 um2)
+
+The engine patches give back the 133 um² by which synthesis at the shorter
+period had grown the unchanged RTL, and 88 um² more. Pins, notch, keep-outs,
+macros (R0 or MY), 16 chains of 214 to 569 flops and routing layers M2 to M7
+pass in both.
+
+First full pass, release 1.3 RTL
+--------------------------------
+
+The first pass to GDS ran on the unchanged 1.3 RTL (commits 7913b5d to
+aa26e28 of the flow), with the pins of 1.x. Each stage saved its database.
+
+.. list-table:: Stages, func setup at SS and hold at FF by the router's extraction
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - clock tree
+     - +26.6 ps
+     - +6.1 ps
+     -
+   * - global route
+     - +24.4 ps
+     - +10.1 ps
+     -
+   * - repair after route
+     - +31.4 ps
+     - +9.0 ps
+     - 17 cells changed
+   * - leakage
+     - +20.0 ps
+     - +9.0 ps
+     - SLVT 12.2% to 3.1%, 266 swaps taken back
+   * - final with the release 1.2 spare stage, GDS
+     - +18.9 ps
+     - +9.0 ps
+     - 58,248 cells, 0 router violations, 0 DRC markers
+
+The leakage floors of 1.0 (20 ps setup, 10 ps hold) stand at the grade's
+period, because every term of them is in picoseconds (flow/config_1080.mk).
+The layout took 31 minutes, 20 of them in the leakage stage.
+
+``signoff run signoff/ldl_preprocessor_1080.toml -j 7`` on that layout gave
+SIGNOFF FAIL with 28 checks passed and one failed, record, because the grade
+has no row in runs/signoff.csv yet. Its main figures:
+
+::
+
+   setup_slack_ns=0.024186 hold_slack_ns=0.008899 (FF) period_ns=0.925926
+   bench_tone_interval_cycles=32 bench_eighth_cycles=17065
+   cell_area_um2=8589.3 placed_cells=58248 ir_drop_pct=0.472 power_mw=52.575
+   router_violations=0 drc_violations=0 clock_skew_ns=0.0398 port_skew_ns=0.0235
+
+The frozen check passed against the 1.3 routed DEF of the release run on
+97c3f94 (ports, pins, pin order and outline). The static drop of 0.472% with
+the RAMs at the scaled figures is the one that the specification estimated
+at about 0.48%. Of the project's own checks on that layout, the SLVT share
+(3.01%) and the clock-gating share (96.13%) passed. The scan flush, the
+four-state run, the power shares, the IR share and the clock-tree report were
+not run.
+
+What failed on the way: the first sign-off (pins spread by the netlist)
+failed frozen on the pins and electrical on three hold buffers at 0.323 ns
+slew against 0.32 ns; with the 1.x pins both passed. The spare stage on the
+grade planned 71 groups (56 from the grid, 15 for reach) against the 67 of
+release 1.2, 1,288 cells and 152.7 um², so the spare check fails on the group
+count, and one cell lay 20.22 um from its nearest group against the reach of
+20 um.
+
+Full pass with the grade's RTL
+------------------------------
+
+``make grade1080`` on commit b933f69 (both engine patches, pins of 1.x) ran
+every stage to GDS at 4 threads. The figures are those the stages print, by
+the router's extraction.
+
+.. list-table:: Stages, grade RTL, func at SS and hold at FF
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - cell area (um²)
+     - SLVT
+   * - clock tree
+     - +32.0 ps
+     - +10.0 ps
+     - 8,130.9
+     - 11.5%
+   * - global route
+     - +27.3 ps
+     - +10.1 ps
+     - 8,213.6
+     - 11.2%
+   * - repair after route (before it)
+     - +33.4 ps
+     - +8.8 ps
+     - 8,213.6
+     - 11.2%
+   * - leakage (4,581 cells to LVT, 1,004 refused)
+     - +20.0 ps
+     - +9.7 ps
+     - 8,214.2
+     - 3.1%
+   * - final, no spares
+     - +20.0 ps
+     - +9.7 ps
+     - 8,214.2
+     - 3.1%
+   * - spare stage and GDS
+     - +19.0 ps
+     - +9.7 ps
+     - \-
+     - 3.0%
+
+Against the first pass on the 1.3 RTL, the cells at the tree stage are
+375 um² smaller and setup after the tree is 5 ps better. The router left no
+violation. ``make grade1080-check-spares`` on the spared layout:
+
+::
+
+   PASS start utilization      54.83% with the spares, 54.21% without (cells 7741.1, 1257 spare and tie cells 149.8, macros 5359.4, core 24166.9 um2)
+   PASS scan chains            16 chains of 214 to 569 flops, 8740 flops, 138 spare flops off the chains
+   reach: 54929 placed standard cells, farthest u_engine.g_lane\[2\].u_lane._05940_ at (140.13, 1.76) is 19.82 um from group g34, limit 20 um
+   SPARES FAIL: 69 groups, 67 planned
+
+The plan of the grade's free rows takes 69 groups (54 from the grid, 15 in
+the dense regions, the tone scheduler 7 of them) to keep every cell within
+20 um, while the check holds the 67 of release 1.2. The count is open in
+signoff/pending until the specification states the grade's own plan.
+
+The sign-off of this layout was not run in this pass, because the machine
+was taken by the clean-checkout release run of 1.0 to 1.3. Not run either:
+the scan flush, the four-state run, the power shares, the IR share and the
+clock-tree report on the grade, and faults special to the grade, one for each
+class of change, which signoff/ldl_preprocessor_1080.toml does not have yet.
+
+.. image:: ../doc/images/grade1080.png
+   :alt: Routed layout of the 1,080 MHz grade with its spares
