@@ -37,6 +37,7 @@ GRADE_THREADS = ["NUM_CORES=4", "SYNTH_THREADS=4", "GRADE_CI_JOBS=4"]
 GRADE_CHECKS = [
     ("release 2.0 sign-off lock, design", ["make", "grade1080-signoff-design"] + GRADE_THREADS),
     ("release 2.0 flow through global placement", ["make", "grade1080-place"] + GRADE_THREADS),
+    ("release 2.0 floorplan and scan targets", ["make", "grade1080-check-floorplan"] + GRADE_THREADS),
     ("release 2.0 sign-off early on the placed DEF", ["make", "grade1080-signoff-early"] + GRADE_THREADS),
 ]
 
