@@ -38,6 +38,25 @@ runs/r12_release_1_3_metal_only.rst; `make handoff` now builds release 1.3
 (doc/integration.rst, section Release 1.3). Release 1.2 below stays the
 released state.
 
+**Release 2.0, the 1,080 MHz grade, is in its first full pass and is not
+signed off.** It runs core_clk at 925.926 ps with the function of release 1.3
+in the same outline and pins, built from RTL: the patches in `grade1080/`
+restage the lanes' round stage and the reciprocal unit without moving a cycle
+(specification, section Release 2.0). The work list from the 1.0 route-stage
+database at the grade's constraints had 564 endpoints failing by up to
+85.3 ps; synthesized for the shorter period the RTL needed changes in the
+engine alone, and the two patches took the synthesized area from 12,452.4 to
+12,234.2 um² (commit ed4c9dc). `make grade1080` on commit b933f69 ran every
+stage to GDS with the release 1.2 spare stage: setup +19.0 ps and hold
++9.7 ps at FF by the router's extraction, no router violation, SLVT 3.0%,
+starting utilization 54.81% with the planned spares (54.83% with the 69
+groups placed). The sign-off of that layout was not run; the one sign-off of
+the grade ran on the unchanged 1.3 RTL and passed 28 checks, failing only the
+record, which has no grade row yet. Open, in signoff/pending and in the run
+record runs/r13_release_2_0_first_pass.rst: the record, the spare group count
+(69 against 67), faults special to the grade, and the grade's own checks
+(scan flush, four-state run, power shares, IR share, clock-tree report).
+
 **Release 1.2 is commit fbfa46d, and it is signed off.** It has the function
 of release 1.1 (ID 0x4C444C02) and adds 67 groups of spare cells, 1,216 spare
 and tie cells in all, to the base layers of the 1.1 routed database, so that
