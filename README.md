@@ -256,9 +256,9 @@ of 123.390 um and prints the height that 54% would ask for (the same).
 
 ## Building and testing
 
-    make ci          # the landing checks, as CI runs them (about 11 minutes)
+    make ci          # the landing checks, as CI runs them (about 26 minutes alone, 46 beside a release run)
     make place       # synthesis and layout through placement
-    make signoff     # all three releases to GDS, then their sign-offs and own checks, two at a time
+    make signoff     # releases 1.0 to 1.3 to GDS, then their sign-offs and own checks, two at a time
     make eco1        # release 1.1 alone: patched copy, its synthesis and the ECO stages
     make eco2        # release 1.2 alone: the spare stage on the release 1.1 database
     make eco2-signoff # the sign-off of release 1.2 and its own checks
@@ -266,6 +266,10 @@ of 123.390 um and prints the height that 54% would ask for (the same).
     make handoff     # the hand-off folder of release 1.2, after make signoff (see below)
     make check-views # read-back checks of the hand-off views
     make port-timing # port arcs of the 1.0 and 1.1 Liberty views side by side
+    make grade1080-worklist # release 2.0: the 1.0 route-stage database timed with the grade's SDC
+    make grade1080   # release 2.0: its patched copy, synthesis and layout to GDS with spares
+    make grade1080-check-floorplan # release 2.0: floorplan and scan targets, planned spares counted
+    make grade1080-bench # release 2.0: the sign-off's bench at 925.926 ps
 
 `make signoff` takes about 10 minutes of layout for release 1.0, one for the
 ECO of release 1.1 and three for the spare stage of release 1.2, then runs
