@@ -294,24 +294,62 @@ same target on that database:
      - their results were not read before the build folder was lost; they
        are not claimed here
 
-Clean-checkout release run
---------------------------
+Clean-checkout release runs
+---------------------------
 
-``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
-15af55b, which rebuilds 1.0 to 1.3 from the committed files and signs off all
-four with their own checks, started at 15:41 UTC on 2026-12-22. It rebuilt
-the four layouts in 31 minutes; the 1.3 stage mapped the same 22 spares and
-routed clean with M3 on top at try 2, as in the record run. The checkout was
-then moved forward to commit 80b293c, which changes only the record files and
-adds the ldl_preprocessor_eco3 rows of runs/signoff.csv that the record check
-of 1.3 needs; the sign-offs of 1.0 and 1.1 had started on 15af55b. At 17:01
-both had passed every check reported so far (lock to sdc, bench, coverage,
-equiv, lvs, power and routing among them; the 1.0 bench is the one that item
-8 changed), with mutants, gatesim, drc, ir and the rest still running, and the
-sign-offs of 1.2 and 1.3 not started. The run ends with the session, so it
-had not finished when this record was committed. Release 1.3 is therefore
-not yet released: its SIGNOFF PASS under the release bars, and the power and
-IR figures of the own checks on 1.3, are open.
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout rebuilds 1.0 to
+1.3 from the committed files and signs off all four with their own checks,
+two at a time at 7 threads. Three runs were started.
+
+The first, on commit 15af55b (moved forward to 80b293c for the record rows
+of ldl_preprocessor_eco3), rebuilt the four layouts in 31 minutes, with the
+same 22 spares and the M3 route at try 2 as the record run. It ended with its
+session while 1.0 and 1.1 were being signed off, with every check reported
+until then passing.
+
+The second, on commit 97c3f94 (the lock of 41 files copied in), started at
+18:45 UTC on 2026-12-22 and ran beside other layouts and sign-offs. Its
+layouts were again those of the record run (the 1.3 stage mapped the same 22
+spares, routed clean at M3, and its floorplan check and spare check passed).
+Releases 1.0, 1.1 and 1.2 gave SIGNOFF PASS with the release bars, and 1.3
+failed:
+
+::
+
+   SIGNOFF PASS ldl_preprocessor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ldl_preprocessor_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   ERROR size         0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/eco3/synth/ldl_preprocessor.v
+   SIGNOFF FAIL ldl_preprocessor_eco3 (not signed off): 26 passed; failed: gatesim, size, equiv, faults, record; not applicable: antenna, rebuilt, levels
+
+``make signoff`` built the layouts of all four releases and the patched
+copies, but not the synthesis of the 1.3 copy, which the configuration names
+as files.synth and which equivalence, the gate-level bench, the size check and
+the fault that equivalence must catch all read. The record run had it because
+``make eco3-synth`` had been run by hand in that working tree. Commit 9d909bf
+makes the synthesis a prerequisite of ``eco3-signoff`` and of ``signoff``. The
+other 26 checks of 1.3 passed, among them bench, frozen, goals, slack, ir and
+drc, with setup +24.1 ps, hold +9.47 ps at FF and the same cell area
+(8,486.6 um²) as the record run. Its own checks passed as far as they ran:
+spares, floorplan (2 used spare flops on chain 15, 132 free off the chains),
+hold estimate, GDS layer compare (M2, V1, V2, M3, V3 and M4 differ), IR share
+(0.377% on VDD, 0.423% on VSS), SLVT share 2.07% of 57,674 cells, clock
+gating 96.24% of 8,903 flops with the free spare flops counted as ungated,
+four-state run, scan flush of 16 chains and 8,763 flops with the 2 used spare
+flops, and the clock-tree report at SS, TT and FF. The run was stopped during
+the power figures and the endpoint hold compare of 1.3, once the third run
+had started, so these two are not read from it.
+
+The third, on commit 9d909bf, started at 21:54 UTC. It rebuilt the four
+layouts and gave SIGNOFF PASS for ldl_preprocessor at 23:31 UTC; the
+sign-offs of 1.1 and 1.2 were running and that of 1.3 had not started when
+this record was committed at the end of its session, which also ends the
+run. Release 1.3 is therefore still not released. The release run of 1.2,
+with three releases and nothing beside it, took 82 minutes, so a run of all
+four alone should take about two hours. Beside the release 2.0 layouts and
+sign-offs of the same session, the 1.0 sign-off and its own checks took 73
+minutes in the third run.
 
 Not checked
 -----------

@@ -180,7 +180,15 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,487
-@@REL5@@
+   * - Release 1.3: queue-empty interrupt in metal only (release run)
+     - 9d909bf
+     - make signoff --release, clean checkout: SIGNOFF PASS for 1.0; 1.1 and 1.2 running and 1.3 not started when the session ended
+     - +23.9 (1.0)
+     - 0
+     - +9.47 (FF, 1.0)
+     - 0
+     - 0
+     - 8,318 (1.0)
    * - Release 2.0: work list and first full pass (work list)
      - 060a8c0
      - 1.0 route-stage database timed at SS with the grade's SDC (make grade1080-worklist), 564 failing endpoints
