@@ -8,16 +8,16 @@ Release 1.3
 -----------
 
 Release 1.3 is not yet released. Its sources, the metal-only stage and its
-checks are on main (commits 9c4c705 to 15af55b); it adds the queue-empty
-interrupt (INT_STATUS[5] and INT_ENABLE[5], ID 0x4C444C03, doc/interface.rst)
-to release 1.2 on 22 of its spares, changing the masks M2, V1, V2, M3, V3 and
-M4 only. A record run on the working tree with the sources of commit 89850f9
-gave SIGNOFF PASS for ldl_preprocessor_eco3 (run record Release 1.3:
-queue-empty interrupt in metal only, which also lists the own check that
-failed there and its fix). The clean-checkout release run of releases 1.0 to
-1.3 on commit 15af55b (``make signoff SIGNOFF_FLAGS=--release``) had not
-finished when this section was written, so no commit is named as release 1.3
-yet, and no figure of this section comes from a release run.
+checks are on main; it adds the queue-empty interrupt (INT_STATUS[5] and
+INT_ENABLE[5], ID 0x4C444C03, doc/interface.rst) to release 1.2 on 22 of its
+spares, changing the masks M2, V1, V2, M3, V3 and M4 only. A record run on
+the working tree with the sources of commit 89850f9 gave SIGNOFF PASS for
+ldl_preprocessor_eco3 (run record Release 1.3: queue-empty interrupt in metal
+only). Of the clean-checkout release runs, the one on commit 97c3f94 passed
+1.0, 1.1 and 1.2 and failed 1.3 because ``make signoff`` did not build the
+synthesis of the 1.3 copy (fixed in commit 9d909bf), and the one on 9d909bf
+had passed 1.0 when its session ended. No commit is named as release 1.3
+yet, and no figure of this section comes from a release run that passed.
 
 Release 1.2
 -----------

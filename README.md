@@ -26,17 +26,19 @@ M4 change; the base layers, M1 and V4 to M7 do not. On the working tree with
 the sources of commit 89850f9, `make eco3-signoff SIGNOFF_FLAGS=--record` gave
 **SIGNOFF PASS** for ldl_preprocessor_eco3 (30 checks; setup +24.1 ps, hold
 +9.47 ps; 0 cells added, removed, moved or resized and 45 nets rerouted, each
-at its goal; both planted faults caught), and every own check passed but the
-floorplan check, whose scan-chain part did not yet know used spare flops
-(fixed in f985c0d; on the 1.3 database rebuilt by the release run it passed,
-with the 2 used spare flops on the fabric chain); the power and IR results of
-that run were not read before its build folder was lost. The
-clean-checkout release run of releases 1.0 to 1.3 on commit 15af55b was
-started and had not finished when this status was committed, so release 1.3
-has no release-bar sign-off yet. The run record is
-runs/r12_release_1_3_metal_only.rst; `make handoff` now builds release 1.3
-(doc/integration.rst, section Release 1.3). Release 1.2 below stays the
-released state.
+at its goal; both planted faults caught). The clean-checkout release run on
+commit 97c3f94 gave SIGNOFF PASS for 1.0, 1.1 and 1.2 with the release bars
+and failed 1.3 on size, equiv, gatesim, faults and record, because `make
+signoff` did not build the 1.3 copy's synthesis that they read; its other 26
+checks passed with the record run's figures, and so did its own checks on
+1.3 as far as they ran (floorplan with the used spare flops, spares, scan
+flush, four-state run, SLVT 2.07%, clock gating 96.24%, IR share 0.423%,
+clock tree, GDS layer compare). Commit 9d909bf builds that synthesis, and the
+release run on it had passed 1.0 when the session ended. The power figures
+of 1.3 and its endpoint hold compare have not been read from a release run.
+The run record is runs/r12_release_1_3_metal_only.rst; `make handoff` builds
+release 1.3 (doc/integration.rst, section Release 1.3). Release 1.2 below
+stays the released state.
 
 **Release 2.0, the 1,080 MHz grade, is in its first full pass and is not
 signed off.** It runs core_clk at 925.926 ps with the function of release 1.3
@@ -167,10 +169,10 @@ Open points, none of them a miss against a target:
   preprocessor interface, section Registers), and it is open in the RTL. The
   check is not in the bench, since it fails on the RTL (tried on a copy of the
   1.3 bench, not committed), and the gram_holding survivor stays open with it.
-- Release 1.3 (open, from the list of its change): the clean-checkout release
-  run of 1.0 to 1.3 (started on 15af55b, ended with the session before the
-  1.2 and 1.3 sign-offs began), the three power figures and the IR share on
-  1.3, and the hand-off of 1.3 built from a release run. The endpoint hold
+- Release 1.3 (open, from the list of its change): a clean-checkout release
+  run that passes all four levels (the next one starts from commit 9d909bf or
+  later), the three power figures on 1.3, and the hand-off of 1.3 built from
+  that run. The endpoint hold
   compare of 1.3 takes a tolerance of 0.018 ps, derived from the printed
   precision of the parasitics and the slack reports (specification, section
   Hold on the changed nets and leaves). The 0.036 ps that its first run saw
