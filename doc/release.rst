@@ -16,7 +16,7 @@ ldl_preprocessor_eco3 (run record Release 1.3: queue-empty interrupt in metal
 only). Of the clean-checkout release runs, the one on commit 97c3f94 passed
 1.0, 1.1 and 1.2 and failed 1.3 because ``make signoff`` did not build the
 synthesis of the 1.3 copy (fixed in commit 9d909bf), and the one on 9d909bf
-had passed 1.0 when its session ended. No commit is named as release 1.3
+had passed 1.0 and 1.1 when its session ended. No commit is named as release 1.3
 yet, and no figure of this section comes from a release run that passed.
 
 Release 1.2

@@ -342,8 +342,9 @@ the power figures and the endpoint hold compare of 1.3, once the third run
 had started, so these two are not read from it.
 
 The third, on commit 9d909bf, started at 21:54 UTC. It rebuilt the four
-layouts and gave SIGNOFF PASS for ldl_preprocessor at 23:31 UTC; the
-sign-offs of 1.1 and 1.2 were running and that of 1.3 had not started when
+layouts and gave SIGNOFF PASS for ldl_preprocessor at 23:31 UTC and for
+ldl_preprocessor_eco1 (31 checks) at about 00:05 UTC; the sign-off of 1.2
+was running and that of 1.3 had not started when
 this record was committed at the end of its session, which also ends the
 run. Release 1.3 is therefore still not released. The release run of 1.2,
 with three releases and nothing beside it, took 82 minutes, so a run of all

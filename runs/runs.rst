@@ -182,7 +182,7 @@ means the stage was not reached or the figure was not measured.
      - 8,487
    * - Release 1.3: queue-empty interrupt in metal only (release run)
      - 9d909bf
-     - make signoff --release, clean checkout: SIGNOFF PASS for 1.0; 1.1 and 1.2 running and 1.3 not started when the session ended
+     - make signoff --release, clean checkout: SIGNOFF PASS for 1.0 and 1.1; 1.2 running and 1.3 not started when the session ended
      - +23.9 (1.0)
      - 0
      - +9.47 (FF, 1.0)

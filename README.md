@@ -34,7 +34,7 @@ checks passed with the record run's figures, and so did its own checks on
 1.3 as far as they ran (floorplan with the used spare flops, spares, scan
 flush, four-state run, SLVT 2.07%, clock gating 96.24%, IR share 0.423%,
 clock tree, GDS layer compare). Commit 9d909bf builds that synthesis, and the
-release run on it had passed 1.0 when the session ended. The power figures
+release run on it had passed 1.0 and 1.1 when the session ended. The power figures
 of 1.3 and its endpoint hold compare have not been read from a release run.
 The run record is runs/r12_release_1_3_metal_only.rst; `make handoff` builds
 release 1.3 (doc/integration.rst, section Release 1.3). Release 1.2 below
