@@ -307,6 +307,23 @@ spare-reach-report:
 eco3-signoff-bench: $(ECO3_TREE)/applied
 	signoff run signoff/ldl_preprocessor_eco3.toml --only lock,design,bench,mutants -j 8 --out $(METAL_DIR)/ci_signoff
 
+# STATUS[3] at the last Gram bank's hand-over, an erratum of releases 1.0 to 1.3
+# The release 2.0 bench check runs on a copy of the 1.3 tree at the 1.3 clock. The target
+# passes while the check fails there as listed in signoff/pending, and fails if it passes.
+ECO3_ERRATUM_DIR = $(ECO3_DIR)/status_erratum
+ECO3_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+.PHONY: eco3-status-erratum
+
+eco3-status-erratum: $(ECO3_TREE)/applied grade1080/bench_status_busy.patch
+	rm -rf $(ECO3_ERRATUM_DIR)
+	mkdir -p $(ECO3_ERRATUM_DIR)
+	cp -r $(addprefix $(ECO3_TREE)/,rtl tb tests design.json) $(ECO3_ERRATUM_DIR)/
+	patch -d $(ECO3_ERRATUM_DIR) -p1 -s --no-backup-if-mismatch < grade1080/bench_status_busy.patch
+	-(cd $(ECO3_ERRATUM_DIR) && $(SIM) -f tb/bench.f --top ldl_preprocessor_tb --seed 1 \
+	    +test=rule_breaks +cases=tests/cases +period_ns=$(ECO3_PERIOD_NS)) > $(ECO3_ERRATUM_DIR)/rule_breaks.log 2>&1
+	python3 scripts/listed_miss.py $(ECO3_ERRATUM_DIR)/rule_breaks.log --key eco3-status-busy-handover \
+	    --pending signoff/pending --expect '^ERROR STATUS 0x[0-9a-f]{7}[0-7] in read [0-9]+ after the last beat of a packet'
+
 # Sixteen mutant draws restricted to the logic of release 1.3 on its bench: the AHB registers
 # and the configuration queue that exports the queue level to them (every other child of the
 # top kept free of mutants; the top's own wiring stays in each draw), summed by draw

@@ -30,6 +30,7 @@ CHECKS = [
     ("release 1.3 vectors current", ["make", "eco3-check-generated"]),
     ("release 1.3 sign-off lock, design, bench, mutants", ["make", "eco3-signoff-bench"]),
     ("release 1.3 unit and engine benches on the patched copy", ["make", "eco3-unit-tests"]),
+    ("release 1.3 STATUS[3] erratum, failing as listed", ["make", "eco3-status-erratum"]),
 ]
 
 # The grade's checks share no output with the others, so they run beside them, on 4 threads.
