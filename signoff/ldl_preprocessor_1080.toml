@@ -53,3 +53,34 @@ reason = "the saturation bit of the status batch is held while the request is up
 start = "build/eco3/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade drops into the slot of release 1.x, so its ports, pin places, pin order and outline are those of release 1.3"
+
+# Faults of the grade, one for each class of change
+# Class D: the lane's rounding folded into the add of the multiply-subtract
+[[fault]]
+name = "lane_round_carry"
+patch = "tests/faults/grade_lane_round_carry.patch"
+fails = "bench:run/test=workload"
+
+# Classes E and F: the reciprocal unit's Newton error taken from three product bits
+[[fault]]
+name = "recip_newton_error"
+patch = "tests/faults/grade_recip_newton_error.patch"
+fails = "bench:run/test=workload"
+
+# The STATUS[3] fix of release 2.0
+[[fault]]
+name = "status_busy_fix"
+patch = "tests/faults/grade_status_busy_fix.patch"
+fails = "bench:run/test=rule_breaks"
+
+# The grade's period in its functional constraints
+[[fault]]
+name = "sdc_period"
+patch = "tests/faults/grade_sdc_period.patch"
+fails = "sdc"
+
+# The drop-in: a pin away from its release 1.3 place
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/pin_moved.py build/grade1080/spares/flow/6_final.def"
+fails = "frozen:pins"
