@@ -569,8 +569,9 @@ in the plan.
        reset, first-access and bit-5 cases never meet the fabric clock at the
        grade's ratio of 2.7.
      - medium
-     - The grade's design description gives 0.925926 ns, every run of its
-       bench passes that period, and the grade changes no bench file.
+     - The grade's design description gives 0.925926 ns, and every run of
+       its bench passes that period. The grade's bench patches add only the
+       STATUS[3] check and the new ID.
      - ``make grade1080-tree`` (design description of the copy) and the
        bench of ldl_preprocessor_1080 at that period (``make
        grade1080-bench``), then the period that each own power run prints.
@@ -579,9 +580,10 @@ in the plan.
        locked, a grade patch that loosened the bit-5 read check of the 1.3
        patch would still pass the lock.
      - medium
-     - The grade has no bench patch. The lock holds tb/, the vectors and the
-       1.1 bench, model and vector patches now, and the 1.3 bench and test
-       patches once the 1.3 mutant cases are in.
+     - The lock holds tb/, the vectors, the 1.1 bench, model and vector
+       patches and the 1.3 bench and test patches. The grade's own bench
+       patches (grade1080/bench_id.patch, grade1080/bench_status_busy.patch)
+       apply on top of them and remove or loosen no check.
      - the lock check in CI and in the sign-off of every level.
    * - DR-27
      - The worst 1.x path is about 1,017.7 ps, of which a 750 ps stage with

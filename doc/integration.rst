@@ -1195,6 +1195,44 @@ Setup and hold of the block are those of release 1.2 to within 0.1 ps at SS,
 TT and FF. The INT_STATUS gate's leaf gained a flop and a branch, and the
 short paths captured on it lost 4.6 ps of hold at FF and keep 12.3 ps.
 
+Errata of releases 1.0 to 1.3
+-----------------------------
+
+STATUS[3] can read 0 for one fabric_clk cycle in mid-packet. It is fixed in
+release 2.0 (ID 0x4C444C04).
+
+The accumulator writes a packet's last tone (511) into the Gram buffer at the
+sixth core_clk edge after the edge that takes the packet's last beat. The
+core's busy flag is the OR of the packet's activity, the Gram buffer's
+holding flag, the engine's activity and the factor buffer's count of unsent
+sets. The packet's activity ends at that write, and the holding flag rises one
+core cycle later. If the engine holds no tone and the detector has taken every
+set by then, the flag is 0 for that one core cycle. This needs the input to
+pause before the packet's last beat until the engine has finished tone 447 and
+the detector has taken its sets. While beats arrive at the full rate the engine
+is always busy at that write, and the erratum does not show.
+
+The busy flag crosses to the fabric domain through a flop on core_clk and a
+two-flop synchronizer. The 0 lasts one core cycle (1.04 ns), shorter than the
+fabric_clk period, so at most one fabric_clk edge samples it. STATUS[3] then
+reads 0 in one fabric_clk cycle and 1 again from the next, while the packet's
+last 64 tones are still ahead of the engine.
+
+Workaround. Take the core as idle only when two STATUS reads both return bit 3
+as 0 and the second read's address phase ends at a later fabric_clk edge than
+the first, for example two reads back to back. A false 0 is seen at one edge
+only, and the next one can come no earlier than the last tone of the next
+packet, more than 4,000 core cycles later (2,048 beats at one beat per two
+cycles at most). Two reads less than 4 us apart therefore never both see a
+false 0, and the second read of 0 is the core's state. The queue-empty
+interrupt (INT_STATUS[5], release 1.3) does not help here, because it marks
+the pull of a packet's entry at its first beat and not the end of its tones.
+
+The erratum case is the release 2.0 bench check, bit 3 in the rule-breaks
+run's STATUS reads after a paused last beat. `make eco3-status-erratum` runs
+it on the release 1.3 copy, where read 4 of the 12 returns STATUS 0x00000001.
+The released benches passed because they never checked bit 3 in those reads.
+
 Estimates
 ---------
 

@@ -19,8 +19,11 @@ text names a release only where they differ.
 
 Release 2.0 is a faster grade of release 1.3, with the patches in grade1080/
 applied on top of those of 1.3. core_clk runs at 1,080 MHz (925.926 ps)
-instead of 960 MHz, and the function, the registers and the ID (0x4C444C03)
-are those of release 1.3. Every cycle that this document fixes is that of
+instead of 960 MHz, and the function and the registers are those of release
+1.3, with two differences. The ID reads 0x4C444C04, and STATUS[3] keeps its
+rule at the hand-over of a packet's last Gram bank, where releases 1.0 to 1.3
+can read 0 for one fabric_clk cycle (LDL preprocessor integration notes,
+section Errata of releases 1.0 to 1.3). Every cycle that this document fixes is that of
 release 1.3, counted in cycles of the same clock, and the port budgets are the
 same in picoseconds. The grade's changes move no cycle inside the block
 either. fabric_clk stays at 400 MHz, so a fabric_clk cycle is 2.7 core_clk
@@ -290,7 +293,7 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4C444C01 (1.0), 0x4C444C02 (1.1, 1.2), 0x4C444C03 (1.3)
+     - 0x4C444C01 (1.0), 0x4C444C02 (1.1, 1.2), 0x4C444C03 (1.3), 0x4C444C04 (2.0)
      - block identifier, which tells the releases apart
    * - 0x004
      - CONTROL
@@ -343,7 +346,9 @@ written, and while any tone waits in the Gram buffer, is in the engine or has
 sets in the factor buffer that are not yet sent. It therefore stays 1 while
 the input pauses in mid-packet or the detector holds the output back, and it
 is 0 after a core reset until the next packet starts. Like waiting_config, it
-reaches STATUS through a two-flop synchronizer.
+reaches STATUS through a two-flop synchronizer. Releases 1.0 to 1.3 break this
+rule for one core cycle after the Gram write of a packet's last tone when the
+engine and the factor buffer are empty then, and release 2.0 keeps it.
 
 ahb_irq is high while any bit of INT_STATUS & INT_ENABLE is set, bit 4
 included from release 1.1 and bit 5 in release 1.3, and it changes at the

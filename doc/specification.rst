@@ -1528,12 +1528,15 @@ Release 2.0: the 1,080 MHz grade
 --------------------------------
 
 Release 2.0 runs core_clk at 1,080 MHz, 27 times the eighth's sample rate
-(925.926 ps), with the function, register map and ID (0x4C444C03) of release
-1.3 and the same outline, pins and memories, so that it drops into the slot of
-release 1.x and firmware sees no difference. fabric_clk stays at 400 MHz and
+(925.926 ps), with the function and register map of release 1.3 and the same
+outline, pins and memories, so that it drops into the slot of release 1.x. It
+differs from 1.3 in one fix, STATUS[3] at the hand-over of a packet's last
+Gram bank, and in its ID (0x4C444C04), so that firmware can tell whether it
+needs the workaround of 1.x. fabric_clk stays at 400 MHz and
 scan shift at 100 MHz. It is a new mask set built from RTL. Its sources are
 the patches in grade1080/, which apply on top of the release 1.3 copy
-(``make grade1080-tree``) and change RTL timing alone. The copy's design
+(``make grade1080-tree``) and change RTL timing alone, apart from the
+STATUS[3] fix and the ID below. The copy's design
 description gives core_clk the grade's period, so every bench run of the
 grade, the power and flush runs included, runs at 925.926 ps. The sign-off
 level is ldl_preprocessor_1080, and its functional constraints
@@ -1797,3 +1800,32 @@ bench runs pass on the grade's RTL at 925.926 ps, with a tone interval of 32
 cycles and an eighth of 17,065 cycles (15.8 us), the same as the unchanged
 1.3 RTL at that period.
 
+STATUS[3] at the last Gram bank's hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's busy flag is the OR of packet_active, the Gram buffer's holding
+flag, engine_busy and the factor buffer's count. packet_active falls at the
+edge that takes the Gram write of tone 511, the sixth core edge after the one
+that takes the packet's last beat, and the holding flag follows the bank
+ownership one cycle later. With the engine and the factor buffer empty at that
+write, the flag is 0 for one core cycle, and a fabric_clk edge in the next
+cycle passes the 0 to STATUS[3]. Releases 1.0 to 1.3 keep this as an erratum
+(LDL preprocessor integration notes, section Errata of releases 1.0 to 1.3).
+
+Release 2.0 adds the bank ownership to the OR (grade1080/status_busy.patch).
+The accumulator owns both banks whenever the core is idle, and it gives one up
+at the same edge at which packet_active falls, so the flag now covers the
+cycle before the holding flag rises. It is one gate on a status path, off the
+engine, and no cycle of the schedule moves. The ID becomes 0x4C444C04
+(grade1080/id.patch).
+
+The check is bit 3 in the twelve STATUS reads of the rule-breaks run that
+follow a paused last beat (grade1080/bench_status_busy.patch). The bench
+places that beat so that one fabric_clk edge samples the core cycle after its
+second one, as before, and another samples the busy flag's crossing flop in
+the cycle after the hand-over. Without the second condition the check caught
+the fault at 960 MHz but not at 1,080 MHz, because the clock ratio moves the
+fabric edges. grade1080/bench_id.patch expects the new ID. On the release 1.3
+copy the check fails in read 4 (``make eco3-status-erratum``), and on the
+grade's copy it passes at both clocks. The fault status_busy_fix of the
+grade's sign-off takes the fix out again.
