@@ -90,6 +90,23 @@ grade1080-unit-tests: $(GRADE_TREE)/applied
 grade1080-bench: $(GRADE_TREE)/applied
 	signoff run signoff/ldl_preprocessor_1080.toml --only lock,design,bench -j 4 --out $(GRADE_DIR)/bench
 
+# Mutant draws on the grade's bench, sixteen each: restricted to the update lanes and the
+# reciprocal unit that the grade's patches change (the engine's own wiring stays in the draw),
+# and to the AHB registers and the configuration queue, where the STATUS[3] check now holds.
+# MUTANT_DRAW_FIRST, MUTANT_DRAW_LAST and MUTANT_DRAW_JOBS are those of release 1.3.
+GRADE_MUTANT_OUT ?= $(GRADE_DIR)/mutant_draws
+.PHONY: grade1080-mutants-engine grade1080-mutants-queue-empty
+
+grade1080-mutants-engine: $(GRADE_TREE)/applied
+	python3 scripts/mutant_draws.py --config signoff/ldl_preprocessor_1080.toml --design $(GRADE_TREE)/design.json \
+	    --module ldl_update_lane --module ldl_recip_unit --seeds $(MUTANT_DRAW_LAST) --first-seed $(MUTANT_DRAW_FIRST) \
+	    --jobs $(MUTANT_DRAW_JOBS) --out $(GRADE_MUTANT_OUT)/engine
+
+grade1080-mutants-queue-empty: $(GRADE_TREE)/applied
+	python3 scripts/mutant_draws.py --config signoff/ldl_preprocessor_1080.toml --design $(GRADE_TREE)/design.json \
+	    --module ldl_ahb_regs --module ldl_config_queue --seeds $(MUTANT_DRAW_LAST) --first-seed $(MUTANT_DRAW_FIRST) \
+	    --jobs $(MUTANT_DRAW_JOBS) --out $(GRADE_MUTANT_OUT)/queue_empty
+
 # Layout
 # The stages of release 1.0 run on the grade's netlist in a make of their own, with the settings
 # of flow/config_1080.mk, which include those of 1.0 and set what differs.

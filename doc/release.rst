@@ -322,7 +322,107 @@ Limits of the release
 
 The RAMs have typical-only views, so every RAM-path timing figure, the RAMs'
 power and the IR drop are estimates. One mutant of the lane's saturation
-compare survives because no input can reach it (README, section Status).
+compare survives because no input can reach it (section Mutant survivors).
 The router's LEF reader drops the abstract's OVERLAP outline, since the kit's
 technology LEF has no OVERLAP layer. Capture-mode test patterns are not part
 of the release.
+
+Mutant survivors
+----------------
+
+The sign-off's mutant check draws its own mutants over the whole design. The
+draws below are restricted to the units that a release changed, sixteen seeds
+each, and every survivor has a case or the reason why no port can see it.
+
+Every release
+~~~~~~~~~~~~~
+
+One mutant survives in every release's draw: bit 1 of the constant in the
+lane's reciprocal saturation compare (``rtl/ldl_update_lane.sv``,
+``rounded_re > 65535`` made ``> 65533``). It differs from the design only at
+a formatted reciprocal of 65534, which no pivot can produce (exponent 6 needs
+mantissa 32767, and an exhaustive run of the reciprocal unit gives none).
+
+Accumulator (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The saturation run of release 1.1 holds a packet at shift 5 in which every
+off-diagonal Gram word lies one bit from 0x7FFF (bits 0 to 5) or 0x8000 (bits
+1 to 5) while no diagonal passes 0x7FFE. In sixteen draws restricted to the
+accumulator, each such compare mutant that was drawn went from surviving to
+caught, and so did 132 hand-made ones (one constant bit for each of the twelve
+off-diagonal fields). Out of reach stay 0x8000 with bit 0 inverted, which
+needs diagonals that round onto 0x7FFF, and a compare changed so that it can
+no longer fire on its word, because an off-diagonal word at a bound always
+comes with a diagonal at 0x7FFF and a diagonal is never negative.
+
+The sixteen draws restricted to the accumulator (with the top's wiring, which
+a draw cannot leave out) caught 456 of 480 and 310 of 320 mutants on the
+release 1.0 bench, up from 432 and 277 (``make mutants-accumulator``, seeds 1
+to 16, on commit 15af55b; 8 proved equivalent and 9 set aside were replaced
+within their draws). The rule-breaks run gained a case with one kind of rule
+break per packet, a first beat that waits for room in the Gram buffer, a pause
+before a packet's last beat with the next entry queued, and last tones held in
+the factor buffer. The core reset run checks the STATUS[4] window and
+est_ready after a release, also with test_mode at 1, and the extremes run
+holds one Gram word one LSB inside each bound. The 34 survivors change nothing
+at the ports: samples of absent streams, the clear of config_loaded (read only
+at a first beat), the per-packet loads of sum_streams and sum_shift,
+take_config without cfg_request, the reset of gram_write, the negative clamp
+of a diagonal, and clock gates whose extra loads nothing reads. The Gram
+buffer on the falling clock edge only moves when a tone is admitted, which the
+interface leaves free, and bit 18 of PACKETS needs 262,144 pulls.
+
+AHB registers and configuration queue (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen draws restricted to the AHB registers and the configuration queue
+that exports the queue level (with the top's wiring) caught 462 of 480 and
+308 of 320 mutants on the 1.3 bench of commit 2c7879a (``make
+mutants-queue-empty``; 15 proved equivalent and 6 set aside were replaced
+within their draws). The register run and both reset runs now check that
+ahb_hrdata changes only at the end of a read's address phase and is 0 after
+every fabric_clk edge in fabric reset, and the register run sends one entry
+from queue slot 0 and then from slot 1 with the same packet and compares the
+factor beats, since no case's entry sets bits 4 or 21 of the noise term. With
+these cases the draws caught 474 of 480 and 317 of 320, with 15 proved
+equivalent and 6 set aside (seeds 1 to 7 and 9 to 13 on commit 43e5432, seeds
+8 and 14 to 16 on commit 7a293f3, whose RTL and bench differ from 43e5432 only
+in comments). Every former survivor of the read data, its read gate, its
+reset value, the address decode and the two slot bits was caught.
+
+Inverting core_clk at the synchronizer that gates est_ready and fac_valid
+moves its release to the second falling edge after core_rst_n rises, which is
+always ahead of the third rising edge, where the flop behind est_ready first
+rises. fac_valid's flop stays low until a tone is done, and the assertion is
+asynchronous either way, so both ports are equal in every cycle.
+
+The queue's acknowledge and ready, when a reset no longer clears them or
+ready rises after a reset without waiting for the request to fall, change
+only how soon a pull that a fabric reset interrupted is taken again. During
+that reset CONTROL.enable is 0 and the queue is empty, so no pull starts, and
+an acknowledge that the reset meets has been high for a whole fabric_clk
+cycle, so the core takes the entry either way. A request that waits is then
+kept instead of withdrawn and raised again, so the retried pull can come a
+few fabric_clk cycles sooner once firmware pushes and enables (worked from the
+RTL, not measured). At a core reset the request falls first and the
+acknowledge follows it while the fabric still sees the reset. The interface
+fixes no such latency, and the same entry reaches the same packet.
+
+Two survivors drop a term from core_busy (STATUS[3]). Without engine_busy,
+STATUS[3] falls four core cycles sooner after a four-stream packet and eight
+after a two-stream one (seen in the rule-breaks run on the 1.3 copy of commit
+7a293f3). The engine and the factor buffer's count both take a tone in the
+cycle of its admission, and the count falls only when the tone's last set has
+been sent, so engine_busy is 1 alone only in the engine's tail after that. The
+interface gives no time between the last set and the fall of STATUS[3], so
+both are correct. Without gram_holding, core_busy is 0 for about 30 core
+cycles after the last Gram bank of a packet passes to an idle engine, until
+the engine admits its first tone at a frame's end. With bit 3 added to the
+check of the rule-breaks run's twelve STATUS reads after a paused last beat,
+the mutant reads 0 in reads 4 to 11 and in the first three reads of a poll
+that follows them, but the 1.3 RTL itself reads 0 in read 4 (the STATUS[3]
+erratum, LDL preprocessor integration notes). The check is therefore in the
+bench patch of release 2.0, which fixes the RTL, and on 1.3 it runs as a
+listed miss (``make eco3-status-erratum``). The gram_holding survivor of the
+1.3 draws stays with it.

@@ -13,13 +13,44 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 
 
-def modules(design):
-    """Every module that the design's files declare."""
-    names = []
+def module_texts(design):
+    """Every module that the design's files declare, with its text."""
+    texts = {}
     for path in json.loads((ROOT / design).read_text())["files"]:
-        for match in re.finditer(r"^\s*module\s+(\w+)", (ROOT / path).read_text(), re.M):
-            names.append(match.group(1))
-    return names
+        text = (ROOT / path).read_text()
+        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            texts[match.group(1)] = match.group(2)
+    return texts
+
+
+def children(texts, name):
+    """The modules that NAME instantiates."""
+    return {other for other in texts if other != name and re.search(r"^\s*%s\b" % other, texts[name], re.M)}
+
+
+def below(texts, name):
+    """Every module inside NAME, at any depth."""
+    found = set()
+    todo = [name]
+    while todo:
+        for child in children(texts, todo.pop()):
+            if child not in found:
+                found.add(child)
+                todo.append(child)
+    return found
+
+
+def kept_modules(texts, top, restricted):
+    """The modules to keep free of mutants: every child of the top or of a module between the top
+    and a restricted one, but for those on the way, the restricted ones and what they instantiate.
+    A module inside a kept one needs no entry, since it has no instance left."""
+    ancestors = {name for name in texts if name == top or any(r in below(texts, name) for r in restricted)}
+    ancestors -= set(restricted)
+    inside = set().union(*(below(texts, r) for r in restricted))
+    kept = set()
+    for name in ancestors:
+        kept |= children(texts, name)
+    return sorted(kept - ancestors - set(restricted) - inside)
 
 
 def main():
@@ -34,16 +65,12 @@ def main():
     args = parser.parse_args()
 
     top = json.loads((ROOT / args.design).read_text())["top"]
-    names = modules(args.design)
-    unknown = [name for name in args.module if name not in names]
+    texts = module_texts(args.design)
+    unknown = [name for name in args.module if name not in texts]
     if unknown:
         print("MUTANT DRAWS FAIL: %s is not a module of the design" % ", ".join(unknown))
         return 1
-    # Only the top's own children can be kept: a module inside a kept one has no instance left
-    top_text = "".join((ROOT / path).read_text() for path in json.loads((ROOT / args.design).read_text())["files"]
-                       if re.search(r"^\s*module\s+%s\b" % top, (ROOT / path).read_text(), re.M))
-    children = {name for name in names if name != top and re.search(r"^\s*%s\b" % name, top_text, re.M)}
-    kept = sorted(children - set(args.module))
+    kept = kept_modules(texts, top, args.module)
     args.out = args.out.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
     config = args.out / "restricted.toml"

@@ -88,3 +88,14 @@ def test_first_seed_beyond_the_last_fails(tmp_path):
     result = run(tmp_path, ["ldl_ahb_regs"], first_seed=3)
     assert result.returncode == 1
     assert "MUTANT DRAWS FAIL: first seed 3" in result.stdout
+
+
+def test_modules_inside_a_child_of_the_top(tmp_path):
+    result = run(tmp_path, ["ldl_update_lane", "ldl_recip_unit"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    config = (tmp_path / "out" / "restricted.toml").read_text()
+    for kept in ["ldl_gram_accumulator", "ldl_engine_sequencer", "ldl_context_file", "ldl_set_packer"]:
+        assert 'module = "%s"' % kept in config
+    # the engine holds the lanes, and the clock gate wrapper sits inside them
+    for free in ["ldl_engine", "ldl_update_lane", "ldl_recip_unit", "ldl_clock_gate"]:
+        assert 'module = "%s"' % free not in config
