@@ -149,7 +149,13 @@ grade1080-pin-places: $(METAL_RESULTS)/6_final.odb
 # database and GDS are the grade's layout.
 GRADE_SPARE_DIR = $(GRADE_DIR)/spares
 GRADE_SPARE_RESULTS = $(GRADE_SPARE_DIR)/flow
-GRADE_SPARES = $(GRADE_FLOW) SPARE_DIR=$(GRADE_SPARE_DIR) SPARE_START_DB=$(GRADE_RESULTS)/6_final.odb
+# The recipe and its 20 um reach are those of 1.2, and the groups that follow from the grade's
+# free rows are the grade's plan (specification, section Release 2.0, Spare plan), which the
+# spare check holds.
+GRADE_SPARE_GROUPS = 69
+GRADE_SPARE_REGION_MIN = ahb_registers=1,status_crossing=1,tone_scheduler=7,output_stage=6
+GRADE_SPARES = $(GRADE_FLOW) SPARE_DIR=$(GRADE_SPARE_DIR) SPARE_START_DB=$(GRADE_RESULTS)/6_final.odb \
+    SPARE_GROUPS=$(GRADE_SPARE_GROUPS) SPARE_REGION_MIN=$(GRADE_SPARE_REGION_MIN)
 
 .PHONY: grade1080-spare-plan grade1080-spares grade1080-check-spares
 
@@ -163,16 +169,15 @@ grade1080: grade1080-final
 	$(GRADE_SPARES) eco2
 
 # The floorplan check with the spares that the stage placed, and the spare check against the
-# 1.2 plan's figures
+# grade's plan
 grade1080-check-spares: grade1080
 	$(GRADE_SPARES) -k eco2-check-floorplan eco2-check-spares
 
 # Floorplan check
-# The spare groups of release 1.2 join the grade's routed database in a later stage, so the
-# starting utilization is judged with the plan's spare and tie cells added, as for 1.2: every one
-# of the SPARE_GROUPS groups, and the clock gate of each group in a dense region. The 1.2 plan
-# has exactly the least count of SPARE_REGION_MIN there.
-GRADE_SPARE_DENSE_GROUPS = 10
+# The spare groups join the grade's routed database in a later stage, so the starting
+# utilization is judged with the plan's spare and tie cells added: every one of the grade's
+# groups, and the clock gate of each group in a dense region (the sum of its region counts).
+GRADE_SPARE_DENSE_GROUPS = 15
 
 .PHONY: grade1080-check-floorplan
 
@@ -180,7 +185,7 @@ grade1080-check-floorplan: grade1080-place
 	python3 scripts/check_floorplan_planned.py --floorplan $(GRADE_RESULTS)/2_floorplan.def \
 	    --placed $(GRADE_RESULTS)/3_place.def --metrics $(GRADE_RESULTS)/3_place.json \
 	    --planned-group '$(call spare_counts,$(SPARE_GROUP) $(SPARE_TIES:%=%:tie:1))' \
-	    --planned-groups $(SPARE_GROUPS) --planned-dense-extra '$(call spare_counts,$(SPARE_DENSE_EXTRA))' \
+	    --planned-groups $(GRADE_SPARE_GROUPS) --planned-dense-extra '$(call spare_counts,$(SPARE_DENSE_EXTRA))' \
 	    --planned-dense-groups $(GRADE_SPARE_DENSE_GROUPS) $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 
 # Placed timing
@@ -207,6 +212,34 @@ grade1080-signoff-design: $(GRADE_TREE)/applied
 grade1080-signoff-early: grade1080-place
 	signoff run signoff/ldl_preprocessor_1080.toml --early $(GRADE_RESULTS)/3_place.def -j $(GRADE_CI_JOBS) \
 	    --out $(GRADE_DIR)/ci_early
+
+# Sign-off and own checks of the grade, on the final database of its spare stage
+# The own checks are those of release 1.2 at the grade's constraints, the spare and floorplan
+# checks of the grade's own plan, and the pivot recurrence from the schedule generator, whose
+# package must equal the one in the grade's copy.
+GRADE_SIGNOFF_DIR = build/signoff/ldl_preprocessor_1080
+GRADE_CHECK_VARS = RESULTS_DIR=$(GRADE_SPARE_RESULTS) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) \
+    CHECKS_DIR=$(GRADE_DIR)/checks POWER_DIR=$(GRADE_DIR)/power POWER_CONFIG=signoff/ldl_preprocessor_1080.toml \
+    CHECK_NETLIST=$(GRADE_SPARE_RESULTS)/6_final.v CLOCK_TREE_DBS=$(GRADE_SPARE_RESULTS)/6_final.odb \
+    CLOCK_TREE_SDC=$(GRADE_SDC) \
+    XCHECK_SIMULATOR='$(SIM) -f $(GRADE_TREE)/tb/xcheck_tree.f --top ldl_xcheck_tb --timescale 1ns/1ps' \
+    SCAN_FLUSH_FLAGS='--spare-prefix $(SPARE_PREFIX)' CLOCK_GATING_FLAGS='--spare-prefix $(SPARE_PREFIX)'
+
+.PHONY: grade1080-signoff grade1080-checks grade1080-recurrence
+
+grade1080-signoff: grade1080 $(GRADE_TREE)/applied $(GRADE_SYNTH_NETLIST)
+	status=0; \
+	$(SIGNOFF) run signoff/ldl_preprocessor_1080.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k grade1080-checks || status=1; \
+	exit $$status
+
+grade1080-checks: grade1080-check-spares grade1080-recurrence
+	$(MAKE) --no-print-directory -k $(GRADE_CHECK_VARS) $(ECO_CHECKS)
+
+grade1080-recurrence: $(GRADE_TREE)/applied
+	@mkdir -p $(GRADE_DIR)/schedule
+	python3 scripts/gen_schedule.py --output $(GRADE_DIR)/schedule/ldl_schedule_pkg.sv | grep '^LANES 4:'
+	cmp $(GRADE_DIR)/schedule/ldl_schedule_pkg.sv $(GRADE_TREE)/rtl/ldl_schedule_pkg.sv
 
 # Picture of the grade's routed layout with its spares
 GRADE_PICTURE = doc/images/grade1080.png
