@@ -8,7 +8,7 @@ import time
 
 SIGNOFF = "signoff/ldl_preprocessor.toml"
 
-# The patched copies that both lanes read are made once, before either starts.
+# The patched copies that the lanes read are made once, before any starts.
 FIRST = [
     ("patched copies of releases 1.1, 1.3 and 2.0", ["make", "grade1080-tree"]),
 ]
@@ -21,6 +21,11 @@ CHECKS = [
     ("equivalence of the placed netlist", ["make", "equivalence-placed"]),
     ("sign-off early on the placed DEF", ["make", "signoff-early"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
+]
+
+# The patched copies of 1.1 to 1.3 and the grade share no output with release 1.0 or with each
+# other, so each group runs in a lane of its own beside it; the grade's on 4 threads.
+ECO_CHECKS = [
     ("release 1.1 model tests on the patched copy", ["make", "eco1-model-tests"]),
     ("release 1.1 vectors current", ["make", "eco1-check-generated"]),
     ("release 1.1 sign-off lock, design, bench, mutants", ["make", "eco1-signoff-bench"]),
@@ -33,7 +38,6 @@ CHECKS = [
     ("release 1.3 STATUS[3] erratum, failing as listed", ["make", "eco3-status-erratum"]),
 ]
 
-# The grade's checks share no output with the others, so they run beside them, on 4 threads.
 GRADE_THREADS = ["NUM_CORES=4", "SYNTH_THREADS=4", "GRADE_CI_JOBS=4"]
 GRADE_CHECKS = [
     ("release 2.0 sign-off lock, design", ["make", "grade1080-signoff-design"] + GRADE_THREADS),
@@ -68,18 +72,23 @@ def main():
     start = time.time()
     results = []
     run(FIRST, results)
-    grade_results = []
-    grade_lane = threading.Thread(target=run, args=(GRADE_CHECKS, grade_results))
-    if all(results):
-        grade_lane.start()
-    else:
-        for name, command in GRADE_CHECKS:
-            print(f"FAIL  {name}  (not run: the patched copies were not made)", flush=True)
-            grade_results.append(False)
+    lanes = []
+    for checks in (ECO_CHECKS, GRADE_CHECKS):
+        lane_results = []
+        if all(results):
+            lane = threading.Thread(target=run, args=(checks, lane_results))
+            lane.start()
+            lanes.append((lane, lane_results))
+        else:
+            for name, command in checks:
+                print(f"FAIL  {name}  (not run: the patched copies were not made)", flush=True)
+                lane_results.append(False)
+            lanes.append((None, lane_results))
     run(CHECKS, results)
-    if grade_lane.is_alive():
-        grade_lane.join()
-    results += grade_results
+    for lane, lane_results in lanes:
+        if lane is not None:
+            lane.join()
+        results += lane_results
     passed = results.count(True)
     failed = results.count(False)
     print(f"all checks took {(time.time() - start) / 60:.1f} min")
