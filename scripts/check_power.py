@@ -115,6 +115,11 @@ def read_report(path, bench_run):
     if not any(re.search(rf"\brun {re.escape(bench_run)}(?![\w=+])", text) for text in texts):
         raise PowerError(f"{path} does not name the run {bench_run}")
     figures = {name: figure(power, report, name) for name in REQUIRED}
+    periods = [re.search(r"\bruns core_clk at (\d+(?:\.\d+)?) ns", text) for text in texts]
+    periods = [float(match.group(1)) for match in periods if match]
+    if not periods:
+        raise PowerError(f"{path} gives no core_clk period for the run {bench_run}")
+    figures["core_period_ns"] = periods[0]
     if not isinstance(report.get("inputs"), dict):
         raise PowerError(f"{path} lists no inputs")
 
@@ -176,11 +181,16 @@ def main():
                           if inputs[folder].get(name) != reference.get(name)})
         if changed:
             raise PowerError(f"the runs read different inputs: {', '.join(changed)}")
+        periods = {folder: figures["core_period_ns"] for folder, figures in results.items()}
+        if len(set(periods.values())) != 1:
+            raise PowerError("the runs ran core_clk at different periods: "
+                             + ", ".join(f"{folder} {period} ns" for folder, period in sorted(periods.items())))
         run_shares = shares(results)
     except PowerError as error:
         print(f"POWER FIGURES FAIL: {error}")
         return 1
 
+    print(f"Bench runs at a core_clk period of {results['full_load']['core_period_ns']} ns.")
     print("Power at the typical corner, in mW. Whole block is standard cells plus the RAMs at their Liberty power;")
     print("the sign-off's total also holds the static-drop allowance of the limits, the same in every run.")
     print(f"{'run':11s} {'sign-off':>9s} {'allowance':>9s} {'block':>8s} {'RAMs':>8s} {'cells':>8s} "

@@ -86,3 +86,20 @@ def test_runs_on_different_layouts_fail():
     result = reports("mixed_inputs")
     assert result.returncode == 1
     assert "the runs read different inputs: build/flow/6_final.def" in result.stdout
+
+
+def test_period_is_printed():
+    result = reports("within")
+    assert "Bench runs at a core_clk period of 1.042 ns." in result.stdout
+
+
+def test_run_without_a_period_fails():
+    result = reports("period_missing")
+    assert result.returncode == 1
+    assert "gives no core_clk period for the run test=two_stream" in result.stdout
+
+
+def test_runs_at_different_periods_fail():
+    result = reports("period_differs")
+    assert result.returncode == 1
+    assert "different periods" in result.stdout

@@ -19,7 +19,7 @@ NORMAL = {
 }
 
 
-def report(run, split, status="pass", named_run=None, inputs=None, drop=None):
+def report(run, split, status="pass", named_run=None, inputs=None, drop=None, period_ns=1.042):
     macro = split["rams"] + ALLOWANCE_MW
     total = split["cells"] + macro
     values = dict.fromkeys(FIGURES, 0.0)
@@ -38,7 +38,11 @@ def report(run, split, status="pass", named_run=None, inputs=None, drop=None):
                 {"name": "annotated", "status": "pass", "text": "100 % (at least 95), of 236140 pins"},
                 {"name": "total", "status": status,
                  "text": f"{total:.2f} mW on the run {named_run}, mode func, corner TT"},
-            ],
+            ] + ([] if period_ns is None else [
+                {"name": "period core_clk", "status": "pass",
+                 "text": f"the workload {named_run} runs core_clk at {period_ns} ns, and the mode func signs it off "
+                         f"at {period_ns} ns"},
+            ]),
             "figures": {name: {"value": value, "recorded": True, "scale": None} for name, value in values.items()},
             "notes": [],
         }},
@@ -115,6 +119,14 @@ def main():
     runs = normal_runs()
     runs["idle"] = (runs["idle"][0], None)
     write_case("table_missing", runs)
+
+    runs = normal_runs()
+    runs["two_stream"] = (report("two_stream", NORMAL["two_stream"], period_ns=None), instances(NORMAL["two_stream"]))
+    write_case("period_missing", runs)
+
+    runs = normal_runs()
+    runs["idle"] = (report("idle", NORMAL["idle"], period_ns=0.926), instances(NORMAL["idle"]))
+    write_case("period_differs", runs)
 
     runs = normal_runs()
     runs["two_stream"] = (runs["two_stream"][0], instances(NORMAL["two_stream"], cells_scale=0.9))
