@@ -271,8 +271,13 @@ eco3-signoff: $(METAL_RESULTS)/6_final.gds $(ECO3_TREE)/applied $(ECO3_SYNTH_NET
 	$(MAKE) --no-print-directory -k eco3-checks || status=1; \
 	exit $$status
 
+# The endpoint hold compare runs in a make of its own: with RESULTS_DIR set to the 1.3 layout,
+# its prerequisite 6_final.odb would match the 1.0 final stage's rule and rebuild 1.0 there.
 eco3-checks: eco3-check-floorplan eco3-check-spares eco3-check-masks eco3-hold-estimate
-	$(MAKE) --no-print-directory -k $(METAL_CHECK_VARS) $(ECO_CHECKS) eco3-hold-check
+	status=0; \
+	$(MAKE) --no-print-directory -k $(METAL_CHECK_VARS) $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco3-hold-check || status=1; \
+	exit $$status
 
 eco3-check-spares:
 	python3 scripts/check_spares.py --def $(METAL_RESULTS)/6_final.def --table $(SPARE_TABLE) --used $(METAL_TABLE) \
