@@ -18,9 +18,9 @@ grade1080-worklist: $(GRADE_WORKLIST_DB)
 
 # Sources
 # The patches in grade1080/ apply on top of the release 1.3 patched copy, in a copy of their
-# own. Each patch touches its own files, so they apply in any order. The copy's design
-# description gives core_clk the grade's period, which the sign-off's bench runs take, and
-# names the grade's SDC.
+# own. The copy's design description names the copy's own sources (the 1.3 copy's names them
+# under its own folder), gives core_clk the grade's period, which the sign-off's bench runs take,
+# and names the grade's SDC.
 GRADE_TREE = $(GRADE_DIR)/tree
 GRADE_PATCHES = $(sort $(wildcard grade1080/*.patch))
 GRADE_PERIOD_NS = 0.925926
@@ -46,11 +46,13 @@ $(GRADE_TREE)/applied: $(GRADE_DIR)/tree.inputs
 	    patch -d $(GRADE_TREE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	find $(GRADE_TREE) -name '*.orig' -o -name '*.rej' | { ! grep .; }
-	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.loads(open(path).read().replace(sys.argv[4], sys.argv[5])); \
 	    clock = next(c for c in design["clocks"] if c["port"] == "core_clk"); \
 	    clock.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
 	    design["flow"]["sdc"] = [sys.argv[3]]; \
-	    open(path, "w").write(json.dumps(design, indent=1) + "\n")' $(GRADE_TREE)/design.json $(GRADE_PERIOD_NS) $(GRADE_SDC)
+	    open(path, "w").write(json.dumps(design, indent=1) + "\n")' $(GRADE_TREE)/design.json $(GRADE_PERIOD_NS) $(GRADE_SDC) \
+	    '"$(ECO3_TREE)/' '"$(GRADE_TREE)/'
+	! grep -q '$(ECO3_TREE)/' $(GRADE_TREE)/design.json
 	sed -e 's#^\(-[yv] \)\?\(rtl\|tb\)/#\1$(GRADE_TREE)/\2/#' -e 's#^\(-y \)\(rtl\|tb/models\)$$#\1$(GRADE_TREE)/\2#' \
 	    tb/xcheck.f > $(GRADE_TREE)/tb/xcheck_tree.f
 	touch $@
@@ -90,16 +92,18 @@ grade1080-unit-tests: $(GRADE_TREE)/applied
 grade1080-bench: $(GRADE_TREE)/applied
 	signoff run signoff/ldl_preprocessor_1080.toml --only lock,design,bench -j 4 --out $(GRADE_DIR)/bench
 
-# Mutant draws on the grade's bench, sixteen each: restricted to the update lanes and the
-# reciprocal unit that the grade's patches change (the engine's own wiring stays in the draw),
-# and to the AHB registers and the configuration queue, where the STATUS[3] check now holds.
+# Mutant draws on the grade's bench, sixteen each: restricted to the update engine, which holds
+# the lanes and the reciprocal unit that the grade's patches change, and to the AHB registers and
+# the configuration queue, where the STATUS[3] check now holds. The sign-off keeps a module as an
+# instance in the mutated netlist, and its bench then does not build where the module has array
+# ports, as every other child of the engine has, so the draws take the whole engine.
 # MUTANT_DRAW_FIRST, MUTANT_DRAW_LAST and MUTANT_DRAW_JOBS are those of release 1.3.
 GRADE_MUTANT_OUT ?= $(GRADE_DIR)/mutant_draws
 .PHONY: grade1080-mutants-engine grade1080-mutants-queue-empty
 
 grade1080-mutants-engine: $(GRADE_TREE)/applied
 	python3 scripts/mutant_draws.py --config signoff/ldl_preprocessor_1080.toml --design $(GRADE_TREE)/design.json \
-	    --module ldl_update_lane --module ldl_recip_unit --seeds $(MUTANT_DRAW_LAST) --first-seed $(MUTANT_DRAW_FIRST) \
+	    --module ldl_engine --seeds $(MUTANT_DRAW_LAST) --first-seed $(MUTANT_DRAW_FIRST) \
 	    --jobs $(MUTANT_DRAW_JOBS) --out $(GRADE_MUTANT_OUT)/engine
 
 grade1080-mutants-queue-empty: $(GRADE_TREE)/applied
