@@ -1195,6 +1195,11 @@ Setup and hold of the block are those of release 1.2 to within 0.1 ps at SS,
 TT and FF. The INT_STATUS gate's leaf gained a flop and a branch, and the
 short paths captured on it lost 4.6 ps of hold at FF and keep 12.3 ps.
 
+Power at TT is that of release 1.2 to within a microwatt (release run of
+commit 8d7d414): the whole block takes 18.47 mW at full load, 7.04 mW in the
+two-stream run (38.1%) and 3.02 mW idle, and the standard cells 14.59, 4.38
+(30.0%) and 1.73 mW (11.9%). The hand-off's power reports hold these runs.
+
 Errata of releases 1.0 to 1.3
 -----------------------------
 

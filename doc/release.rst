@@ -7,17 +7,104 @@ checkout of it. The latest comes first.
 Release 1.3
 -----------
 
-Release 1.3 is not yet released. Its sources, the metal-only stage and its
-checks are on main; it adds the queue-empty interrupt (INT_STATUS[5] and
-INT_ENABLE[5], ID 0x4C444C03, doc/interface.rst) to release 1.2 on 22 of its
-spares, changing the masks M2, V1, V2, M3, V3 and M4 only. A record run on
-the working tree with the sources of commit 89850f9 gave SIGNOFF PASS for
-ldl_preprocessor_eco3 (run record Release 1.3: queue-empty interrupt in metal
-only). Of the clean-checkout release runs, the one on commit 97c3f94 passed
-1.0, 1.1 and 1.2 and failed 1.3 because ``make signoff`` did not build the
-synthesis of the 1.3 copy (fixed in commit 9d909bf), and the one on 9d909bf
-had passed 1.0 and 1.1 when its session ended. No commit is named as release 1.3
-yet, and no figure of this section comes from a release run that passed.
+Release 1.3 is commit 8d7d414. It adds the queue-empty interrupt
+(INT_STATUS[5] and INT_ENABLE[5], ID 0x4C444C03, doc/interface.rst) to
+release 1.2 as a metal-only change on 22 of its spares (LDL preprocessor
+specification, section Release 1.3: queue-empty interrupt in metal only).
+Every cell of 1.2 keeps its place, and only the masks of M2, V1, V2, M3, V3
+and M4 change.
+
+Contents
+~~~~~~~~
+
+The commit holds releases 1.0 to 1.2 as they were and adds:
+
+* the patches in eco3/ (RTL, model, vectors, bench and tests) on top of the
+  release 1.1 copy, and the gate list eco3/spare_gates.csv that maps the
+  change onto spare masters;
+* the metal-only stage (eco3.mk, flow/metal_*.tcl and scripts/metal_*.py),
+  which connects the spares, routes the 45 changed nets with every other wire
+  held and splices them into the 1.2 database;
+* the sign-off configuration ldl_preprocessor_eco3 with its [frozen] table on
+  the 1.2 database, its goals and two planted faults;
+* the own checks of the change: the hold estimate before the route and the
+  endpoint hold compare after it, the layer compare of the two GDS files, and
+  the used-spare options of the spare, scan-flush, clock-gating and floorplan
+  checks;
+* the mutant draws restricted to the registers and the queue
+  (``make mutants-queue-empty``) and the cases they asked for;
+* the hand-off of release 1.3, which adds the mask list and the order of
+  every scan chain to the views of 1.2.
+
+What was run on it
+~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 8d7d414, with an empty build folder and the locked
+limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` alone. It
+rebuilt the four layouts in 26 minutes and signed off the four
+configurations two at a time at 7 threads:
+
+::
+
+   SIGNOFF PASS ldl_preprocessor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ldl_preprocessor_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure of 1.3 equals its row in runs/signoff.csv. The frozen check
+found only metal and vias changed, from V4 up nothing, and the goals met
+exactly: no cell added, removed, moved or resized, and 45 nets rerouted. Both
+planted faults were caught. The own checks of 1.3 gave:
+
+::
+
+   PASS start utilization      55.17% with the spares, 54.57% without
+   SPARES PASS: 67 groups of 1216 cells, exactly their masters, 22 used spares with a live input and a load, ...
+   METAL TIMING PASS: 56 rows, every hold slack positive
+   GDS COMPARE PASS: ... 6 of 38 layers differ (M2 drawing, V1 drawing, V2 drawing, M3 drawing, V3 drawing, M4 drawing)
+   IR SHARE PASS (VDD 0.377 %, VSS 0.423 %)
+   SLVT SHARE PASS: 2.07% of 57674 cells, limit 35%
+   CLOCK GATING PASS: 96.24% of 8903 flops behind a clock gate, free spare flops counted as ungated, at least 90% required
+   XCHECK PASS
+   SCAN FLUSH PASS: 16 chains, 8763 scan flops, 2 used spare flops on the chains, 132 free spare flops off the chains, 700 shift cycles at 100 MHz
+   CLOCK TREE PASS: 2 clocks with a built tree in build/eco3/flow/6_final.odb (slow, typical and fast corner)
+   POWER FIGURES PASS: idle 11.9% (standard cells), two-stream 30.0% (standard cells) and 38.1% (whole block) of full load
+   HOLD COMPARE PASS (slow and fast: 33370 endpoints not reached by the change, largest change 0.002 ps, tolerance 0.018 ps)
+
+The own checks of 1.0, 1.1 and 1.2 passed with the figures of their
+releases. ``make signoff`` itself exited 2: the endpoint hold compare ran in
+the make of the 1.3 own checks, where its prerequisite matched a rule of the
+1.0 flow and make began to rebuild 1.0 in the 1.3 folder. That rebuild was
+stopped before it reached the 1.3 final files, and the compare was then run
+in the same checkout with the 1.3 database marked as up to date; its recipe
+at 8d7d414 is the one that commit 9f2b511 calls from a make of its own (run
+record Release 1.3, section Clean-checkout release runs). In the same
+checkout ``make handoff`` built the 24 files of the release 1.3 hand-off
+(manifest: release 1.3, commit 8d7d414, clean), and its read-back checks
+passed:
+
+::
+
+   HANDOFF PASS: 24 files in build/eco3/flow/handoff
+   TRIAL TOP PASS: fakeram7_64x256 in the notch, 10 nets routed to the est_ pins without violations
+   VIEWS TIMING PASS: -0.234 ps from the sign-off's setup slack at SS, same endpoint
+   VIEWS GDS PASS: outline, 597 pin shapes and 508 labels agree; the notch is empty
+   VIEWS FAULTS PASS: every check failed its broken input
+
+Setup (+24.1 ps func at SS, +3.36 ns shift), hold (+9.47 ps at FF), the static
+drop and the power shares are those of release 1.2. Three earlier release
+runs, on commits 15af55b, 97c3f94 and 9d909bf, ended with their sessions or
+failed because ``make signoff`` did not build the 1.3 synthesis (fixed in
+9d909bf); the run record has them.
+
+Limits of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.2 hold. STATUS[3] can read 0 for one fabric_clk cycle at
+the hand-over of a packet's last Gram bank, as in every 1.x release (LDL
+preprocessor integration notes, section Errata of releases 1.0 to 1.3); the
+check that shows it is a listed miss (``make eco3-status-erratum``), and
+release 2.0 fixes it. Spare flops that are still free are not simulated.
 
 Release 1.2
 -----------

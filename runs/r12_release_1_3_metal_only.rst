@@ -352,6 +352,74 @@ four alone should take about two hours. Beside the release 2.0 layouts and
 sign-offs of the same session, the 1.0 sign-off and its own checks took 73
 minutes in the third run.
 
+The fourth, on commit 8d7d414 (the lock of 43 files, with the 1.3 bench and
+test patches), started at 01:26 UTC on 2026-12-23 as the session's first long
+command, with nothing heavy beside it. It rebuilt the four layouts in 26
+minutes (again the 22 spares and the M3 route of the record run) and signed
+off all four with the release bars:
+
+::
+
+   SIGNOFF PASS ldl_preprocessor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ldl_preprocessor_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  frozen       12 of 12 items passed, 431 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 458 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ldl_preprocessor_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure of 1.3 equals its row in runs/signoff.csv (setup +24.1 ps,
+hold +9.47 ps at FF, cell area 8,486.6 um², 45 nets rerouted, bench eighth
+17,041 cycles), so no record run followed. The own checks of 1.3:
+
+::
+
+   PASS start utilization      55.17% with the spares, 54.57% without (cells 7828.2, 1216 spare and tie cells 144.3, macros 5359.4, core 24166.9 um2)
+   PASS scan chains            16 chains of 214 to 572 flops, 8763 flops, 132 spare flops off the chains, 2 used spare flops on them
+   SPARES PASS: 67 groups of 1216 cells, exactly their masters, 22 used spares with a live input and a load, ...
+   METAL TIMING PASS: 56 rows, every hold slack positive
+   GDS COMPARE PASS: the layers of 22 unchanged patterns are identical, 6 of 38 layers differ (M2 drawing, V1 drawing, V2 drawing, M3 drawing, V3 drawing, M4 drawing)
+   IR SHARE PASS (VDD 0.377 %, VSS 0.423 %)
+   SLVT SHARE PASS: 2.07% of 57674 cells, limit 35%
+   CLOCK GATING PASS: 96.24% of 8903 flops behind a clock gate, free spare flops counted as ungated, at least 90% required
+   XCHECK PASS
+   SCAN FLUSH PASS: 16 chains, 8763 scan flops, 2 used spare flops on the chains, 132 free spare flops off the chains, 700 shift cycles at 100 MHz
+   CLOCK TREE PASS: 2 clocks with a built tree in build/eco3/flow/6_final.odb (slow, typical and fast corner)
+   POWER FIGURES PASS: idle 11.9% (standard cells), two-stream 30.0% (standard cells) and 38.1% (whole block) of full load
+
+The power of 1.3 at TT is that of 1.2 to the microwatt: full load 14.585 mW of
+standard cells and 18.468 mW for the whole block, two-stream 4.378 and 7.038 mW,
+idle 1.729 and 3.018 mW. The own checks of 1.0, 1.1 and 1.2 passed with the
+figures of their releases.
+
+One own check did not run, and ``make signoff`` exited 2. The own checks of 1.3
+run in a make whose RESULTS_DIR names the 1.3 layout folder, and the endpoint
+hold compare ran in that make too. Its prerequisite build/eco3/flow/6_final.odb
+then matched the rule of the 1.0 final stage, so make started to rebuild
+release 1.0 into the 1.3 folder (floorplan to the leakage stage, 04:12 to
+04:17 UTC, and the 1.1 patch against the 1.3 netlist, which failed). The
+rebuild was stopped in the leakage stage, before the final stage; the 1.3
+final files (6_final.odb, .def, .v, .spef, .gds, written at 01:50) were not
+touched, and the stray stage files were removed. Commit 9f2b511 runs the hold
+compare in a make of its own, as its own target does. Run that way in the
+same checkout, with the 1.3 database marked as up to date (``make -o
+build/eco3/flow/6_final.odb eco3-hold-check``, the recipe of 8d7d414 unchanged
+by the fix):
+
+::
+
+   SPEF: 864 of 61496 nets differ, 22 of them new
+   slow: 33370 endpoints not reached by the change, largest change 0.001 ps (tolerance 0.018 ps); 5077 reached or new, worst 29.207 ps
+   HOLD COMPARE PASS
+   fast: 33370 endpoints not reached by the change, largest change 0.002 ps (tolerance 0.018 ps); 5077 reached or new, worst 10.497 ps
+   HOLD COMPARE PASS
+
+The run took 3 hours 2 minutes to the end of the power runs. Release 1.3 is
+named on commit 8d7d414 with this run. A release run of commit 9f2b511 or
+later, which ``make signoff`` of release 2.0 is, repeats 1.0 to 1.3 with the
+fixed target.
+
 Not checked
 -----------
 

@@ -189,6 +189,15 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,318 (1.0)
+   * - Release 1.3: queue-empty interrupt in metal only (release run)
+     - 8d7d414
+     - make signoff --release, clean checkout, alone: SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 and every own check; the endpoint hold compare of 1.3 run in the same checkout after a make fault (fixed in 9f2b511); make handoff and its read-back checks pass
+     - +24.1 (1.3)
+     - 0
+     - +9.47 (FF)
+     - 0
+     - 0
+     - 8,487
    * - Release 2.0: work list and first full pass (work list)
      - 060a8c0
      - 1.0 route-stage database timed at SS with the grade's SDC (make grade1080-worklist), 564 failing endpoints
