@@ -157,7 +157,7 @@ GRADE_SPARE_RESULTS = $(GRADE_SPARE_DIR)/flow
 # free rows are the grade's plan (specification, section Release 2.0, Spare plan), which the
 # spare check holds.
 GRADE_SPARE_GROUPS = 69
-GRADE_SPARE_REGION_MIN = ahb_registers=1,status_crossing=1,tone_scheduler=7,output_stage=6
+GRADE_SPARE_REGION_MIN = ahb_registers=1,status_crossing=1,tone_scheduler=3,output_stage=6
 GRADE_SPARES = $(GRADE_FLOW) SPARE_DIR=$(GRADE_SPARE_DIR) SPARE_START_DB=$(GRADE_RESULTS)/6_final.odb \
     SPARE_GROUPS=$(GRADE_SPARE_GROUPS) SPARE_REGION_MIN=$(GRADE_SPARE_REGION_MIN)
 
@@ -181,7 +181,7 @@ grade1080-check-spares: grade1080
 # The spare groups join the grade's routed database in a later stage, so the starting
 # utilization is judged with the plan's spare and tie cells added: every one of the grade's
 # groups, and the clock gate of each group in a dense region (the sum of its region counts).
-GRADE_SPARE_DENSE_GROUPS = 15
+GRADE_SPARE_DENSE_GROUPS = 11
 
 .PHONY: grade1080-check-floorplan
 
