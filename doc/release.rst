@@ -513,3 +513,28 @@ erratum, LDL preprocessor integration notes). The check is therefore in the
 bench patch of release 2.0, which fixes the RTL, and on 1.3 it runs as a
 listed miss (``make eco3-status-erratum``). The gram_holding survivor of the
 1.3 draws stays with it.
+
+Update engine on the grade (release 2.0, open)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Draws restricted to the update engine of the grade's copy (``make
+grade1080-mutants-engine``; the sign-off cannot keep the sequencer, context
+file or packer apart from the lanes, so the draw takes the whole engine) ran
+seeds 1 to 4 of sixteen on the grade's bench. Their survivors have no better
+case yet, and none has a worked reason:
+
+* the sequencer's stream-count decode (``tone_streams[op.meta_age]`` bits
+  stuck at 1, and the case arms for two and four streams never taken), in
+  seeds 1 to 4;
+* the lanes' 32-bit clamps of the product sum (the constant -2\ :sup:`31` and
+  bits of the compares against it and against 2\ :sup:`31` - 1), and one bit
+  of the sticky OR of the rounding, in seeds 1 to 3;
+* the reciprocal unit's result for a pivot at or below zero (a bit of the
+  constant 0x4000) and its valid reset, in seed 4;
+* resets of gram_read, read_valid and the unit's valid that no longer act,
+  the context file's clock gate inverted at one word, the packer's gate of
+  field 8 always open, the engine's gram count for two streams, and the
+  sequencer's clamp_x[2], in seeds 1 to 4.
+
+Seeds 5 to 16 and the draws restricted to the registers and the queue on the
+grade have not run.

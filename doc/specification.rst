@@ -1796,9 +1796,48 @@ hand-written Booth multiplier in the lane (-43.7 to -7.6 ps at placement for
 No latency constant of the schedule changed, so the schedule generator's
 figures for LANES = 4 stay those of 1.x: II 32, 5 context ages, tone latency
 147 cycles and a worst pivot pair of 15 cycles against the limit of 16. The 12
-bench runs pass on the grade's RTL at 925.926 ps, with a tone interval of 32
-cycles and an eighth of 17,065 cycles (15.8 us), the same as the unchanged
-1.3 RTL at that period.
+bench runs pass on the grade's RTL at 925.926 ps, with the STATUS[3] check and
+the new ID (``make grade1080-bench``, commit aa3900b), with a tone interval of
+32 cycles and an eighth of 17,065 cycles (15.8 us), the same as the unchanged
+1.3 RTL at that period. Until that commit the copy's design description named
+the 1.3 copy's sources, so the sign-off's bench of the grade ran the 1.3 RTL
+while synthesis took the grade's. The unit and engine benches of the grade
+(``make grade1080-unit-tests``) always ran on the grade's copy.
+
+Spare plan of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries spares for later metal-only changes, as release 1.2 does,
+and takes the same recipe (section Release 1.2: spare cells): the same group
+of sixteen cells and two ties, a clock gate in every group of a dense region,
+a 20 um grid over the core and a 10 um grid over the AHB registers, the status
+crossing, the tone scheduler and the output stage, the same keep-outs, and
+groups added at the farthest cell until every placed cell has a group within
+20 um. The count follows from the grade's own free rows and is not that of
+1.2, because the grade's cells and fill lie elsewhere. On the grade's routed
+database (``make grade1080`` on commit 9f2b511) the recipe gives:
+
+.. list-table:: Spare plan of release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 69: 57 from the two grids, 12 added for reach
+   * - groups by region
+     - AHB registers 1, status crossing 1, tone scheduler 3, output stage 6,
+       the rest of the core 58
+   * - spare and tie cells
+     - 1,253 (69 groups of 16, 11 clock gates and 138 ties), 148.8 um²
+   * - farthest placed cell from a group
+     - 19.99 um, at most 20 um
+   * - starting utilization with the spares
+     - 54.81% (54.20% without), from the floorplan check with the placed spares
+
+The spare check of the grade holds these counts (69 groups, at least the
+region counts above), and the floorplan check at placement counts 69 planned
+groups with 11 clock gates. Release 1.2's plan has 67 groups with 2 in the
+tone scheduler on its own rows.
 
 STATUS[3] at the last Gram bank's hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
