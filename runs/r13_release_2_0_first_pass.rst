@@ -269,3 +269,149 @@ class of change, which signoff/ldl_preprocessor_1080.toml does not have yet.
 
 .. image:: ../doc/images/grade1080.png
    :alt: Routed layout of the 1,080 MHz grade with its spares
+
+Second full pass, with the STATUS[3] fix
+----------------------------------------
+
+The grade's copy gained the STATUS[3] fix and the ID 0x4C444C04, with their
+bench checks. Synthesis gives 48,826 cells (8,748 registers) and 12,231.4 um²,
+against 48,868 and 12,234.2 um² before. ``make grade1080`` ran every stage to
+GDS at 8 threads on the sources of commit 9f2b511, alone but for mutant draws:
+
+.. list-table:: Stages of the second pass, func at SS and hold at FF, by the router's extraction
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - cell area (um²)
+     - SLVT
+   * - placement (ideal clocks)
+     - -4.6 ps
+     - \-
+     - 7,939.1
+     - \-
+   * - clock tree
+     - +14.9 ps
+     - +10.0 ps
+     - 8,125.1
+     - 12.9%
+   * - repair after route (before it)
+     - +23.3 ps
+     - +9.8 ps
+     - 8,195.6
+     - 14.4%
+   * - leakage and final (12,408 cells to higher thresholds)
+     - +20.0 ps
+     - +9.8 ps
+     - 8,197.8
+     - 3.6%
+   * - spare stage and GDS
+     - +19.9 ps
+     - +9.9 ps
+     - 8,346.6
+     - 3.5%
+
+The spare stage planned 69 groups on the grade's rows, 57 from the grids and
+12 for reach, with 3 in the tone scheduler, and every placed cell lies within
+19.95 um of a group. The specification (section Release 2.0, Spare plan of
+the grade) now states this plan, and the spare check holds it.
+
+What failed on the way: the grade's design description had been copied from
+the 1.3 copy and named the 1.3 copy's sources, so every sign-off bench,
+mutant and RTL check of ldl_preprocessor_1080 before commit aa3900b read the
+1.3 RTL and bench, while synthesis read the grade's. The first draws
+restricted to the engine showed it (their mutants were in build/eco3/tree).
+The figures of the earlier sections that come from the sign-off's bench of
+the grade are therefore those of the 1.3 RTL at the grade's period. Draws
+restricted to the lanes and the reciprocal unit alone did not build, because
+the sign-off keeps a module as an instance and the bench does not build where
+that module has array ports, as every other child of the engine has; the
+draws take the whole engine instead.
+
+``signoff run signoff/ldl_preprocessor_1080.toml -j 8 --record`` on that
+layout:
+
+::
+
+   PASS  lock, size, structure, design, grid, placement, equiv, frozen (ports, pins, pin order, outline against the 1.3 release DEF)
+   PASS  parasitics, electrical, slack (45 of 45), crossings, corners, lvs, macros, routing, exceptions, constrained, clocks, sdc
+   PASS  bench        16 of 16 items passed (eighth 17,065 cycles, tone interval 32)
+   PASS  coverage, power, rtl, ir (VDD 0.42 %, VSS 0.47 %), drc, gatesim (24 of 24), mutants, goals
+
+   setup +22.7 ps (func, SS), +3.37 ns (shift); hold +26.9 ps (SS), +9.07 ps (FF)
+
+The faults check was still running when the session had to land: of the
+five faults of the grade, lane_round_carry, recip_newton_error and
+status_busy_fix failed the bench, pin_moved failed frozen on pins and pin
+order, and sdc_period failed sdc (period 1.04167 ns against at most
+0.92593 ns), each as its entry says, while the clean copy's sdc run had not
+ended. The record check therefore has not run, runs/signoff.csv has no row
+of the grade, and the pending row stays. The IR share of the own checks reads
+the run's report.json, which is written at the end, so it has not run either.
+
+Worst setup paths at SS in func, by class, from the sign-off's timing of the
+final layout:
+
+.. list-table:: Worst path of each class, func at SS
+   :header-rows: 1
+
+   * - class
+     - slack
+     - path
+   * - accumulator
+     - +22.7 ps
+     - product_first to sum[4][15] (the 27-bit accumulation)
+   * - lane
+     - +24.5 ps
+     - lane 2 factor_a[1][0] to partial[1][32] (the multiply tree)
+   * - reciprocal unit
+     - +26.3 ps
+     - fraction[2] to bend_top[12] (the seed's first multiply)
+   * - factor buffer
+     - +28.8 ps
+     - send_tone[5] to send_tone[8]
+   * - sequencer
+     - +35.0 ps
+     - ring[27] to recip_held[9]
+   * - ports
+     - +39.8 ps
+     - fac_ready to the output skid's tone_sent
+   * - crossings
+     - +237.8 ps
+     - the status batch's tone count to ahb_hrdata[31] (fabric side); the
+       core-to-fabric bounds keep 753 ps and more
+
+If the grade had to go faster, the accumulator comes first: the
+product-select flag still fans out to sixteen sums before a 27-bit ripple, so
+a carry-save accumulation with the final add in the stage after the last beat
+is the next step (about 430 flops, off the recurrence). The lane's multiply
+tree and the reciprocal's seed multiply follow within 4 ps of it, so the next
+5 ps need all three, and the lane's is on the pivot recurrence, which has one
+cycle left (15 of 16).
+
+Own checks on the spared layout (``make grade1080-checks``):
+
+::
+
+   PASS start utilization      54.81% with the spares, 54.20% without (cells 7738.3, 1253 spare and tie cells 148.8, macros 5359.4, core 24166.9 um2)
+   PASS scan chains            16 chains of 214 to 569 flops, 8740 flops, 138 spare flops off the chains
+   SPARES PASS: 69 groups of 1253 cells, exactly their masters, inputs on their own tie nets, outputs open, every placed cell within 19.95 um of a group
+   LANES 4: II 32, latency 147, S 5, ... worst pivot recurrence 15 (the generator's package equals the copy's)
+   SCAN FLUSH PASS: 16 chains, 8740 scan flops, 138 spare flops off the chains, 697 shift cycles at 100 MHz
+   SLVT SHARE PASS: 3.53% of 56170 cells, limit 35%
+   CLOCK GATING PASS: 96.16% of 8886 flops behind a clock gate, spare flops counted as ungated, at least 90% required
+   XCHECK PASS
+   Bench runs at a core_clk period of 0.926 ns.
+   full_load      52.136    31.500   20.636    4.201   16.435    1.289    0.045    3.078    100.0%      100.0%
+   two_stream     39.364    31.500    7.864    2.829    5.035    1.289    0.052    2.055     30.6%       38.1%
+   idle           34.879    31.500    3.379    1.289    2.090    1.289    0.059    1.634     12.7%       16.4%
+   POWER FIGURES PASS: idle 12.7% (standard cells), two-stream 30.6% (standard cells) and 38.1% (whole block) of full load
+   CLOCK TREE PASS: 2 clocks with a built tree in build/grade1080/spares/flow/6_final.odb (slow, typical and fast corner)
+
+Mutant draws restricted to the engine (``make grade1080-mutants-engine``)
+ran four of the sixteen seeds before the session's time ran out (seeds 1 to 3
+in build/grade1080/mutant_draws, seed 4 with MUTANT_DRAW_FIRST=4). Their
+survivors are listed, with no better case yet, in doc/release.rst, section
+Mutant survivors. The draws restricted to the registers and
+the queue on the grade have not run.

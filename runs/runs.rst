@@ -243,3 +243,12 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,214
+   * - Release 2.0: work list and first full pass (second full pass)
+     - 9f2b511 (design description of aa3900b)
+     - grade RTL with the STATUS[3] fix to GDS with spares, signoff of ldl_preprocessor_1080 with --record, make grade1080-checks (all own checks pass)
+     - +22.7
+     - 0
+     - +9.07 (FF)
+     - 0
+     - 0
+     - 8,347
