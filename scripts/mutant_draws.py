@@ -53,16 +53,61 @@ def kept_modules(texts, top, restricted):
     return sorted(kept - ancestors - set(restricted) - inside)
 
 
+def module_of(change):
+    """The module whose file a mutant's description names first."""
+    match = re.search(r"(\w+)\.sv:\d+", change)
+    return match.group(1) if match else None
+
+
+def tally(folders, seeds):
+    """Verdicts by module and draw over earlier draws' tables, each seed from 1 to SEEDS once."""
+    tables = {}
+    for folder in folders:
+        for table in sorted(Path(folder).glob("seed_*/mutants/mutants.csv")):
+            seed = int(table.parts[-3].split("_")[1])
+            if seed in tables:
+                print("MUTANT TALLY FAIL: seed %d is in %s and %s" % (seed, tables[seed], table))
+                return 1
+            tables[seed] = table
+    missing = [seed for seed in range(1, seeds + 1) if seed not in tables]
+    extra = sorted(seed for seed in tables if not 1 <= seed <= seeds)
+    if missing or extra:
+        print("MUTANT TALLY FAIL: seeds without a table: %s, seeds outside 1 to %d: %s"
+              % (missing or "none", seeds, extra or "none"))
+        return 1
+    counts = Counter()
+    for seed in sorted(tables):
+        with open(tables[seed], newline="") as handle:
+            for row in csv.DictReader(handle):
+                module = module_of(row.get("change", ""))
+                if module is None:
+                    module = "(no source line)"
+                counts[(module, row.get("draw", "?"), row.get("verdict", "?"))] += 1
+    verdicts = sorted({verdict for _, _, verdict in counts})
+    print("%-24s %-8s %s" % ("module", "draw", " ".join("%10s" % verdict for verdict in verdicts)))
+    for module, draw in sorted({(module, draw) for module, draw, _ in counts}):
+        print("%-24s %-8s %s" % (module, draw, " ".join("%10d" % counts[(module, draw, verdict)]
+                                                        for verdict in verdicts)))
+    print("MUTANT TALLY: seeds 1 to %d, %d mutants" % (seeds, sum(counts.values())))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True, help="sign-off configuration, from the project's root")
+    parser.add_argument("--config", help="sign-off configuration, from the project's root")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--module", action="append", required=True, help="module that the draws are restricted to")
+    parser.add_argument("--module", action="append", help="module that the draws are restricted to")
     parser.add_argument("--seeds", type=int, default=16, help="draws with --seed 1 to N")
     parser.add_argument("--first-seed", type=int, default=1, help="start the draws at this seed instead of 1")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("--tally", type=Path, nargs="+", metavar="FOLDER",
+                        help="run nothing, and count the verdicts of earlier draws' tables in these folders by module")
     args = parser.parse_args()
+    if args.tally:
+        return tally(args.tally, args.seeds)
+    if not args.config or not args.module or args.out is None:
+        parser.error("--config, --module and --out are needed unless --tally is given")
 
     top = json.loads((ROOT / args.design).read_text())["top"]
     texts = module_texts(args.design)

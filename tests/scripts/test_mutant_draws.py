@@ -99,3 +99,46 @@ def test_modules_inside_a_child_of_the_top(tmp_path):
     # the engine holds the lanes, and the clock gate wrapper sits inside them
     for free in ["ldl_engine", "ldl_update_lane", "ldl_recip_unit", "ldl_clock_gate"]:
         assert 'module = "%s"' % free not in config
+
+
+def write_table(folder, seed, rows):
+    table = folder / ("seed_%d" % seed) / "mutants" / "mutants.csv"
+    table.parent.mkdir(parents=True)
+    table.write_text("number,draw,verdict,run,change\n" + "".join(rows))
+
+
+def tally(folders, seeds=2):
+    command = [sys.executable, str(SCRIPT), "--seeds", str(seeds), "--tally"] + [str(folder) for folder in folders]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_tally_by_module(tmp_path):
+    write_table(tmp_path / "a", 1, ["0,all,caught,test=a,\"../rtl/ldl_update_lane.sv:12: bit 1 inverted\"\n",
+                                    "1,all,survived,,\"../rtl/ldl_recip_unit.sv:9: x stuck at 0\"\n"])
+    write_table(tmp_path / "b", 2, ["0,all,survived,,\"../rtl/ldl_update_lane.sv:30: y stuck at 1\"\n",
+                                    "1,control,caught,test=b,\"../rtl/ldl_update_lane.sv:31: z\"\n"])
+    result = tally([tmp_path / "a", tmp_path / "b"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    assert lines[0].split() == ["module", "draw", "caught", "survived"]
+    assert ["ldl_recip_unit", "all", "0", "1"] in [line.split() for line in lines]
+    assert ["ldl_update_lane", "all", "1", "1"] in [line.split() for line in lines]
+    assert ["ldl_update_lane", "control", "1", "0"] in [line.split() for line in lines]
+    assert "MUTANT TALLY: seeds 1 to 2, 4 mutants" in result.stdout
+
+
+def test_tally_missing_seed_fails(tmp_path):
+    write_table(tmp_path / "a", 1, ["0,all,caught,test=a,\"../rtl/ldl_update_lane.sv:12: x\"\n"])
+    result = tally([tmp_path / "a"])
+    assert result.returncode == 1
+    assert "MUTANT TALLY FAIL: seeds without a table: [2]" in result.stdout
+
+
+def test_tally_seed_twice_fails(tmp_path):
+    row = ["0,all,caught,test=a,\"../rtl/ldl_update_lane.sv:12: x\"\n"]
+    write_table(tmp_path / "a", 1, row)
+    write_table(tmp_path / "a", 2, row)
+    write_table(tmp_path / "b", 1, row)
+    result = tally([tmp_path / "a", tmp_path / "b"])
+    assert result.returncode == 1
+    assert "MUTANT TALLY FAIL: seed 1 is in" in result.stdout
