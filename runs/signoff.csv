@@ -16,6 +16,23 @@ ldl_preprocessor,setup_slack_ns,0.02393
 ldl_preprocessor,synth_cells,49755
 ldl_preprocessor,timed_endpoints,38506
 ldl_preprocessor,wire_length_um,366926
+ldl_preprocessor_1080,bench_eighth_cycles,17065
+ldl_preprocessor_1080,bench_tone_interval_cycles,32
+ldl_preprocessor_1080,bench_window_end_ns,16275
+ldl_preprocessor_1080,bench_window_start_ns,69
+ldl_preprocessor_1080,cell_area_um2,8346.6
+ldl_preprocessor_1080,core_area_um2,29655.3
+ldl_preprocessor_1080,die_area_um2,30450.2
+ldl_preprocessor_1080,excepted_endpoints,452
+ldl_preprocessor_1080,exceptions,16
+ldl_preprocessor_1080,hold_slack_ns,0.009073
+ldl_preprocessor_1080,max_delays_ns,13.4259
+ldl_preprocessor_1080,period_ns,0.925926
+ldl_preprocessor_1080,power_mw,52.1364
+ldl_preprocessor_1080,setup_slack_ns,0.022709
+ldl_preprocessor_1080,synth_cells,48816
+ldl_preprocessor_1080,timed_endpoints,38440
+ldl_preprocessor_1080,wire_length_um,352619
 ldl_preprocessor_eco1,bench_eighth_cycles,17041
 ldl_preprocessor_eco1,bench_tone_interval_cycles,32
 ldl_preprocessor_eco1,bench_window_end_ns,18272
