@@ -23,13 +23,22 @@ HANDOFF_SIGNOFF = $(METAL_SIGNOFF_DIR)
 HANDOFF_POWER = $(METAL_DIR)/power
 HANDOFF_EXTRA = --spare-table $(METAL_TABLE) --mask-list $(METAL_MASKS) --scan-chains $(METAL_CHAINS)
 HANDOFF_EXTRA_FILES = $(METAL_CHAINS)
+else ifeq ($(RELEASE),2.0)
+HANDOFF_LAYOUT = $(GRADE_SPARE_RESULTS)
+HANDOFF_SIGNOFF = $(GRADE_SIGNOFF_DIR)
+HANDOFF_POWER = $(GRADE_DIR)/power
+HANDOFF_EXTRA = --spare-table $(GRADE_SPARE_RESULTS)/spare_plan.csv
+HANDOFF_SDC = $(GRADE_SDC)
+HANDOFF_PERIOD_PS = 925.926
 else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
 endif
+HANDOFF_SDC ?= $(SDC_FILE)
+HANDOFF_PERIOD_PS ?= 1041.667
 
 VIEWS_DIR = $(HANDOFF_LAYOUT)/views
 VIEWS_LOG_DIR = $(HANDOFF_LAYOUT)/logs
-VIEWS_ENV = RESULTS_DIR=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV = RESULTS_DIR=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(HANDOFF_SDC)
 HANDOFF_DIR ?= $(HANDOFF_LAYOUT)/handoff
 VIEW_CORNERS = SS TT FF
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v \
@@ -54,7 +63,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_pg.v &: $(HANDOFF_LAYO
 # One session a corner, each with the sign-off's parasitics of that corner, which must have
 # been extracted from this layout.
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def flow/views.tcl \
-    flow/procs.tcl $(SDC_FILE) $(HANDOFF_SIGNOFF)/report.json $(call SIGNOFF_SPEF,%)
+    flow/procs.tcl $(HANDOFF_SDC) $(HANDOFF_SIGNOFF)/report.json $(call SIGNOFF_SPEF,%)
 	@mkdir -p $(VIEWS_LOG_DIR)
 	python3 scripts/handoff.py match --def $(HANDOFF_LAYOUT)/6_final.def --report $(HANDOFF_SIGNOFF)/report.json
 	$(VIEWS_ENV) VIEW=$* VIEW_SPEF=$(call SIGNOFF_SPEF,$*) $(PNR) flow/views.tcl 2>&1 \
@@ -76,6 +85,7 @@ export TRIAL_NETLIST ?= tests/cases/trial_top/ldl_trial_top.v
 export TRIAL_RAM ?= fakeram7_64x256
 export TRIAL_RAM_CHANNEL ?= 14
 export TRIAL_ROUTING_LAYERS ?= M2-M7
+export TRIAL_PERIOD_PS ?= $(HANDOFF_PERIOD_PS)
 
 trial-top: $(TRIAL_BLOCK_LEF) $(TRIAL_BLOCK_LIB) $(TRIAL_NETLIST) flow/trial_top.tcl
 	@mkdir -p $(TRIAL_DIR)

@@ -295,7 +295,7 @@ puts [format "Routed: %.2f um, %d violations" $total $violations]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/trial_top.spef
 read_spef $results/trial_top.spef
-create_clock -name core_clk -period 1041.667 [get_pins {u_block/core_clk u_ram/clk}]
+create_clock -name core_clk -period $::env(TRIAL_PERIOD_PS) [get_pins {u_block/core_clk u_ram/clk}]
 set_input_delay 200 -clock core_clk [all_inputs]
 set_output_delay 200 -clock core_clk [all_outputs]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
