@@ -24,3 +24,8 @@ if {$path eq ""} {
 }
 puts "WORST SETUP [format %.4f [get_property $path slack]] ps\
   from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+
+# Worst path of each of the worst endpoints, so that a near tie with the sign-off's endpoint can be judged
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  puts "ENDPOINT SETUP [format %.4f [get_property $path slack]] ps to [get_full_name [get_property $path endpoint]]"
+}

@@ -65,6 +65,10 @@ def main():
             raise TimingError(f"the timing session gave no worst setup path, see {args.log}")
         slack = float(match.group(1))
         end = match.group(3).replace("\\", "")
+        endpoints = {name.replace("\\", ""): float(value) for value, name in
+                     re.findall(r"^ENDPOINT SETUP (\S+) ps to (\S+)$", output, re.MULTILINE)}
+        if not endpoints:
+            raise TimingError(f"the timing session gave no endpoint slacks, see {args.log}")
     except TimingError as error:
         print(f"VIEWS TIMING FAIL: {error}")
         return 1
@@ -74,12 +78,24 @@ def main():
     faults = []
     if abs(slack - expected) > args.tolerance_ps:
         faults.append(f"setup slack {slack:.3f} ps is {slack - expected:+.3f} ps from the sign-off's")
-    if end != expected_end:
-        faults.append(f"the worst path ends at {end}, the sign-off's at {expected_end}")
+    # Two endpoints within the tolerance of each other may trade places, so a different worst
+    # endpoint passes only if the sign-off's own endpoint reads its slack here too.
+    same = end == expected_end
+    if not same:
+        at_end = endpoints.get(expected_end)
+        if at_end is None:
+            faults.append(f"the worst path ends at {end}, and the sign-off's endpoint {expected_end} "
+                          f"is not among the {len(endpoints)} worst here")
+        else:
+            print(f"at the sign-off's endpoint {at_end:9.3f} ps")
+            if abs(at_end - expected) > args.tolerance_ps:
+                faults.append(f"the worst path ends at {end}, and the sign-off's endpoint reads "
+                              f"{at_end - expected:+.3f} ps from its slack")
     if faults:
         print(f"VIEWS TIMING FAIL: {'; '.join(faults)}")
         return 1
-    print(f"VIEWS TIMING PASS: {slack - expected:+.3f} ps from the sign-off's setup slack at SS, same endpoint")
+    where = "same endpoint" if same else f"the sign-off's endpoint {endpoints[expected_end] - expected:+.3f} ps"
+    print(f"VIEWS TIMING PASS: {slack - expected:+.3f} ps from the sign-off's setup slack at SS, {where}")
     return 0
 
 
