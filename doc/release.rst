@@ -514,27 +514,114 @@ bench patch of release 2.0, which fixes the RTL, and on 1.3 it runs as a
 listed miss (``make eco3-status-erratum``). The gram_holding survivor of the
 1.3 draws stays with it.
 
-Update engine on the grade (release 2.0, open)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Update engine on the grade (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Draws restricted to the update engine of the grade's copy (``make
-grade1080-mutants-engine``; the sign-off cannot keep the sequencer, context
-file or packer apart from the lanes, so the draw takes the whole engine) ran
-seeds 1 to 4 of sixteen on the grade's bench. Their survivors have no better
-case yet, and none has a worked reason:
+Sixteen draws restricted to the update engine of the grade's copy (``make
+grade1080-mutants-engine``) ran on the grade's bench of commit 9f2b511, seeds
+1 to 3, 4 and 5 to 16 in three folders. The sign-off cannot keep the
+sequencer, context file or packer apart from the lanes, so the draws take the
+whole engine and stand in for draws restricted to the two units that the
+grade's patches change. ``scripts/mutant_draws.py --seeds 16 --tally`` on the
+three folders counts 841 mutants, by the file of the mutated line:
 
-* the sequencer's stream-count decode (``tone_streams[op.meta_age]`` bits
-  stuck at 1, and the case arms for two and four streams never taken), in
-  seeds 1 to 4;
-* the lanes' 32-bit clamps of the product sum (the constant -2\ :sup:`31` and
-  bits of the compares against it and against 2\ :sup:`31` - 1), and one bit
-  of the sticky OR of the rounding, in seeds 1 to 3;
-* the reciprocal unit's result for a pivot at or below zero (a bit of the
-  constant 0x4000) and its valid reset, in seed 4;
-* resets of gram_read, read_valid and the unit's valid that no longer act,
-  the context file's clock gate inverted at one word, the packer's gate of
-  field 8 always open, the engine's gram count for two streams, and the
-  sequencer's clamp_x[2], in seeds 1 to 4.
+.. list-table:: Engine draws of the grade, seeds 1 to 16
+   :header-rows: 1
 
-Seeds 5 to 16 and the draws restricted to the registers and the queue on the
-grade have not run.
+   * - module
+     - drawn
+     - caught
+     - equivalent
+     - set aside
+     - survived
+   * - ldl_update_lane
+     - 164
+     - 144
+     - 7
+     - 1
+     - 12
+   * - ldl_recip_unit
+     - 61
+     - 57
+     - 0
+     - 0
+     - 4
+   * - ldl_recip_table_pkg (the seed table)
+     - 16
+     - 16
+     - 0
+     - 0
+     - 0
+   * - sequencer, context file, packer, clock gates, engine, top wiring
+     - 600
+     - 516
+     - 17
+     - 16
+     - 51
+
+Draws restricted to the AHB registers and the configuration queue on the
+grade (``make grade1080-mutants-queue-empty``, seeds 1 to 16, same commit)
+caught 474 of 480 and 318 of 320 mutants, with 8 and 7 proved equivalent and
+6 set aside.
+
+Each of the 75 survivors (67 of the engine, 8 of the registers and queue) was
+made again by hand in a copy of the grade's RTL, one instance or bit where the
+draw hit one, and survived all 12 runs of the bench. The bench patch of the
+grade that follows the STATUS[3] and ID checks (``grade1080/bench_survivors.patch``)
+adds three cases to existing runs. The rule-breaks run sends its four-stream
+and two-stream packets back to back, so that two stream counts meet in the
+engine. The mixed run sends its one-stream packet again with noise 0, where
+the absent streams' diagonals are 0 and pivot_nonpositive must stay clear.
+The extremes run adds the generated case lane_corners (test vectors README),
+in which every sticky bit of the lanes' rounding decides a result once and an
+entry read conjugated is -32768 at each lane's x port and at the c port of
+lanes 1 to 3. With the patch, 12 survivors fail, on the hand-made mutant and
+on the sign-off's mutated netlist of the draw alike:
+
+* the index of lane 2 and of lane 0 reading the wrong tone age (rule-breaks run);
+* the two-stream arm of the reciprocal's stream decode never taken, in two
+  seeds (mixed run, INT_STATUS 0x00000004 where 0 is expected);
+* bit 10 of lane 0's sticky OR (extremes run);
+* the x clamps of lanes 0 to 3, in six mutants, and lane 1's c clamp
+  (extremes run).
+
+The other 63 change nothing at the ports, for these reasons (worked from the
+RTL and the schedule tables, not measured beyond the 12 runs):
+
+* An operation that runs for too few streams, for an age without a tone or in
+  a cycle without an operation (18 mutants) writes only its own context word,
+  lane entry or set field. No operation of that tone reads it, a field it
+  writes is masked or its set is not sent, no other tone owns that slot, and
+  no reciprocal runs, so no flag is raised.
+* An enable that is widened into a reserved slot (16 mutants) loads or writes
+  only what nothing reads. The two context words whose clock gate is inverted
+  (18 and 36) are written only by the shift at a frame's end and read in
+  cycle 9 or 26, and no word shifts out of them, so the capture half a cycle
+  early is never seen.
+* A reset that no longer acts (9 mutants): the core reset lasts at least two
+  core_clk edges and every source of these flops is reset at the first, so a
+  pulse reaches its readers only at the second, where they are still in
+  reset. Operations in flight end within 9 cycles, before the first tone
+  after the reset is admitted.
+* Equivalent or unreachable (11 mutants): bit 0 forced in ``gram_streams >=
+  2``; bits of the lanes' 32-bit clamps that cannot move a sum across
+  -2\ :sup:`31` or 2\ :sup:`31` - 1, and a product sum that never falls
+  below -2\ :sup:`31`; the reciprocal's result for a pivot at or below zero,
+  never taken, since an exhaustive run of the unit gives mantissas 0x4001 to
+  0x8000; lane 3 has no one-stream operation and lane 0 none at age 5; a
+  busy term dropped while the only tone in flight, at age 3, is still counted
+  by the factor buffer; and bank 0 of the Gram buffer dropped from STATUS[3],
+  since a packet's last bank is always bank 1.
+* Known from the releases before (9 mutants, sections above): core_clk
+  inverted at the port reset synchronizer, engine_busy dropped from STATUS[3],
+  and the queue's acknowledge and ready resets.
+
+One weakness was found by reasoning and not drawn: no case reaches the sticky
+OR of lane 3's imaginary part, because lane 3's only complex multiply-adds
+are the deep updates of the fifth swap. The 12 runs together
+took 52 s in the sign-off's bench on commit 2f4ed20, against the aim of 40 s
+that keeps the gate-level and mutant checks short. They took 42 s and 45 s
+in the grade's two record sign-offs before the patch, so the grade's bench
+was already over that aim, and the patch adds 7 to 10 s (the two further
+packets of the rule-breaks run and the two of lane_corners). This is open.
+The draws were not run again on the new bench.

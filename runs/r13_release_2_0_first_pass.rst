@@ -415,3 +415,88 @@ in build/grade1080/mutant_draws, seed 4 with MUTANT_DRAW_FIRST=4). Their
 survivors are listed, with no better case yet, in doc/release.rst, section
 Mutant survivors. The draws restricted to the registers and
 the queue on the grade have not run.
+
+Record sign-off to the end
+--------------------------
+
+``signoff run signoff/ldl_preprocessor_1080.toml -j 8 --record`` ran again on
+the same layout (the grade's sources had not changed since 9f2b511), in the
+checkout of commit 8526326, beside the mutant draws at 4 and 3 threads. It
+took 3 h 50 min, 70 min of it in faults:
+
+::
+
+   PASS  faults       5 of 5 items passed, 4172 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ldl_preprocessor_1080:record: remove the row
+           note: 17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ldl_preprocessor_1080 (not signed off): 30 passed; failed: record
+
+Every fault failed its named check:
+
+.. list-table:: Faults of the grade
+   :header-rows: 1
+
+   * - fault
+     - caught by
+     - first line
+   * - pin_moved
+     - frozen, pins
+     - fac_valid moved from 179.04 to 179.328 um on M5
+   * - lane_round_carry
+     - bench, workload run
+     - factor beat 1 (packet 0, tone position 0, set 1) differs
+   * - recip_newton_error
+     - bench, workload run
+     - factor beat 0 (packet 0, tone position 0, set 0) differs
+   * - status_busy_fix
+     - bench, rule-breaks run
+     - the STATUS[3] read after packet 0's paused last beat
+   * - sdc_period
+     - sdc, period of func
+     - core_clk 1.04167 ns, at most 0.92593
+
+The record failed only because the pending row that waited for it still
+stood, and the row was then removed (commit 1b5eacc). The grade's 17 figures
+are in runs/signoff.csv: setup +22.709 ps, hold +9.073 ps at FF, 8,346.6 um²
+of cells, 48,816 cells at synthesis by the sign-off's count, 52.1 mW in the
+sign-off's power total. The IR share check on the run's report:
+
+::
+
+   drop/VDD      0.421 %  (ok, block share 1.5 %)
+   drop/VSS      0.471 %  (ok, block share 1.5 %)
+   IR SHARE PASS
+
+With this, every own check of the grade has passed on this layout.
+
+Hand-off try
+------------
+
+``make handoff RELEASE=2.0`` on the layout and this sign-off gave HANDOFF
+PASS with 22 files (GDS, abstract, Liberty at SS, TT and FF written one
+corner a session, the sign-off's SPEF, netlists, the SDC of func and shift at
+the grade's period, the spare table of the grade's plan and the three power
+runs at 925.926 ps). Its manifest names a checkout with uncommitted changes,
+so it is a try, not the release's hand-off.
+
+The view timing check failed at first. The hand-off's worst endpoint was
+sum[10][26] at +22.613 ps, the sign-off's sum[4][15] at +22.709 ps, and the
+check compared endpoints by name. Two endpoints that close may trade places
+between two timers, so the check now also reads the sign-off's endpoint
+among the 200 worst and holds its slack to the tolerance (commit e63b5ae):
+
+::
+
+   hand-off     22.613 ps  from u_gram_accumulator.product_first$_SDFF_PP0_/QN to u_gram_accumulator.sum[10][26]$_DFF_P_/D
+   at the sign-off's endpoint    22.780 ps
+   VIEWS TIMING PASS: -0.096 ps from the sign-off's setup slack at SS, the sign-off's endpoint +0.071 ps
+   TRIAL TOP PASS: fakeram7_64x256 in the notch, 10 nets routed to the est_ pins without violations
+   VIEWS GDS PASS: outline, 597 pin shapes and 508 labels agree; the notch is empty
+   VIEWS FAULTS PASS: every check failed its broken input
+
+With the flow's SPEF the check still fails, by -2.828 ps on the worst path
+and -2.407 ps at the sign-off's endpoint.
+
+The mutant draws of the grade and the cases that followed them are in the
+release note, section Mutant survivors.

@@ -252,3 +252,12 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,347
+   * - Release 2.0: work list and first full pass (record sign-off to the end)
+     - layout of 9f2b511, sign-off on 8526326
+     - the same layout, signoff of ldl_preprocessor_1080 with --record to the end: 30 checks passed, faults 5 of 5, record failed only on its pending row (removed in 1b5eacc); hand-off tried
+     - +22.7
+     - 0
+     - +9.07 (FF)
+     - 0
+     - 0
+     - 8,347
