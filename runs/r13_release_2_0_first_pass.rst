@@ -451,7 +451,7 @@ Every fault failed its named check:
      - factor beat 0 (packet 0, tone position 0, set 0) differs
    * - status_busy_fix
      - bench, rule-breaks run
-     - the STATUS[3] read after packet 0's paused last beat
+     - STATUS 0x00000001 in read 4 after the last beat of a packet
    * - sdc_period
      - sdc, period of func
      - core_clk 1.04167 ns, at most 0.92593
