@@ -17,7 +17,10 @@ left to the channel estimator's SRAM stack.
 
 Release 1.3 figures come from the clean-checkout release run on commit
 8d7d414 (`make signoff SIGNOFF_FLAGS=--release`) and its own checks. Release
-2.0 figures come from its record sign-off on the layout of commit 9f2b511 (runs/r13_release_2_0_first_pass.rst, section Second full pass), which is not a release run. The RAMs have typical-only views, so RAM-path
+2.0 figures come from its record sign-off, run to the end on the layout of
+commit 9f2b511 in the checkout of 8526326, whose row is in runs/signoff.csv
+since commit 1b5eacc (runs/r13_release_2_0_first_pass.rst, sections Second
+full pass and Record sign-off to the end). That is not a release run. The RAMs have typical-only views, so RAM-path
 timing, RAM power and the IR drop are estimates.
 
 | target | specification | release 1.3 (960 MHz) | release 2.0 (1,080 MHz) |
@@ -52,7 +55,14 @@ timing, RAM power and the IR drop are estimates.
   Gram saturation event as an ECO on 1.0. `make signoff` still rebuilds and
   signs off both, and `make handoff RELEASE=1.0` (or 1.1, 1.2) builds their
   views.
-- **2.0, the 1,080 MHz grade, not signed off.** core_clk at 925.926 ps with the function of 1.3, in the same outline and pins, built from RTL with the patches in `grade1080/`: the lanes' rounding folded into the add, the reciprocal unit restaged in its eight cycles, the STATUS[3] fix and ID 0x4C444C04. Its record sign-off on the layout of commit 9f2b511 passed every check up to faults (setup +22.7 ps, hold +9.07 ps at FF), and its faults and record checks had not finished at the landing; every own check but the IR share passed. No release run of 2.0 has been made. Run record
+- **2.0, the 1,080 MHz grade, not signed off.** core_clk at 925.926 ps
+  with the function of 1.3, in the same outline and pins, built from RTL with
+  the patches in `grade1080/`: the lanes' rounding folded into the add, the
+  reciprocal unit restaged in its eight cycles, the STATUS[3] fix and ID
+  0x4C444C04. Its record sign-off passed 30 checks, faults 5 of 5 among them,
+  and wrote the grade's row; every own check passed, the IR share included.
+  `make handoff RELEASE=2.0` builds its views, and their read-back checks
+  passed on that sign-off. No release run of 2.0 has been made. Run record
   runs/r13_release_2_0_first_pass.rst.
 
 ## Open
@@ -64,12 +74,16 @@ timing, RAM power and the IR drop are estimates.
   eco3-status-erratum` keeps it visible in CI. The released benches passed
   because none of them checked bit 3 in those reads. Release 2.0 fixes it.
 - `make signoff` on 8d7d414 exits 2 after its sign-offs pass, for the make
-  fault of the hold compare; no release run of 9f2b511 or later has been made.
+  fault of the hold compare that commit 9f2b511 fixes; no release run of
+  9f2b511 or later has been made.
 - Release 2.0: no clean-checkout release run of the five levels yet, so it
-  is not signed off. Its mutant draws restricted to the engine ran 4 of 16
-  seeds, whose survivors have no better case yet (doc/release.rst, section
-  Mutant survivors), and the draws restricted to the registers and queue on
-  the grade have not run.
+  is not signed off. Its 16 engine draws and 16 register and queue draws ran
+  on commit 9f2b511. Of their 75 survivors, the bench patch
+  `grade1080/bench_survivors.patch` catches 12, and the other 63 have worked
+  reasons (doc/release.rst, section Mutant survivors). The draws were not
+  run again on the new bench, no case reaches the sticky OR of lane 3's
+  imaginary part, and the grade's 12 bench runs take 52 s against the aim
+  of 40 s (45 s before the patch).
 - The RAMs have typical-only views, so RAM-path timing, RAM power and the IR
   drop are estimates.
 - Mutant survivors of every release and their reasons are listed in
@@ -89,7 +103,7 @@ timing, RAM power and the IR drop are estimates.
     make eco2        # release 1.2 alone: the spare stage on the release 1.1 database
     make eco3        # release 1.3 alone: the metal-only stage on the release 1.2 database
     make eco3-status-erratum # the STATUS[3] check on the 1.3 copy, a listed miss
-    make handoff     # the hand-off folder of release 1.3, after make signoff (RELEASE=1.0 to 1.3)
+    make handoff     # the hand-off folder of release 1.3, after make signoff (RELEASE=1.0 to 1.3 or 2.0)
     make check-views # read-back checks of the hand-off views
     make grade1080   # release 2.0: its patched copy, synthesis and layout to GDS with spares
     make grade1080-signoff # release 2.0: its sign-off and own checks
@@ -128,3 +142,4 @@ and equivalence tools, their versions and which step each runs are in
 | doc/engine.rst | the update engine's structure |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | runs/runs.rst | the run table and the record of each run that decided something |
+| DEVELOPERS.md | build folder, threads, release run and landing checks |
