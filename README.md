@@ -96,7 +96,7 @@ timing, RAM power and the IR drop are estimates.
 
 ## Building and testing
 
-    make ci          # the landing checks, as CI runs them (27 minutes beside a sign-off on commit 799a9fc)
+    make ci          # the landing checks, as CI runs them (bash .ci/run: 20.1 minutes alone on commit 7cc4788)
     make place       # synthesis and layout through placement
     make signoff     # releases 1.0 to 1.3 and 2.0 to GDS, then their sign-offs and own checks, two at a time
     make eco1        # release 1.1 alone: patched copy, its synthesis and the ECO stages
