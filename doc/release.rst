@@ -616,12 +616,48 @@ RTL and the schedule tables, not measured beyond the 12 runs):
   inverted at the port reset synchronizer, engine_busy dropped from STATUS[3],
   and the queue's acknowledge and ready resets.
 
-One weakness was found by reasoning and not drawn: no case reaches the sticky
-OR of lane 3's imaginary part, because lane 3's only complex multiply-adds
-are the deep updates of the fifth swap. The 12 runs together
-took 52 s in the sign-off's bench on commit 2f4ed20, against the aim of 40 s
-that keeps the gate-level and mutant checks short. They took 42 s and 45 s
-in the grade's two record sign-offs before the patch, so the grade's bench
-was already over that aim, and the patch adds 7 to 10 s (the two further
-packets of the rule-breaks run and the two of lane_corners). This is open.
-The draws were not run again on the new bench.
+One weakness was found by reasoning and not drawn: no case reached the low
+bits of the sticky OR of lane 3's imaginary part. Lane 3's only complex
+multiply-adds are the deep updates of the fifth swap, its pivot updates have
+no imaginary part, and a scaled set entry starts at bit 13 of the rounded
+value. Tones 132 to 145 of lane_corners (test vectors README) now give every
+one of the 14 bits, alone below a guard of 1 with an even floor, to the
+imaginary part of the fifth swap's first entry update (commit c455f68). The
+generator keeps a tone only where the model's sets change when that one
+rounding goes down.
+
+Hand-made mutants of that OR, in lane 3's imaginary part alone, were built in
+copies of the grade's RTL and run at seed 1 and 925.926 ps, on all 12 runs of
+the bench of commit 2f4ed20 and on the extremes run of the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Bench of 2f4ed20
+     - Extremes run of c455f68
+   * - bit b dropped, for each b from 0 to 12
+     - passes all 12 runs
+     - fails at tone position 132 + b, set 3
+   * - bit 13 dropped
+     - fails the rule-breaks run (tone position 288, set 2) and the saturation run
+     - fails at tone position 145, set 3
+   * - the whole OR forced to 0
+     - fails the extremes run (packet 0, tone position 6, set 2)
+     - fails
+
+The first error line of the bit 0 mutant on the new bench is ``ERROR factor
+beat 531 (packet 0, tone position 132, set 3) differs (core cycle 40085,
+37119.163 ns)``, and that of bit 12 is ``ERROR factor beat 579 (packet 0, tone
+position 144, set 3) differs``. So the hole was bits 0 to 12, and it is
+closed. Bit 13 and the whole OR were already caught through the set scaling,
+which reaches bit 13 and the sticky bits above it.
+
+The sign-off's bench on the grade's copy (``make grade1080-bench`` on
+c455f68) passed 16 of 16 items, and its 12 runs took 46 s in all, against the
+aim of 40 s that keeps the gate-level and mutant checks short. The same
+check gave 52 s on commit 2f4ed20, and 42 s and 45 s in the grade's two
+record sign-offs before the patch of 2f4ed20, so the grade's bench was over
+that aim before that patch, which adds the two further packets of the
+rule-breaks run and the two of lane_corners.
+This is open. The draws were not run again on the new bench.

@@ -80,10 +80,11 @@ timing, RAM power and the IR drop are estimates.
   is not signed off. Its 16 engine draws and 16 register and queue draws ran
   on commit 9f2b511. Of their 75 survivors, the bench patch
   `grade1080/bench_survivors.patch` catches 12, and the other 63 have worked
-  reasons (doc/release.rst, section Mutant survivors). The draws were not
-  run again on the new bench, no case reaches the sticky OR of lane 3's
-  imaginary part, and the grade's 12 bench runs take 52 s against the aim
-  of 40 s (45 s before the patch).
+  reasons (doc/release.rst, section Mutant survivors). Since commit c455f68
+  case lane_corners also reaches every bit of lane 3's imaginary sticky OR,
+  whose bits 0 to 12 no case reached before. The draws were not run again on
+  the new bench, and the grade's 12 bench runs take 46 s on c455f68 against
+  the aim of 40 s.
 - The RAMs have typical-only views, so RAM-path timing, RAM power and the IR
   drop are estimates.
 - Mutant survivors of every release and their reasons are listed in
