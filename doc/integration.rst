@@ -1200,6 +1200,108 @@ commit 8d7d414): the whole block takes 18.47 mW at full load, 7.04 mW in the
 two-stream run (38.1%) and 3.02 mW idle, and the standard cells 14.59, 4.38
 (30.0%) and 1.73 mW (11.9%). The hand-off's power reports hold these runs.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1,080 MHz grade of the block, a new mask set built from
+RTL. It has the function, register map, ports, pins, pin order, outline,
+supply and RAMs of release 1.3, so it drops into the same place at the top,
+and its sign-off holds ports, pins, pin order and outline to the release 1.3
+routed database. Its ID is 0x4C444C04, and it fixes STATUS[3] (section
+Errata of releases 1.0 to 1.3). Firmware that reads the ID can drop the 1.x
+workaround for this release and later ones. The cells, their places, the
+clock tree and the scan chains differ from 1.3, so test patterns, spare
+groups and parasitics must come from the 2.0 views.
+
+core_clk runs at 925.926 ps (1,080 MHz, 27 times the sample rate), and
+fabric_clk stays at 2500 ps. Scan shift stays at 10 ns on both clocks. The
+uncertainties and corners are those of section Clocks, and the port-register
+skew is limited to 5% of the period, 46.3 ps for core_clk.
+
+.. list-table:: What the top sees differently in release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - core_clk period, functional mode
+     - 1041.667 ps
+     - 925.926 ps
+   * - ``est_``, ``fac_`` and ``ahb_`` port budgets
+     - 417, 469 and 1250 ps
+     - the same in ps, so 115.7 ps less of each core_clk period is left inside the block
+   * - scan_in[14:0] and scan_out[14:0] in functional mode
+     - 520.833 ps
+     - 462.963 ps
+   * - core_rst_n to its synchronizers
+     - at most 1041.667 ps
+     - at most 925.926 ps
+   * - crossings between core_clk and fabric_clk
+     - one period of core_clk, 1041.667 ps
+     - 925.926 ps
+   * - ID register
+     - 0x4C444C03
+     - 0x4C444C04
+   * - STATUS[3]
+     - can read 0 for one fabric_clk cycle at a packet's last Gram bank
+     - keeps the rule of the LDL preprocessor interface, section Registers
+   * - tone interval and an eighth's 512 tones
+     - 32 and at most 23,040 core_clk cycles (24.0 us)
+     - the same counts (21.3 us)
+
+The clock tree is the grade's own. From the release run's sign-off of commit
+c455f68, the mean insertion delay of core_clk at the registers is 231.5 ps
+at SS, 172.2 ps at TT and 139.0 ps at FF, and that of fabric_clk 89.2, 65.5
+and 52.3 ps. The core_clk port-register skew is at most 31.3 ps against the limit of
+46.3 ps. The top should feed the clocks ahead of its own flops by these
+means, as section Port budgets explains.
+
+STATUS[3] keeps its rule in release 2.0. The busy flag also covers the core
+cycle between the Gram write of a packet's last tone and the rise of the Gram
+buffer's holding flag, so the workaround of section Errata of releases 1.0 to
+1.3 is not needed. It still works on 2.0, so firmware may keep it for every
+release.
+
+The grade carries 69 spare groups of its own (1,253 spare and tie cells),
+placed by the spare stage of release 1.2 on the grade's own layout, and
+the hand-off's spare table lists them. It has 16 scan chains of 214 to 569 flops, with 138 spare flops
+off the chains. Test patterns must come from the 2.0 netlist. ``make handoff
+RELEASE=2.0`` builds the views of section Hand-off views from the grade's
+final database, with its spare table, in build/grade1080/spares/flow/handoff.
+
+Power at TT, from the hand-off's power reports (release run of commit
+c455f68, bench at 925.926 ps):
+
+.. list-table:: Power of release 2.0 at TT, in mW
+   :header-rows: 1
+
+   * - Run
+     - Whole block
+     - Standard cells
+     - Whole block against full load
+     - Standard cells against full load
+   * - idle
+     - 3.38
+     - 2.09
+     - 16.4%
+     - 12.7% (at most 15%)
+   * - two-stream
+     - 7.86
+     - 5.04
+     - 38.1% (at most 45%)
+     - 30.6% (at most 45%)
+   * - full load
+     - 20.64
+     - 16.44
+     - 100%
+     - 100%
+
+The sign-off's power check adds 31.5 mW to the RAMs for the static drop,
+the specification's RAM figures scaled to the clock (4.5 mW per 64x256 RAM
+and 2.8125 mW per 128x64 RAM), so its totals read 52.14, 39.36 and 34.88 mW.
+With that load the static drop is 0.42% on VDD and 0.47% on VSS, within the
+block's share of 1.5%.
+
 Errata of releases 1.0 to 1.3
 -----------------------------
 

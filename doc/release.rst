@@ -4,6 +4,108 @@ Releases
 Each release of the LDL preprocessor is one commit, signed off from a clean
 checkout of it. The latest comes first.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit c455f68. It is the 1,080 MHz grade of the block
+(LDL preprocessor specification, section Release 2.0: a 1,080 MHz speed
+grade): core_clk at 925.926 ps with the function, register map, ports, pins,
+outline and RAMs of release 1.3, the STATUS[3] fix and ID 0x4C444C04. It is a
+new mask set, built from RTL, with the spares of release 1.2 in its base
+layers.
+
+Contents
+~~~~~~~~
+
+The commit holds releases 1.0 to 1.3 as they were and adds:
+
+* the patches in grade1080/ on top of the release 1.3 copy: the lanes'
+  rounding folded into the add, the reciprocal unit restaged within its eight
+  cycles, the STATUS[3] fix and the ID, and three bench patches that only add
+  checks and cases (the STATUS[3] check, the ID, and the cases asked for by
+  the grade's mutant survivors);
+* the grade's constraints (constraints/func_1080.sdc, which differs from the
+  1.x functional mode in the period alone), its layout settings
+  (flow/config_1080.mk) and make include (grade1080.mk), which run the 1.0
+  stages and the release 1.2 spare stage on the grade's netlist;
+* the sign-off configuration ldl_preprocessor_1080, with its [frozen] table
+  on the release 1.3 routed database and five planted faults;
+* the hand-off of release 2.0 (``make handoff RELEASE=2.0``), with the
+  views of release 1.3 at the grade's period and its own spare table.
+
+What was run on it
+~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit c455f68, with an empty build folder and the locked
+limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt
+the five layouts in 63 minutes and signed off the five configurations two at
+a time at 7 threads, in 5 h 10 min in all (run record Release 2.0: the
+five-level release run):
+
+::
+
+   SIGNOFF PASS ldl_preprocessor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ldl_preprocessor_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ldl_preprocessor_1080: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every level's record check passed, so every figure equals its row in
+runs/signoff.csv. For the grade these are setup +22.7 ps (func at SS,
+925.926 ps) and +3.37 ns (shift), hold +9.07 ps at FF, 8,346.6 um² of cells
+and a static drop of 0.47%. The frozen check held ports, pins, pin order
+and outline to the release 1.3 routed database, and each of the grade's five
+faults was caught by its named check. The own checks of the grade gave:
+
+::
+
+   PASS start utilization      54.81% with the spares, 54.20% without
+   SPARES PASS: 69 groups of 1253 cells, exactly their masters, ...
+   LANES 4: II 32, latency 147, S 5, ..., worst pivot recurrence 15
+   IR SHARE PASS (VDD 0.421 %, VSS 0.471 %, block share 1.5 %)
+   SCAN FLUSH PASS: 16 chains, 8740 scan flops, 138 spare flops off the chains, 697 shift cycles at 100 MHz
+   SLVT SHARE PASS: 3.53% of 56170 cells, limit 35%
+   CLOCK GATING PASS: 96.16% of 8886 flops behind a clock gate, spare flops counted as ungated, at least 90% required
+   XCHECK PASS
+   POWER FIGURES PASS: idle 12.7% (standard cells), two-stream 30.6% (standard cells) and 38.1% (whole block) of full load
+   CLOCK TREE PASS: 2 clocks with a built tree in build/grade1080/spares/flow/6_final.odb (slow, typical and fast corner)
+
+The power runs ran the bench at 925.926 ps. The endpoint hold compare of 1.3 ran inside the make on its fixed target
+(HOLD COMPARE PASS at the slow and the fast corner, 33,370 endpoints not
+reached by the change, largest change 0.002 ps), and ``make
+eco3-status-erratum`` in the same checkout gave the listed miss of the 1.x
+erratum (STATUS 0x00000001 in read 4). The own checks of 1.0,
+1.1 and 1.2 passed with the figures of their releases, and ``make signoff``
+exited 0.
+
+In the same checkout ``make handoff RELEASE=2.0`` built the 22 files of the
+release 2.0 hand-off (manifest: release 2.0, commit c455f68, clean), and its
+read-back checks passed:
+
+::
+
+   HANDOFF PASS: 22 files in build/grade1080/spares/flow/handoff
+   TRIAL TOP PASS: fakeram7_64x256 in the notch, 10 nets routed to the est_ pins without violations
+   VIEWS TIMING PASS: -0.096 ps from the sign-off's setup slack at SS, the sign-off's endpoint +0.071 ps
+   VIEWS GDS PASS: outline, 597 pin shapes and 508 labels agree; the notch is empty
+   VIEWS FAULTS PASS: every check failed its broken input
+
+The Liberty view at SS finds its worst endpoint 0.096 ps below the
+sign-off's, at a near-tie endpoint of the same accumulator; at the
+sign-off's own endpoint it reads 0.071 ps more. The hand-off and the view
+checks ran beside the sign-offs of 1.2 and 1.3, which they do not read.
+
+Limits of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+The RAMs have typical-only views, so RAM-path timing, RAM power and the
+static drop are estimates, as in every release. The mutant draws of the
+grade ran on the bench of commit 9f2b511, and their 75 survivors are in
+section Mutant survivors (12 caught by the later bench patch, 63 with worked
+reasons). They were not run again on the released bench. The grade's 12
+bench runs take 44 to 46 s against the aim of 40 s. Spare flops that are
+still free are not simulated.
+
 Release 1.3
 -----------
 

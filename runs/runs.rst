@@ -261,3 +261,12 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,347
+   * - Release 2.0: the five-level release run
+     - c455f68
+     - clean-checkout ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS for 1.0, 1.1, 1.2, 1.3 and 2.0, every own check passing; hand-off 2.0 built and read back (figures of the grade)
+     - +22.7
+     - 0
+     - +9.07 (FF)
+     - 0
+     - 0
+     - 8,347

@@ -33,8 +33,8 @@ under it.
 ## Release run
 
 A release is signed off by one run from a clean checkout of its commit, with
-an empty build folder and nothing heavy beside it (about four hours for the
-five levels):
+an empty build folder and nothing heavy beside it (5 h 10 min for the
+five levels in the release run of c455f68):
 
     git clone REPOSITORY rel/main && cd rel/main
     mkdir -p ../build && ln -sfn ../build build

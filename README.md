@@ -17,19 +17,19 @@ left to the channel estimator's SRAM stack.
 
 Release 1.3 figures come from the clean-checkout release run on commit
 8d7d414 (`make signoff SIGNOFF_FLAGS=--release`) and its own checks. Release
-2.0 figures come from its record sign-off, run to the end on the layout of
-commit 9f2b511 in the checkout of 8526326, whose row is in runs/signoff.csv
-since commit 1b5eacc (runs/r13_release_2_0_first_pass.rst, sections Second
-full pass and Record sign-off to the end). That is not a release run. The RAMs have typical-only views, so RAM-path
-timing, RAM power and the IR drop are estimates.
+2.0 figures come from the clean-checkout release run of the five levels on
+commit c455f68 and the grade's own checks (runs/r14_release_2_0_release_run.rst),
+which repeated every figure of the grade's row in runs/signoff.csv. The RAMs
+have typical-only views, so RAM-path timing, RAM power and the IR drop are
+estimates.
 
 | target | specification | release 1.3 (960 MHz) | release 2.0 (1,080 MHz) |
 |---|---|---|---|
 | tone interval, four streams | at most 32 cycles | 32 cycles | 32 cycles |
 | eighth (512 tones) | at most 23,040 cycles (24 us at 960 MHz) | 17,041 cycles (17.8 us) | 17,065 cycles (15.8 us) |
-| logic cells | about 50,000 | 50,078 (synthesis) | 48,826 (synthesis) |
+| logic cells | about 50,000 | 50,078 (synthesis) | 48,816 (synthesis) |
 | outline | fixed at RTL freeze, die area at most 30,451 um² | L-shaped die of 24,962 um² in a 246.780 x 123.390 um box | the same outline and pins |
-| starting utilization | 54% (the check allows 52.5 to 55.5%) | 55.17% with the spares, 54.57% without | 54.81% with the 69 planned spare groups at placement |
+| starting utilization | 54% (the check allows 52.5 to 55.5%) | 55.17% with the spares, 54.57% without | 54.81% with the 69 spare groups, 54.20% without |
 | setup at SS, 5% OCV, 30 ps | slack >= 0 | +24.1 ps (func), +3.36 ns (shift) | +22.7 ps (func), +3.37 ns (shift) |
 | hold at SS and FF, 8 ps | slack >= 0 | +25.2 ps (SS), +9.47 ps (FF) | +26.9 ps (SS), +9.07 ps (FF) |
 | DRC, LVS, routing | clean | clean | clean |
@@ -55,15 +55,17 @@ timing, RAM power and the IR drop are estimates.
   Gram saturation event as an ECO on 1.0. `make signoff` still rebuilds and
   signs off both, and `make handoff RELEASE=1.0` (or 1.1, 1.2) builds their
   views.
-- **2.0, the 1,080 MHz grade, not signed off.** core_clk at 925.926 ps
-  with the function of 1.3, in the same outline and pins, built from RTL with
-  the patches in `grade1080/`: the lanes' rounding folded into the add, the
-  reciprocal unit restaged in its eight cycles, the STATUS[3] fix and ID
-  0x4C444C04. Its record sign-off passed 30 checks, faults 5 of 5 among them,
-  and wrote the grade's row; every own check passed, the IR share included.
-  `make handoff RELEASE=2.0` builds its views, and their read-back checks
-  passed on that sign-off. No release run of 2.0 has been made. Run record
-  runs/r13_release_2_0_first_pass.rst.
+- **2.0, commit c455f68, signed off.** The 1,080 MHz grade: core_clk at
+  925.926 ps with the function of 1.3, in the same outline and pins, built
+  from RTL with the patches in `grade1080/`: the lanes' rounding folded into
+  the add, the reciprocal unit restaged in its eight cycles, the STATUS[3]
+  fix and ID 0x4C444C04. The clean-checkout release run of this commit gave
+  SIGNOFF PASS for 1.0, 1.1, 1.2, 1.3 and 2.0 with every own check passing
+  and make exiting 0, in 5 h 10 min. `make handoff RELEASE=2.0` built its 22
+  views from that run, and their read-back checks passed. Release note:
+  doc/release.rst; integration notes: doc/integration.rst, section Release
+  2.0; run records runs/r13_release_2_0_first_pass.rst and
+  runs/r14_release_2_0_release_run.rst.
 
 ## Open
 
@@ -73,17 +75,13 @@ timing, RAM power and the IR drop are estimates.
   signoff/pending as eco3-status-busy-handover, and `make
   eco3-status-erratum` keeps it visible in CI. The released benches passed
   because none of them checked bit 3 in those reads. Release 2.0 fixes it.
-- `make signoff` on 8d7d414 exits 2 after its sign-offs pass, for the make
-  fault of the hold compare that commit 9f2b511 fixes; no release run of
-  9f2b511 or later has been made.
-- Release 2.0: no clean-checkout release run of the five levels yet, so it
-  is not signed off. Its 16 engine draws and 16 register and queue draws ran
-  on commit 9f2b511. Of their 75 survivors, the bench patch
+- Release 2.0: its 16 engine draws and 16 register and queue draws ran on
+  commit 9f2b511. Of their 75 survivors, the bench patch
   `grade1080/bench_survivors.patch` catches 12, and the other 63 have worked
   reasons (doc/release.rst, section Mutant survivors). Since commit c455f68
   case lane_corners also reaches every bit of lane 3's imaginary sticky OR,
   whose bits 0 to 12 no case reached before. The draws were not run again on
-  the new bench, and the grade's 12 bench runs take 46 s on c455f68 against
+  the released bench, and the grade's 12 bench runs take 44 to 46 s against
   the aim of 40 s.
 - The RAMs have typical-only views, so RAM-path timing, RAM power and the IR
   drop are estimates.
@@ -110,8 +108,9 @@ timing, RAM power and the IR drop are estimates.
     make grade1080-signoff # release 2.0: its sign-off and own checks
     make grade1080-bench # release 2.0: the sign-off's bench at 925.926 ps
 
-`make signoff` takes about 30 minutes of layout for the five levels, then runs
-the five sign-offs two at a time at 7 threads each, each followed by its own
+`make signoff` takes about an hour of layout for the five levels (63 minutes in
+the release run of c455f68), then runs the five sign-offs two at a time at 7
+threads each (5 h 10 min in all), each followed by its own
 checks; three side by side overran the machine's 47 GB. `SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
 bars. `make handoff` takes the parasitics and power runs of `make signoff`
