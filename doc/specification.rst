@@ -833,16 +833,34 @@ fields that saturated (R = 0xFFFF, or an L part at 32,767 or -32,768).
    * - Field
      - Bound
    * - pivot d\ :sub:`k`
-     - \|d - d\ :sub:`ref`\| ≤ 2\ :sup:`-8`·d\ :sub:`ref` + 2\ :sup:`-10`
+     - \|d - d\ :sub:`ref`\| ≤ 2\ :sup:`-6`·d\ :sub:`ref` + 2\ :sup:`-8`
    * - L[i][j]
-     - \|L - L\ :sub:`ref`\| ≤ 2\ :sup:`-9` / d\ :sub:`ref,j`
+     - \|L - L\ :sub:`ref`\| ≤ 2\ :sup:`-5` / d\ :sub:`ref,j`
 
-The pivot bound holds the 4.12 rounding of R, which is relative, and a few
-LSB of state rounding, which are absolute. The L bound scales with
-1/d\ :sub:`j` because an error of a few LSB in g is divided by the column's
-pivot. ``python3 model/gen_cases.py`` applies this check to every test vector
-that qualifies and reports the worst error as a fraction of the bound. For
-the vectors of commit bfcd5ad that is 0.40, over 12,494 checked sets.
+The pivot bound holds the 4.12 rounding of R, which is relative, and the
+state rounding, which is absolute. The L bound scales with 1/d\ :sub:`j`
+because an error in g is divided by the column's pivot. The swaps make the
+errors grow with the condition number. A small pivot carries a few LSB of
+absolute error, and a swap that moves its stream forward multiplies that
+error by \|g\|²/d² in the pivots and entries it forms. For example, the Gram
+words 20517, 28059, 8207, 15857, 2003, -9472, 1067, 3520, -1610, -9387,
+-5052, -547, -2087, -774, -6763 and 1694 (n = 4, condition 82) give
+L32 = (0.828857, 0.812866) in set P3 against (0.830234, 0.813724), an error
+of 13 LSB and 0.094 of the L bound.
+
+The bounds come from a search of the model with its own check. Random
+qualifying tones, 1,000,000 for each of the seeds 1, 2 and 3 (n = 1 to 4,
+Gram matrices of random eigenvectors with condition numbers up to 100, and
+Gram words of Rayleigh channels through the accumulator), were followed by a
+local search from the worst of them, which changes a few words at a time
+while the tone qualifies. The worst tones found score 0.44 of the pivot bound
+and 0.32 of the L bound, both in four-stream sets after swaps, so the bounds
+hold them with a margin of at least two. A new random search of 1,000,000
+tones (seed 4, 3,282,307 sets) scores at most 0.27.
+``python3 model/gen_cases.py`` applies the check to every test vector that
+qualifies and reports the worst error as a fraction of the bound. For the
+vectors in ``tests/cases`` that is 0.099, over 21,710 checked sets, and the
+1,960 sets that release 1.1 adds score at most 0.092.
 
 The 27 dB stream-spread case is wider than the 4.12 reciprocal covers
 (section Formats). The weakest stream's pivot then lies below 1/16 at any

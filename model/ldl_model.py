@@ -337,9 +337,9 @@ def set_fields(data, n):
 # eigenvalue at least EIGEN_FLOOR (real units), on fields that did not saturate.
 CONDITION_BOUND = 100.0
 EIGEN_FLOOR = 1.0 / 16
-PIVOT_RELATIVE_TOLERANCE = 2.0 ** -8
-PIVOT_ABSOLUTE_TOLERANCE = 2.0 ** -10
-LOWER_TOLERANCE = 2.0 ** -9
+PIVOT_RELATIVE_TOLERANCE = 2.0 ** -6
+PIVOT_ABSOLUTE_TOLERANCE = 2.0 ** -8
+LOWER_TOLERANCE = 2.0 ** -5
 
 
 def gram_saturated(words):
