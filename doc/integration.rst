@@ -413,7 +413,8 @@ so the top's own drivers apply.
 The scan ports carry nothing in functional mode, and their budgets only keep
 the stitched chain ends timed. In scan shift every port has 3 ns each way at
 the 10 ns period, against core_clk or fabric_clk by the side of the block it
-serves, and the resets, scan_en and test_mode are timed as data inputs.
+serves, the resets are timed as data inputs, and scan_en and test_mode are
+held at 1.
 
 Every output comes from a flop, apart from these (LDL preprocessor
 interface, sections Ports and Resets):
@@ -454,7 +455,8 @@ synchronously, so each clock must run while its reset is held.
    * - test_mode
      - high
      - Each reset synchronizer is bypassed, so the reset pins drive the
-       resets directly.
+       resets directly. A reset must then stay low across at least two edges
+       of each clock that it resets, fabric_clk included for core_rst_n.
 
 Either reset can be applied alone, and the LDL preprocessor interface
 (section Resets) gives the outcome of each. To start the block in functional

@@ -197,9 +197,10 @@ Channel estimates
 A beat is transferred at a rising edge of core_clk where est_valid and
 est_ready are both high. Once est_valid is high, the source must hold it and
 the beat's data and sideband until the transfer. est_ready can fall in any
-cycle, and the block takes at most one beat every two cycles, so a source that
-offers a beat every cycle sees est_ready low about half the time. est_ready
-does not depend on est_valid in the same cycle.
+cycle. The accumulator takes one beat every two cycles, so a source that
+offers a beat every cycle sees est_ready low about half the time, and the
+two-entry skid can take two beats at consecutive edges. est_ready does not
+depend on est_valid in the same cycle.
 
 A packet is the 512 tones of an eighth, four beats per tone, 2048 beats in all.
 Beats come tone by tone in increasing order, antennas 0 to 3 within a tone,
@@ -208,14 +209,16 @@ count n from est_streams, where a value of 0 or above 4 counts as 4. Streams
 at or above n are ignored in est_data.
 
 The first beat of a packet waits in the input skid until the core has pulled a
-configuration entry and CONTROL.enable is 1. The two-entry skid takes the first
-beat and the one after it, and est_ready then stays low until the wait ends, so
-no more than those two beats are transferred while the packet waits. While it
-waits, STATUS.waiting_config is 1, and at all other times it is 0. A first
-beat that has its entry and the enable but finds the Gram buffer full, because
-the detector holds the output back, waits for room with STATUS.waiting_config
-at 0. The enable is only looked at for the first beat, so clearing it lets the
-current packet finish and holds the next one.
+configuration entry and CONTROL.enable is 1. The two-entry skid takes the
+first beat and the one after it, and est_ready then stays low until the wait
+ends, so no more than those two beats are transferred while the packet waits.
+While it waits, STATUS.waiting_config is 1, and at all other times it is 0. A
+first beat that has its entry and the enable but finds the Gram buffer full,
+because the detector holds the output back, waits for room with
+STATUS.waiting_config at 0. If the enable is cleared while it waits for room,
+it waits for the enable again, with STATUS.waiting_config at 1. The enable is
+only looked at for the first beat, so clearing it lets the current packet
+finish and holds the next one.
 
 Rule breaks
 ~~~~~~~~~~~
@@ -249,12 +252,13 @@ Events
 ~~~~~~
 
 pivot_nonpositive is raised when any pivot of a tone is at or below zero when
-its reciprocal is taken. sequence_error is raised by a rule break. The core
-collects both, together with a count of the tones whose sets have all been
-sent, and passes them to the fabric domain one batch at a time (LDL
-preprocessor specification, section Crossings). In the fabric_clk cycle in
-which a batch is taken, INT_STATUS[2] and INT_STATUS[3] are set for the flags
-in it and its count is added to TONES.
+its reciprocal is taken. sequence_error is raised by a rule break when the
+beat enters the accumulator, which can be long after its transfer while the
+Gram buffer is full. The core collects both, together with a count of the
+tones whose sets have all been sent, and passes them to the fabric domain one
+batch at a time (LDL preprocessor specification, section Crossings). In the
+fabric_clk cycle in which a batch is taken, INT_STATUS[2] and INT_STATUS[3]
+are set for the flags in it and its count is added to TONES.
 
 Release 1.1 adds gram_saturated. A tone raises it when any of the sixteen
 words of its Gram set is at a bound (0x7FFF or 0x8000), whether the word was
@@ -269,10 +273,16 @@ which that batch is taken. A reset loses or drops it, and a batch carries it
 together with other events, exactly as for the two older flags. At shift 7 no
 input reaches a bound, so the event is never raised there.
 
-A batch takes a few cycles of each clock to cross, so the event bits and
-TONES follow the ports by that much, and events close together arrive in one
-batch. A testbench should compare the event bits per packet and read TONES
-once the output has been idle for a few fabric_clk cycles.
+A batch sets INT_STATUS and TONES at most 4 fabric_clk cycles after the
+core_clk edge that raises its first event, since the request takes two
+core_clk cycles and then a two-flop synchronizer and one fabric_clk cycle. A
+batch that has to wait for the four-phase handshake of the one before it
+takes at most 12. Events close together arrive in one batch. A testbench
+should compare the event bits per packet and read TONES once the output has
+been idle for 12 fabric_clk cycles. These figures, and those of the
+configuration pull and of the fabric reset, hold when every synchronizer
+takes its input at the first edge after it changes, and one that does not
+adds at most one fabric_clk cycle.
 
 Registers
 ---------
@@ -334,6 +344,8 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
      - 0
      - tones whose sets have all been sent, 32 bits, wraps
 
+Bits that the table does not name read 0 and ignore writes.
+
 In release 1.0, bit 4 of INT_STATUS and of INT_ENABLE reads 0 and ignores
 writes. From release 1.1 on it is a register bit like bits 0 to 3. In
 releases 1.0 to 1.2, bit 5 of both registers reads 0 and ignores writes, and
@@ -342,13 +354,15 @@ in INT_ENABLE, both reset to 0).
 
 STATUS[3] (core busy) is 1 from the cycle in which a packet's first beat
 enters the accumulator until the Gram set of the packet's last tone is
-written, and while any tone waits in the Gram buffer, is in the engine or has
-sets in the factor buffer that are not yet sent. It therefore stays 1 while
-the input pauses in mid-packet or the detector holds the output back, and it
-is 0 after a core reset until the next packet starts. Like waiting_config, it
-reaches STATUS through a two-flop synchronizer. Releases 1.0 to 1.3 break this
-rule for one core cycle after the Gram write of a packet's last tone when the
-engine and the factor buffer are empty then, and release 2.0 keeps it.
+written, and while any tone waits in the Gram buffer, is in the engine (five
+frames of 32 core_clk cycles from its admission, whatever its stream count) or
+has sets in the factor buffer that are not yet sent. It therefore stays 1
+while the input pauses in mid-packet or the detector holds the output back,
+and it is 0 after a core reset until the next packet starts. Like
+waiting_config, it reaches STATUS through a two-flop synchronizer. Releases
+1.0 to 1.3 break this rule for one core cycle after the Gram write of a
+packet's last tone when the engine and the factor buffer are empty then, and
+release 2.0 keeps it.
 
 ahb_irq is high while any bit of INT_STATUS & INT_ENABLE is set, bit 4
 included from release 1.1 and bit 5 in release 1.3, and it changes at the
@@ -367,12 +381,17 @@ Configuration queue
 
 Firmware writes one entry per packet to QUEUE, with the noise term N and the
 shift together, before or while the packet's first beat waits. The queue holds
-two entries. At each packet's first beat the core pulls the head entry through
-a four-phase request and acknowledge handshake, in which the fabric side holds
-the entry stable. Each pull sets INT_STATUS[0] and counts PACKETS up by one.
-The core keeps its copy for the whole packet. An entry pushed for the next
-packet stays in the queue, and in STATUS[1:0], until that packet's first beat
-arrives, even when the packet before has long ended.
+two entries. At each packet's first beat, once CONTROL.enable is 1, the core
+pulls the head entry through a four-phase request and acknowledge handshake,
+in which the fabric side holds the entry stable. Each pull sets INT_STATUS[0]
+and counts PACKETS up by one, at most 4 fabric_clk cycles after the latest of
+three events: the first beat reaching the head of the input skid, the push of
+the entry and the write that sets the enable. The core raises its request at
+most four core_clk cycles after the beat or the enable, and the fabric takes
+it one cycle after its two-flop synchronizer. The core keeps its copy for the
+whole packet. An entry pushed for the next packet stays in the queue, and in
+STATUS[1:0], until that packet's first beat arrives, even when the packet
+before has long ended.
 
 Release 1.3 sets INT_STATUS[5] (queue_empty) in the fabric_clk cycle at whose
 end the queue level goes from non-zero to zero, that is, when STATUS[1:0] is
@@ -465,13 +484,19 @@ arrives.
        low. Other registers keep their values. After the release the next beat
        taken is the first beat of a new packet.
    * - fabric_rst_n
-     - Returns the registers and the queue to their reset values. The core
-       finishes the packet it holds with the entry it pulled, and a pull in
-       progress is aborted and retried after the release. CONTROL.enable is 0
-       after the reset, so the next packet waits until firmware sets it and
-       pushes an entry. Status events that arrive during the reset and for a
-       few cycles after its release are dropped, so TONES counts from 0 the
-       tones sent after that point.
+     - Returns the registers and the queue to their reset values. A
+       transfer whose address phase ends while fabric_rst_n is low has no
+       effect, and a read returns 0, even when its data phase ends after the
+       release. The core finishes the packet it holds with the entry it
+       pulled, and a pull in progress is aborted and retried after the
+       release. CONTROL.enable is 0 after the reset, so the next packet waits
+       until firmware sets it and pushes an entry. Status events that arrive
+       during the reset and up to 4 fabric_clk cycles after its release are
+       dropped, so TONES counts from 0 the tones sent after that point. The
+       fabric's side of the status crossing is ready again at the third
+       fabric_clk edge after the release, and the core sees that two core_clk
+       edges later. This holds for a reset of at least three fabric_clk
+       cycles.
 
 The fabric domain sees a core reset through a synchronizer of its own
 followed by one more two-flop stage, and shows it as STATUS[4]. A read of

@@ -275,6 +275,79 @@ For a pivot word w:
 
 The table is a fit of 1/x over each segment, rounded to integers and adjusted
 by a small search for the lowest worst-case seed error.
+
+.. list-table:: Seed coefficients
+   :header-rows: 1
+
+   * - seg
+     - c0
+     - c1
+     - c2
+   * - 0
+     - 131071
+     - 8175
+     - 466
+   * - 1
+     - 123361
+     - 7244
+     - 392
+   * - 2
+     - 116508
+     - 6464
+     - 333
+   * - 3
+     - 110376
+     - 5802
+     - 284
+   * - 4
+     - 104857
+     - 5235
+     - 242
+   * - 5
+     - 99864
+     - 4750
+     - 211
+   * - 6
+     - 95325
+     - 4331
+     - 187
+   * - 7
+     - 91180
+     - 3960
+     - 161
+   * - 8
+     - 87381
+     - 3637
+     - 142
+   * - 9
+     - 83885
+     - 3351
+     - 126
+   * - 10
+     - 80659
+     - 3098
+     - 111
+   * - 11
+     - 77672
+     - 2874
+     - 100
+   * - 12
+     - 74898
+     - 2674
+     - 92
+   * - 13
+     - 72315
+     - 2491
+     - 81
+   * - 14
+     - 69905
+     - 2329
+     - 74
+   * - 15
+     - 67650
+     - 2182
+     - 68
+
 ``python3 model/recip_table.py --sv rtl/ldl_recip_table_pkg.sv`` writes it as
 the package ``ldl_recip_table_pkg`` (c0 17 bits, c1 13 bits, c2 9 bits) and
 checks every positive word exhaustively. It reports a worst seed error of 1.93
@@ -558,14 +631,14 @@ LDL preprocessor update engine.
 Throughput and latency
 ----------------------
 
-The engine admits one tone per frame whatever the stream count, so
-two-stream packets also run at the full tone rate. The input is faster than
-that (a tone every 8 cycles), and the output needs at most 4 cycles per tone,
-so the engine sets the rate. The engine can start once the first Gram bank of
-64 tones is written, 512 cycles after the first beat at the input's full rate.
-An eighth therefore takes about 512 + 511·II cycles plus the tone latency,
-plus a few cycles in the accumulator, at the bank handover and frame boundary,
-and on the way out through the factor buffer.
+The engine admits one tone per frame whatever the stream count, so two-stream
+packets also run at the full tone rate. The input is faster than that (a tone
+every 8 cycles), and the output sends a set every two cycles on average, at
+most 8 cycles per tone, so the engine sets the rate. The engine can start once
+the first Gram bank of 64 tones is written, 512 cycles after the first beat at
+the input's full rate. An eighth therefore takes about 512 + 511·II cycles
+plus the tone latency, plus a few cycles in the accumulator, at the bank
+handover and frame boundary, and on the way out through the factor buffer.
 
 The testbench's workload run (one four-stream packet, detector always ready)
 measured 17,041 cycles at LANES = 4 from the first beat accepted to the last
@@ -708,14 +781,15 @@ entry stable from its acknowledge until the next pull.
 Status events cross from the core by a second four-phase handshake, as one
 held batch. The core collects pivot_nonpositive and sequence_error as sticky
 flags and counts the tones sent in an 8-bit count that saturates at 255. At
-most 64 tones can wait in the factor buffer and a batch takes a few fabric
-cycles, so the count never nears that limit. While the handshake is idle the
-core moves flags and count into the batch registers, clears them and raises
-the request. A flag that arrives in the cycle in which a batch starts is kept
-for the next batch. The fabric takes the batch once it sees the request, sets
-INT_STATUS[2] and INT_STATUS[3] from the flags, adds the count to TONES and
-acknowledges. Events are not sent as toggles, because a core reset clears a
-toggle flop, and the fabric would read the cleared toggle as one more event.
+most 64 tones can wait in the factor buffer, and a batch crosses in far fewer
+cycles than the output needs to send 255 tones, so the count never nears that
+limit. While the handshake is idle the core moves flags and count into the
+batch registers, clears them and raises the request. A flag that arrives in
+the cycle in which a batch starts is kept for the next batch. The fabric takes
+the batch once it sees the request, sets INT_STATUS[2] and INT_STATUS[3] from
+the flags, adds the count to TONES and acknowledges. Events are not sent as
+toggles, because a core reset clears a toggle flop, and the fabric would read
+the cleared toggle as one more event.
 
 In release 1.1 gram_saturated takes the same path as pivot_nonpositive. The
 core half holds it in a sticky flag (saturation_pending) beside the other two,
@@ -730,8 +804,12 @@ After a reset of either side, the fabric half of each handshake raises its
 ready only once it has seen the request low, and the core half raises a
 request only while the synchronized ready is high. A transfer that a reset
 interrupts is abandoned, never repeated. Status events that arrive while the
-fabric side is not ready are dropped (during a fabric reset and a few cycles
-after its release), so TONES restarts with the tones sent after the release.
+fabric side is not ready are dropped (during a fabric reset and until the
+fabric's ready, raised after its release, has passed the core's
+synchronizer), so TONES restarts with the tones sent after the release. The
+LDL preprocessor interface gives these times in fabric_clk cycles (sections
+Configuration queue, Events and Resets). After a core reset no event is
+dropped, because a packet starts only once the fabric side is ready again.
 
 Every path between the clocks ends in a synchronizer or in data that a
 handshake holds stable. The constraints bound each such path to one core
