@@ -9,7 +9,7 @@ SHELL := /bin/bash
 # Layout settings: those of release 1.0, or a file that includes them and sets what differs
 FLOW_CONFIG ?= flow/config.mk
 include $(FLOW_CONFIG)
-FLOW_SETTINGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+FLOW_SETTINGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(FLOW_SETTINGS_BASE)
 include ci.mk
 include checks.mk
 
@@ -118,8 +118,10 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
 include eco.mk
 include eco3.mk
 
-# Release 2.0, the 1,080 MHz grade, built from RTL
+# Release 2.0, the 1,080 MHz grade, built from RTL, and release 2.1, the grade with the AHB port
+# mended at the fabric reset release, built from RTL
 include grade1080.mk
+include grade1080_ahb.mk
 
 # Hand-off views, trial top and read-back checks, of release 1.1 unless RELEASE=1.0
 include handoff.mk

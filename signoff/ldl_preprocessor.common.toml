@@ -177,4 +177,4 @@ scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset.first_stage", "u_fabric_reset.second_stage"]
 modes = ["func"]
-reason = "the raw fabric reset reaches only its synchronizer"
+reason = "the raw fabric reset clears its two-flop synchronizer, whose output resets the fabric domain"
