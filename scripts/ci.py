@@ -10,40 +10,52 @@ SIGNOFF = "signoff/ldl_preprocessor.toml"
 
 # The patched copies that the lanes read are made once, before any starts.
 FIRST = [
-    ("patched copies of releases 1.1, 1.3 and 2.0", ["make", "grade1080-tree"]),
+    ("patched copies of releases 1.1, 1.3, 2.0 and 2.1", ["make", "ahb-tree"]),
 ]
 
+# Releases 1.0 to 1.3 are held to the sources they were signed off with, so their benches are not
+# run again here.
 CHECKS = [
     ("model and script tests", ["python3", "-m", "pytest", "-q", "tests/model", "tests/scripts", "tests/engine"]),
     ("generated files current", ["make", "check-generated"]),
-    ("sign-off lock, design, bench, mutants", ["make", "signoff-bench"]),
+    ("sources of releases 1.0 to 2.0 as released", ["make", "check-released"]),
+    ("sign-off lock, design", ["make", "signoff-design"]),
     ("flow through global placement", ["make", "place"]),
     ("equivalence of the placed netlist", ["make", "equivalence-placed"]),
     ("sign-off early on the placed DEF", ["make", "signoff-early"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
 ]
 
-# The patched copies of 1.1 to 1.3 and the grade share no output with release 1.0 or with each
-# other, so each group runs in a lane of its own beside it; the grade's on 4 threads.
+# The patched copies share no output with release 1.0 or with each other, so each group runs in a
+# lane of its own beside it; the grade's two releases on 4 threads each.
 ECO_CHECKS = [
     ("release 1.1 model tests on the patched copy", ["make", "eco1-model-tests"]),
     ("release 1.1 vectors current", ["make", "eco1-check-generated"]),
-    ("release 1.1 sign-off lock, design, bench, mutants", ["make", "eco1-signoff-bench"]),
+    ("release 1.1 sign-off lock, design", ["make", "ci-eco1-design"]),
     ("release 1.1 unit and engine benches on the patched copy", ["make", "eco1-unit-tests"]),
     ("release 1.2 sign-off lock, design", ["make", "eco2-signoff-design"]),
     ("release 1.3 model tests on the patched copy", ["make", "eco3-model-tests"]),
     ("release 1.3 vectors current", ["make", "eco3-check-generated"]),
-    ("release 1.3 sign-off lock, design, bench, mutants", ["make", "eco3-signoff-bench"]),
+    ("release 1.3 sign-off lock, design", ["make", "ci-eco3-design"]),
     ("release 1.3 unit and engine benches on the patched copy", ["make", "eco3-unit-tests"]),
     ("release 1.3 STATUS[3] erratum, failing as listed", ["make", "eco3-status-erratum"]),
 ]
 
-GRADE_THREADS = ["NUM_CORES=4", "SYNTH_THREADS=4", "GRADE_CI_JOBS=4"]
+GRADE_THREADS = ["NUM_CORES=4", "SYNTH_THREADS=4", "GRADE_CI_JOBS=4", "AHB_CI_JOBS=4"]
 GRADE_CHECKS = [
-    ("release 2.0 sign-off lock, design", ["make", "grade1080-signoff-design"] + GRADE_THREADS),
+    ("release 2.0 sign-off lock, design, bench, mutants", ["make", "ci-grade1080-bench"] + GRADE_THREADS),
     ("release 2.0 flow through global placement", ["make", "grade1080-place"] + GRADE_THREADS),
+    ("release 2.0 equivalence of the placed netlist", ["make", "ci-grade1080-equivalence"] + GRADE_THREADS),
     ("release 2.0 floorplan and scan targets", ["make", "grade1080-check-floorplan"] + GRADE_THREADS),
     ("release 2.0 sign-off early on the placed DEF", ["make", "grade1080-signoff-early"] + GRADE_THREADS),
+]
+
+AHB_CHECKS = [
+    ("release 2.1 sign-off lock, design, bench, mutants", ["make", "ci-ahb-bench"] + GRADE_THREADS),
+    ("release 2.1 flow through global placement", ["make", "ahb-place"] + GRADE_THREADS),
+    ("release 2.1 equivalence of the placed netlist", ["make", "ci-ahb-equivalence"] + GRADE_THREADS),
+    ("release 2.1 floorplan and scan targets", ["make", "ahb-check-floorplan"] + GRADE_THREADS),
+    ("release 2.1 sign-off early on the placed DEF", ["make", "ahb-signoff-early"] + GRADE_THREADS),
 ]
 
 output_lock = threading.Lock()
@@ -73,7 +85,7 @@ def main():
     results = []
     run(FIRST, results)
     lanes = []
-    for checks in (ECO_CHECKS, GRADE_CHECKS):
+    for checks in (ECO_CHECKS, GRADE_CHECKS, AHB_CHECKS):
         lane_results = []
         if all(results):
             lane = threading.Thread(target=run, args=(checks, lane_results))
