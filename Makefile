@@ -127,7 +127,7 @@ include grade1080_ahb.mk
 include handoff.mk
 
 # Sign-off
-# The five releases are signed off two at a time, each followed by its own checks, which run
+# The six releases are signed off two at a time, each followed by its own checks, which run
 # whatever the verdict; the target fails if any of them fails. Three side by side need more
 # than the machine's 47 GB at their peaks. OWN_CHECKS names further make targets of the
 # project's own checks on release 1.0.
@@ -143,8 +143,9 @@ OWN_CHECKS ?= check-netlist check-xstate check-power check-clock-tree
 signoff: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds \
     $(METAL_RESULTS)/6_final.gds $(ECO_TREE)/applied $(ECO3_TREE)/applied $(ECO3_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory grade1080 grade1080-synth
+	$(MAKE) --no-print-directory ahb ahb-synth
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.0 eco1-signoff eco2-signoff eco3-signoff \
-	    grade1080-signoff
+	    grade1080-signoff ahb-signoff
 
 signoff-1.0: $(RESULTS_DIR)/6_final.gds
 	status=0; \

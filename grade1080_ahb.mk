@@ -140,14 +140,23 @@ AHB_CHECK_VARS = RESULTS_DIR=$(AHB_SPARE_RESULTS) SIGNOFF_DIR=$(AHB_SIGNOFF_DIR)
 
 .PHONY: ahb-signoff ahb-checks
 
-ahb-signoff: ahb $(AHB_TREE)/applied $(AHB_SYNTH_NETLIST)
+# The frozen check compares with the release 2.0 layout, so that is built first.
+ahb-signoff: grade1080 ahb $(AHB_TREE)/applied $(AHB_SYNTH_NETLIST)
 	status=0; \
 	$(SIGNOFF) run $(AHB_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k ahb-checks || status=1; \
 	exit $$status
 
-ahb-checks: ahb-check-spares grade1080-recurrence
+ahb-checks: ahb-check-spares ahb-recurrence
 	$(MAKE) --no-print-directory -k $(AHB_CHECK_VARS) $(ECO_CHECKS)
+
+# Pivot recurrence from the schedule generator, whose package must equal the one in the copy
+.PHONY: ahb-recurrence
+
+ahb-recurrence: $(AHB_TREE)/applied
+	@mkdir -p $(AHB_DIR)/schedule
+	python3 scripts/gen_schedule.py --output $(AHB_DIR)/schedule/ldl_schedule_pkg.sv | grep '^LANES 4:'
+	cmp $(AHB_DIR)/schedule/ldl_schedule_pkg.sv $(AHB_TREE)/rtl/ldl_schedule_pkg.sv
 
 # Picture of the routed layout with its spares
 AHB_PICTURE = doc/images/grade1080_ahb.png

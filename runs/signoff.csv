@@ -33,6 +33,23 @@ ldl_preprocessor_1080,setup_slack_ns,0.022709
 ldl_preprocessor_1080,synth_cells,48816
 ldl_preprocessor_1080,timed_endpoints,38440
 ldl_preprocessor_1080,wire_length_um,352619
+ldl_preprocessor_1080_ahb,bench_eighth_cycles,17065
+ldl_preprocessor_1080_ahb,bench_tone_interval_cycles,32
+ldl_preprocessor_1080_ahb,bench_window_end_ns,16275
+ldl_preprocessor_1080_ahb,bench_window_start_ns,69
+ldl_preprocessor_1080_ahb,cell_area_um2,8396.94
+ldl_preprocessor_1080_ahb,core_area_um2,29655.3
+ldl_preprocessor_1080_ahb,die_area_um2,30450.2
+ldl_preprocessor_1080_ahb,excepted_endpoints,452
+ldl_preprocessor_1080_ahb,exceptions,16
+ldl_preprocessor_1080_ahb,hold_slack_ns,0.009442
+ldl_preprocessor_1080_ahb,max_delays_ns,13.4259
+ldl_preprocessor_1080_ahb,period_ns,0.925926
+ldl_preprocessor_1080_ahb,power_mw,52.2733
+ldl_preprocessor_1080_ahb,setup_slack_ns,0.024171
+ldl_preprocessor_1080_ahb,synth_cells,48839
+ldl_preprocessor_1080_ahb,timed_endpoints,38464
+ldl_preprocessor_1080_ahb,wire_length_um,361715
 ldl_preprocessor_eco1,bench_eighth_cycles,17041
 ldl_preprocessor_eco1,bench_tone_interval_cycles,32
 ldl_preprocessor_eco1,bench_window_end_ns,18272
