@@ -404,7 +404,8 @@ so the top's own drivers apply.
    * - fabric_rst_n
      - in
      -
-     - at most 2500 ps to its synchronizer and to ahb_hreadyout
+     - at most 2500 ps to its synchronizer and to ahb_hreadyout, in
+       release 2.1 through the clear of the flop that drives ahb_hreadyout
    * - scan_en, test_mode
      - in
      -
@@ -421,7 +422,9 @@ interface, sections Ports and Resets):
 
 * est_ready and fac_valid, each ANDed with a synchronized copy of the core
   reset,
-* ahb_hreadyout, which fabric_rst_n raises through one gate,
+* ahb_hreadyout in releases 1.0 to 2.0, which fabric_rst_n raises through
+  one gate (in release 2.1 it is the output of a flop that fabric_rst_n
+  clears),
 * ahb_hresp, which is tied low.
 
 Resets and test pins
@@ -468,8 +471,13 @@ mode:
    three core_clk cycles later. It never held core_rst_n low for fewer than
    four core_clk cycles or fabric_rst_n for fewer than six fabric_clk
    cycles, so shorter pulses are untested.
-3. After fabric_rst_n rises, ahb_hreadyout stays low for two fabric_clk
-   edges, and an access started then waits for it.
+3. In release 2.1 an access whose address phase ends in the first two
+   fabric_clk cycles after fabric_rst_n rises is held by ahb_hreadyout low
+   until the registers run, and ahb_hreadyout stays high when there is
+   none. In releases 1.0 to 2.0 ahb_hreadyout falls as fabric_rst_n rises
+   and stays low for two fabric_clk edges, so an access started then waits
+   for it, but one whose address phase ends in that time all the same is
+   dropped (section Errata of releases 1.0 to 2.0).
 4. Firmware reads STATUS until bit 4 (core in reset) is 0, pushes one QUEUE
    entry per packet and sets CONTROL.enable. The first beat of a packet may
    be offered at any time, and it waits until both have happened.
@@ -1341,6 +1349,40 @@ The erratum case is the release 2.0 bench check, bit 3 in the rule-breaks
 run's STATUS reads after a paused last beat. `make eco3-status-erratum` runs
 it on the release 1.3 copy, where read 4 of the 12 returns STATUS 0x00000001.
 The released benches passed because they never checked bit 3 in those reads.
+
+Errata of releases 1.0 to 2.0
+-----------------------------
+
+A transfer on the register port whose address phase ends at the first or
+second fabric_clk edge after fabric_rst_n rises ends with OKAY and has no
+effect: a write is dropped and a read returns 0. It is fixed in release 2.1
+(ID 0x4C444C05).
+
+The registers are in reset at those two edges, and the flop that records a
+write's address phase and the read data register are cleared there too.
+ahb_hreadyout is the synchronized reset ORed with the inverted fabric_rst_n,
+so it falls as fabric_rst_n rises, between two fabric_clk edges, and rises
+again after the second edge. The address phase still ends at one of those
+edges in two cases:
+
+* HREADY comes from another subordinate, whose data phase ends at that edge,
+  so the bus takes this block's address phase whatever its ahb_hreadyout.
+* fabric_rst_n rises less than the delay from the pin through the gate, the
+  output and the top's HREADY path before an edge, so the bus still sees
+  HREADY high there.
+
+The block then holds the data phase with ahb_hreadyout low until the
+registers run and completes it with OKAY, and the transfer is lost. A lost
+QUEUE or CONTROL write leaves the next packet waiting for an entry or an
+enable that firmware has written. In the second case the fall can also reach
+the manager, the decoder and the other subordinates on different sides of an
+edge.
+
+Workaround. Keep every manager of the bus from addressing this block until
+the third fabric_clk edge after fabric_rst_n rises, for example by releasing
+the managers' reset at least three fabric_clk cycles after the block's. The
+bus's HREADY then comes from this block only once its registers run, so the
+fall at the release reaches no one either.
 
 Estimates
 ---------

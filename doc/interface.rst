@@ -34,6 +34,13 @@ cycles from the first beat to the last set (15.8 us), against 17,041 at
 960 MHz, and the unchanged 1.3 RTL gives the same 17,065 at the grade's
 clock.
 
+Release 2.1 is release 2.0 with the patches in grade1080_ahb/ applied on top
+of those of 2.0, at the same clocks. Its register port takes a transfer whose
+address phase ends in the first two fabric_clk cycles after fabric_rst_n
+rises, which releases 1.0 to 2.0 drop, ahb_hreadyout comes from a flop, and
+the ID reads 0x4C444C05 (section Resets). Everything else is that of release
+2.0.
+
 Ports
 -----
 
@@ -187,7 +194,8 @@ Every output comes from a flop, apart from these:
 
 * est_ready and fac_valid, each a flop ANDed with a synchronized copy of the
   core reset that drives only these two gates,
-* ahb_hreadyout, described under Resets,
+* ahb_hreadyout in releases 1.0 to 2.0, described under Resets (in release
+  2.1 it comes from a flop),
 * ahb_hresp, tied low,
 * scan_out, tied low until the chains are stitched.
 
@@ -303,7 +311,7 @@ addressed word. Addresses from 0x020 up read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4C444C01 (1.0), 0x4C444C02 (1.1, 1.2), 0x4C444C03 (1.3), 0x4C444C04 (2.0)
+     - 0x4C444C01 (1.0), 0x4C444C02 (1.1, 1.2), 0x4C444C03 (1.3), 0x4C444C04 (2.0), 0x4C444C05 (2.1)
      - block identifier, which tells the releases apart
    * - 0x004
      - CONTROL
@@ -371,7 +379,8 @@ write takes effect at the end of its data phase. A read returns the value that
 the register takes at the end of the read's address phase, so a read right
 after a write to the same register returns the written value.
 
-ahb_hrdata changes only at the end of a read's address phase, and holds the
+ahb_hrdata changes only at the end of a read's address phase, or in release
+2.1 at the edge where a held read's hold ends (section Resets), and holds the
 last word read through writes, idle cycles and transfers to other
 subordinates. It is 0 after every fabric_clk edge at which the fabric domain
 is in reset, and stays 0 until the first read after the release.
@@ -550,11 +559,34 @@ in every case, either with bit 0 by the pull or alone by the flush, and bit
      - bit 5 reads 1 until firmware clears it, and a push in that cycle is
        taken without setting bit 5
 
-ahb_hreadyout is high while fabric_rst_n is low, low from the rise of
-fabric_rst_n until the synchronized reset releases, and high from then on. An
-access whose address phase falls in the first cycle after fabric_rst_n rises
-is held by ahb_hreadyout low and completes once the registers are out of
-reset.
+The registers are in reset at the first and second fabric_clk edges after
+fabric_rst_n rises (E1 and E2 below) and run from the third (E3). These
+counts hold when the rise meets the setup time of the first synchronizer
+stage, and otherwise every edge below is one later.
+
+In release 2.1, ahb_hreadyout comes from a flop that the raw fabric_rst_n
+clears. It is high while fabric_rst_n is low and otherwise changes only at
+fabric_clk edges. A transfer whose address phase ends at an edge after
+fabric_rst_n has risen while the registers are still in reset (E1 or E2) is
+held, whether HREADY came from this block or from another subordinate.
+ahb_hreadyout is low from that edge up to the first edge at which the
+registers run (E3), so the data phase ends one edge later (E4) at the
+earliest. The write then lands at the end of its data phase, and a read
+returns the value that its register takes at E3. With no such transfer
+ahb_hreadyout stays high. Where the rise comes within the recovery time of
+that flop before an edge, the edge may count as one in reset, and a transfer
+whose address phase ends there completes at the next edge with no effect, as
+one during the reset does.
+
+In releases 1.0 to 2.0, ahb_hreadyout is the synchronized reset ORed with
+the inverted fabric_rst_n. It is high while fabric_rst_n is low, falls as
+fabric_rst_n rises, between two fabric_clk edges, and rises again with the
+synchronized release at E2. A manager that sees it low holds its address
+phase until E3, and its transfer then takes effect.
+A transfer whose address phase still ends at E1 or E2, because HREADY came
+from another subordinate or because the fall reached the bus after E1, ends
+with OKAY and has no effect, and a read returns 0 (LDL preprocessor
+integration notes, section Errata of releases 1.0 to 2.0).
 
 Note that est_ready and fac_valid are gated by a separate synchronizer of
 core_rst_n from the one that resets the logic behind them, and the two can
