@@ -167,3 +167,23 @@ ahb-picture: ahb
 	@mkdir -p $(AHB_DIR)/logs
 	PICTURE_DEF=$(AHB_SPARE_RESULTS)/6_final.def PICTURE_FILE=$(AHB_PICTURE) PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(AHB_DIR)/logs/picture.log
+
+# Erratum of releases 1.0 to 2.0
+# The release's bench, with the 2.0 ID, on the 2.0 copy: the fabric_reset run must fail, and
+# only on the port's behaviour at the release.
+AHB_ERRATUM_DIR = $(AHB_DIR)/reset_erratum
+AHB_ERRATUM_EXPECT = ^ERROR (ahb_hreadyout (changed to|[01] at edge|low for)|INT_ENABLE written .*read 0x00000000|ID read 0x00000000)
+
+.PHONY: ahb-reset-erratum
+
+ahb-reset-erratum: $(GRADE_TREE)/applied grade1080_ahb/bench.patch
+	rm -rf $(AHB_ERRATUM_DIR)
+	mkdir -p $(AHB_ERRATUM_DIR)
+	cp -r $(addprefix $(GRADE_TREE)/,rtl tb tests design.json) $(AHB_ERRATUM_DIR)/
+	patch -d $(AHB_ERRATUM_DIR) -p1 -s --no-backup-if-mismatch < grade1080_ahb/bench.patch
+	sed -i 's/ID_VALUE = 32.h4C44_4C05;/ID_VALUE = 32'"'"'h4C44_4C04;/' $(AHB_ERRATUM_DIR)/tb/ldl_preprocessor_tb.sv
+	grep -q "ID_VALUE = 32'h4C44_4C04;" $(AHB_ERRATUM_DIR)/tb/ldl_preprocessor_tb.sv
+	-(cd $(AHB_ERRATUM_DIR) && $(SIM) -f tb/bench.f --top ldl_preprocessor_tb --seed 1 \
+	    +test=fabric_reset +cases=tests/cases +period_ns=$(GRADE_PERIOD_NS)) > $(AHB_ERRATUM_DIR)/fabric_reset.log 2>&1
+	python3 scripts/listed_miss.py $(AHB_ERRATUM_DIR)/fabric_reset.log --key ahb-reset-first-access \
+	    --pending signoff/pending --expect '$(AHB_ERRATUM_EXPECT)'

@@ -48,6 +48,7 @@ GRADE_CHECKS = [
     ("release 2.0 equivalence of the placed netlist", ["make", "ci-grade1080-equivalence"] + GRADE_THREADS),
     ("release 2.0 floorplan and scan targets", ["make", "grade1080-check-floorplan"] + GRADE_THREADS),
     ("release 2.0 sign-off early on the placed DEF", ["make", "grade1080-signoff-early"] + GRADE_THREADS),
+    ("releases 1.0 to 2.0 first-access erratum, failing as listed", ["make", "ahb-reset-erratum"]),
 ]
 
 AHB_CHECKS = [
