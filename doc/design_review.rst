@@ -71,9 +71,18 @@ First round
        lost.
      - medium
      - Address phase in flops without reset, ahb_hreadyout low until the
-       synchronized release.
+       synchronized release. Releases 1.0 to 2.0 clear the write's address
+       flop in reset and drive ahb_hreadyout through a gate from the raw
+       pin, so a transfer that the bus still ends at the first or second
+       edge is lost (integration notes, section Errata of releases 1.0 to
+       2.0). Release 2.1 keeps every address phase and holds its data phase
+       from a flop.
      - bench run ``fabric_reset`` (a write and a read-back in the first
-       cycle after the reset ends). Passes.
+       cycle after the reset ends) passes in every release. The release 2.1
+       run adds accesses at the first and second edge with HREADY from
+       another subordinate and releases 20 to 400 ps before an edge with
+       HREADY back late. It passes on 2.1 and fails on 2.0
+       (``make ahb-reset-erratum``).
    * - DR-8
      - A beat completes on the edge where the core reset arrives.
      - medium

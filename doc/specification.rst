@@ -1964,3 +1964,101 @@ fabric edges. grade1080/bench_id.patch expects the new ID. On the release 1.3
 copy the check fails in read 4 (``make eco3-status-erratum``), and on the
 grade's copy it passes at both clocks. The fault status_busy_fix of the
 grade's sign-off takes the fix out again.
+
+Release 2.1: the register port at the fabric reset release
+-----------------------------------------------------------
+
+Release 2.1 is release 2.0 with the AHB register port mended at the release
+of fabric_rst_n, built from RTL at the grade's clocks in the same outline and
+pins. Its sources are the patches in grade1080_ahb/, which apply on top of the
+release 2.0 copy (``make ahb-tree``): one RTL patch of the register block and
+one bench patch. The ID becomes 0x4C444C05. The sign-off level is
+ldl_preprocessor_1080_ahb, with the grade's limits, and its functional
+constraints (constraints/func_1080_ahb.sdc) differ from the grade's only in
+the reason for fabric_rst_n.
+
+The fault
+~~~~~~~~~
+
+The fabric domain's registers are in reset at the first two fabric_clk edges
+after fabric_rst_n rises (E1 and E2), because their reset comes through a
+two-flop synchronizer. In releases 1.0 to 2.0 the flop that records a write's
+address phase is cleared while the synchronized reset is low, and ahb_hrdata
+is loaded with 0. ahb_hreadyout is the synchronized reset ORed with the
+inverted raw pin, so it falls as fabric_rst_n rises, between two edges. A
+manager that sees it low waits, but the bus can still end an address phase to
+this block at E1 or E2: when HREADY comes from another subordinate whose data
+phase ends there, or when the fall of ahb_hreadyout reaches the bus after the
+edge. The data phase is then held until the registers run and ends with OKAY,
+and the write or read is lost. Near an edge the fall can also reach the
+manager, the decoder and the other subordinates on different sides of it.
+
+The mend
+~~~~~~~~
+
+Every address phase is captured in flops without reset: the write selects as
+before, and now also the read's register index and map bit, on the capture
+gate, whose enable becomes any address phase. write_pending and read_pending
+mark a data phase and keep their value while it is held. A hold flop records
+an address phase that ends while the synchronized reset is low, and stays set
+until the first edge at which that reset is high. ahb_hreadyout is the hold
+flop's inverted output, and the raw fabric_rst_n clears the flop, so
+ahb_hreadyout is high while the pin is low and otherwise changes only at
+fabric_clk edges. A write lands, and a read loads ahb_hrdata, only at an edge
+where the synchronized reset is high and no hold is set. A held read takes its
+word from the captured index at the edge where the hold ends (E3), so its data
+phase ends at E4 with the register's value. In functional use ahb_hreadyout
+is low only in this window, and the port keeps its zero wait states
+everywhere else.
+
+A transfer whose address phase ends while fabric_rst_n is low still has no
+effect: the hold flop is held clear, so the data phase ends at the next edge,
+where the registers are in reset, and a read returns 0.
+
+The hold flop takes the raw pin at its asynchronous clear, so its release is
+not resynchronized. When fabric_rst_n rises within the flop's recovery time
+of an edge at which an address phase ends, the flop can either stay clear, and
+that edge counts as one in reset, or take the hold, and in either case it has
+the rest of the cycle to settle before the bus samples ahb_hreadyout at the
+next edge. The flop and the synchronizer's first stage can resolve such a rise
+differently. If the synchronizer is late, the hold lasts one edge longer. If
+the flop is late, the transfer ends with no effect at the next edge, as one
+during the reset does. The interface states both (LDL preprocessor interface,
+section Resets). The constraints bound the pin to the flop's clear, as to the
+synchronizer, by one fabric period, and the sign-off lists the path as a
+crossing of its own with this reason. Like the synchronizers, the flop has an
+asynchronous clear, so it has no scan twin and stays off the chains.
+
+Cost and layout
+~~~~~~~~~~~~~~~
+
+The change adds 16 cells to the register block at synthesis (232 against 216),
+six flops among them, and the synthesized design has 48,839 cells against
+48,816. The release is a new layout run of the grade's flow and spare stage on
+its own netlist, with the grade's settings, so its placement, clock tree and
+spares differ from 2.0 while its ports, pins, pin order and outline are kept,
+which the sign-off's frozen check holds to the 2.0 routed database.
+
+Verification
+~~~~~~~~~~~~
+
+The bench patch expects the new ID and replaces the checks of release 2.0
+that described the fall at the release. A monitor in every run fails when
+ahb_hreadyout changes later than 20 ps after a fabric_clk edge, except for its
+rise as fabric_rst_n falls. With the manager idle after a release,
+ahb_hreadyout must stay high. When the manager writes in the first cycle, it
+must be high up to the edge that ends the address phase, low from there up to
+E3 and high after it. The fabric_reset run adds, after seven more releases:
+writes of 0x15 to INT_ENABLE whose address phase ends at E1 and at E2 with
+HREADY from another subordinate, a read of ID at E1, and releases 20, 150,
+300 and 400 ps before E1 with this block's HREADY returned through 450 ps,
+each followed by a read-back. Every one of these fails on the 2.0 copy
+(``make ahb-reset-erratum``, a listed miss) and passes on 2.1. The bench's
+ahb_hrdata monitor now also allows the load at the end of a hold. The
+sign-off's two faults of the release bring back the 2.0 logic of each rule:
+write_pending cleared in reset, and ahb_hreadyout from the raw pin.
+
+The bench is a zero-delay simulation, so it cannot show the recovery window
+above, nor skew between the manager and the block. Its release cases write
+INT_ENABLE and read ID, and none writes QUEUE or CONTROL or releases the reset
+with test_mode at 1.
