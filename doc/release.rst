@@ -596,7 +596,9 @@ kept instead of withdrawn and raised again, so the retried pull can come a
 few fabric_clk cycles sooner once firmware pushes and enables (worked from the
 RTL, not measured). At a core reset the request falls first and the
 acknowledge follows it while the fabric still sees the reset. The interface
-fixes no such latency, and the same entry reaches the same packet.
+bounds the pull's delay only from above (LDL preprocessor interface, section
+Configuration queue), which a sooner pull keeps, and the same entry reaches
+the same packet.
 
 Two survivors drop a term from core_busy (STATUS[3]). Without engine_busy,
 STATUS[3] falls four core cycles sooner after a four-stream packet and eight
