@@ -170,9 +170,10 @@ ahb-picture: ahb
 
 # Erratum of releases 1.0 to 2.0
 # The release's bench, with the 2.0 ID, on the 2.0 copy: the fabric_reset run must fail, and
-# only on the port's behaviour at the release.
+# only on the port's behaviour at the release. The error limit is raised so that the run goes
+# through every release case instead of stopping at the twentieth error.
 AHB_ERRATUM_DIR = $(AHB_DIR)/reset_erratum
-AHB_ERRATUM_EXPECT = ^ERROR (ahb_hreadyout (changed to|[01] at edge|low for)|INT_ENABLE written .*read 0x00000000|ID read 0x00000000)
+AHB_ERRATUM_EXPECT = ^ERROR (ahb_hreadyout (changed to|[01] at edge|low for)|INT_ENABLE written .*read 0x00000000|ID read 0x00000000|STATUS after a QUEUE write at the first edge after the release: read 0x00000000)
 
 .PHONY: ahb-reset-erratum
 
@@ -183,6 +184,8 @@ ahb-reset-erratum: $(GRADE_TREE)/applied grade1080_ahb/bench.patch
 	patch -d $(AHB_ERRATUM_DIR) -p1 -s --no-backup-if-mismatch < grade1080_ahb/bench.patch
 	sed -i 's/ID_VALUE = 32.h4C44_4C05;/ID_VALUE = 32'"'"'h4C44_4C04;/' $(AHB_ERRATUM_DIR)/tb/ldl_preprocessor_tb.sv
 	grep -q "ID_VALUE = 32'h4C44_4C04;" $(AHB_ERRATUM_DIR)/tb/ldl_preprocessor_tb.sv
+	sed -i 's/MAX_ERRORS = 20;/MAX_ERRORS = 1000;/' $(AHB_ERRATUM_DIR)/tb/ldl_preprocessor_tb.sv
+	grep -q "MAX_ERRORS = 1000;" $(AHB_ERRATUM_DIR)/tb/ldl_preprocessor_tb.sv
 	-(cd $(AHB_ERRATUM_DIR) && $(SIM) -f tb/bench.f --top ldl_preprocessor_tb --seed 1 \
 	    +test=fabric_reset +cases=tests/cases +period_ns=$(GRADE_PERIOD_NS)) > $(AHB_ERRATUM_DIR)/fabric_reset.log 2>&1
 	python3 scripts/listed_miss.py $(AHB_ERRATUM_DIR)/fabric_reset.log --key ahb-reset-first-access \
