@@ -1312,6 +1312,82 @@ and 2.8125 mW per 128x64 RAM), so its totals read 52.14, 39.36 and 34.88 mW.
 With that load the static drop is 0.42% on VDD and 0.47% on VSS, within the
 block's share of 1.5%.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the register port mended at the release of
+fabric_rst_n, a new mask set built from RTL at the grade's clocks. It keeps
+the ports, pins, pin order, outline, supply and RAMs of release 2.0, and its
+sign-off holds ports, pins, pin order and outline to the release 2.0 routed
+database, so it drops into the same place at the top. Its ID is 0x4C444C05.
+A transfer that the bus ends in the first two fabric_clk cycles after
+fabric_rst_n rises now takes effect (section Errata of releases 1.0 to 2.0),
+so the workaround of that section is not needed, and it still works on 2.1.
+
+.. list-table:: What the top sees differently in release 2.1
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ahb_hreadyout
+     - the synchronized reset ORed with the inverted fabric_rst_n, falling as
+       the pin rises
+     - the output of a flop on fabric_clk that fabric_rst_n clears, low only
+       while a transfer of the reset window is held
+   * - timing arcs to ahb_hreadyout
+     - fabric_rst_n through one gate, and the synchronizer's clock to output
+     - fabric_clk to output, and fabric_rst_n through the flop's clear
+   * - transfer ending its address phase at the first or second edge after
+       the release
+     - OKAY and no effect
+     - held, then completed
+   * - ID register
+     - 0x4C444C04
+     - 0x4C444C05
+
+The clock tree, cells, places, spares and scan chains are those of the 2.1
+layout, so test patterns, the spare table and parasitics must come from the
+2.1 views. From the release run's sign-off (runs/runs.rst, row Release 2.1),
+the mean insertion delay of core_clk at the registers is 238.1 ps at SS,
+176.6 ps at TT and 142.3 ps at FF, and that of fabric_clk 87.3, 64.5 and
+52.0 ps. The core_clk port-register skew is at most 24.2 ps against the limit
+of 46.3 ps. The release carries 69 spare groups of its own (1,255 spare and
+tie cells) and 16 scan chains of 219 to 569 flops, with 138 spare flops off
+the chains. The register port's hold flop has an asynchronous clear, so like
+the reset synchronizers it is on no chain. ``make handoff RELEASE=2.1``
+builds the views of section Hand-off views in
+build/grade1080_ahb/spares/flow/handoff.
+
+Power at TT from the same run, bench at 925.926 ps:
+
+.. list-table:: Power of release 2.1 at TT, in mW
+   :header-rows: 1
+
+   * - Run
+     - Whole block
+     - Standard cells
+     - Whole block against full load
+     - Standard cells against full load
+   * - idle
+     - 3.38
+     - 2.09
+     - 16.3%
+     - 12.6% (at most 15%)
+   * - two-stream
+     - 7.89
+     - 5.06
+     - 38.0% (at most 45%)
+     - 30.5% (at most 45%)
+   * - full load
+     - 20.77
+     - 16.57
+     - 100%
+     - 100%
+
+With the 31.5 mW that the sign-off adds to the RAMs for the static drop, the
+drop is 0.51% on VDD and 0.48% on VSS, within the block's share of 1.5%.
+
 Errata of releases 1.0 to 1.3
 -----------------------------
 

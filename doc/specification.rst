@@ -2048,17 +2048,31 @@ ahb_hreadyout changes later than 20 ps after a fabric_clk edge, except for its
 rise as fabric_rst_n falls. With the manager idle after a release,
 ahb_hreadyout must stay high. When the manager writes in the first cycle, it
 must be high up to the edge that ends the address phase, low from there up to
-E3 and high after it. The fabric_reset run adds, after seven more releases:
-writes of 0x15 to INT_ENABLE whose address phase ends at E1 and at E2 with
-HREADY from another subordinate, a read of ID at E1, and releases 20, 150,
-300 and 400 ps before E1 with this block's HREADY returned through 450 ps,
-each followed by a read-back. Every one of these fails on the 2.0 copy
-(``make ahb-reset-erratum``, a listed miss) and passes on 2.1. The bench's
-ahb_hrdata monitor now also allows the load at the end of a hold. The
-sign-off's two faults of the release bring back the 2.0 logic of each rule:
-write_pending cleared in reset, and ahb_hreadyout from the raw pin.
+E3 and high after it. The fabric_reset run then releases the block's reset
+again for each of these accesses, with a read-back where it writes:
+
+* writes of 0x15 to INT_ENABLE and writes to ID whose address phase ends at E1
+  and at E2, with HREADY from another subordinate (a held write lands once,
+  and a write to the read-only ID must not reload ahb_hrdata);
+* a QUEUE write at E1, after which STATUS shows a queue level of 1;
+* reads of ID at E1 and E2, and held reads of CONTROL, QUEUE, INT_STATUS and
+  the unmapped address 0x020. The read of 0x020 and one read of ID have the
+  next address phase of another register waiting on the bus, so the held read
+  must take the captured address;
+* releases 20, 150, 300 and 400 ps before E1 with this block's HREADY returned
+  through 450 ps, each with an INT_ENABLE write.
+
+The bench's ahb_hrdata monitor allows a change at the end of a held read and
+nowhere else new. On the 2.0 copy ``make ahb-reset-erratum`` runs this bench
+with the 2.0 ID and without the bench's error limit, and every release case
+fails (70 errors, a listed miss). On 2.1 all 12 runs pass. The sign-off's two
+faults of the release bring back the 2.0 logic of each rule: write_pending
+cleared in reset, and ahb_hreadyout from the raw pin.
 
 The bench is a zero-delay simulation, so it cannot show the recovery window
-above, nor skew between the manager and the block. Its release cases write
-INT_ENABLE and read ID, and none writes QUEUE or CONTROL or releases the reset
-with test_mode at 1.
+above, nor skew between the manager and the block. No release case writes
+CONTROL or checks the QUEUE entry's contents, which only a packet's factor
+beats would show, and none releases the reset with test_mode at 1. A
+write-one-to-clear of INT_STATUS in the window is not tried, because no event
+can be raised there: events are dropped for four fabric_clk cycles after the
+release, and the queue is empty and the enable 0.
