@@ -4,6 +4,113 @@ Releases
 Each release of the LDL preprocessor is one commit, signed off from a clean
 checkout of it. The latest comes first.
 
+Release 2.1
+-----------
+
+Release 2.1 is commit 09c691f. It is release 2.0 with the register port
+mended at the release of fabric_rst_n (LDL preprocessor specification,
+section Release 2.1: the register port at the fabric reset release): a
+transfer that the bus ends at the first or second fabric_clk edge after the
+rise is held by ahb_hreadyout, which now comes from a flop, and completed
+once the registers are out of reset. Its ID is 0x4C444C05. It is a new mask
+set, built from RTL at the grade's clocks, with the ports, pins, pin order,
+outline, supply and RAMs of release 2.0.
+
+Contents
+~~~~~~~~
+
+The commit holds releases 1.0 to 2.0 as they were, with their RTL, patches
+and benches held to the sources they were signed off with by the landing
+checks (``released_sources.sha256``), and adds:
+
+* grade1080_ahb/regs.patch on top of the release 2.0 copy: every address
+  phase captured in flops without reset, the read's register index included,
+  a hold flop that fabric_rst_n clears and that drives ahb_hreadyout low from
+  an address phase in the reset window up to the first edge with the
+  registers out of reset, and the ID. It adds 16 cells to the register block
+  (232 against 216 at synthesis);
+* grade1080_ahb/bench.patch, which only adds cases and checks to the
+  fabric_reset run and the ahb_hrdata monitor (LDL preprocessor
+  specification, section Release 2.1, Verification);
+* its constraints (constraints/func_1080_ahb.sdc, which differs from the
+  grade's functional mode only in the written reason for fabric_rst_n), its
+  layout settings (flow/config_1080_ahb.mk) and make include
+  (grade1080_ahb.mk), which run the grade's stages and spare stage on its
+  netlist;
+* the sign-off configuration ldl_preprocessor_1080_ahb, with the raw reset's
+  path to the hold flop as a crossing of its own, its [frozen] table on the
+  release 2.0 routed database and two planted faults that bring back the
+  2.0 logic;
+* the hand-off of release 2.1 (``make handoff RELEASE=2.1``), and ``make
+  ahb-reset-erratum``, the 2.1 bench on the 2.0 copy, a listed miss.
+
+What was run on it
+~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 09c691f, with an empty build folder and the locked
+limits beside it, ran ``make ahb-signoff SIGNOFF_FLAGS=--release``. It
+rebuilt the layouts of release 2.0, whose routed database the frozen check
+reads, and of release 2.1, then signed off the level at 7 threads, in
+2 h 35 min in all, with a landing-check run beside its layouts (run record
+Release 2.1: the register port at the fabric reset release):
+
+::
+
+   SIGNOFF PASS ldl_preprocessor_1080_ahb: 31 passed; not applicable: antenna, rebuilt, levels
+
+The record check passed, so every figure equals the level's row in
+runs/signoff.csv: setup +24.2 ps (func at SS, 925.926 ps) and +3.36 ns
+(shift), hold +23.9 ps at SS and +9.44 ps at FF, 8,396.9 um² of cells,
+48,839 cells after synthesis, a static drop of 0.51%, and a bench eighth of
+17,065 cycles at a tone interval of 32. The frozen check held ports, pins,
+pin order and outline to the release 2.0 routed database, and both faults
+were caught by the fabric_reset run. The own checks gave:
+
+::
+
+   PASS start utilization      54.83% with the spares, 54.21% without (cells 7741.4, 1255 spare and tie cells 149.3, macros 5359.4, core 24166.9 um2)
+   PASS scan chains            16 chains of 219 to 569 flops, 8745 flops, 138 spare flops off the chains
+   SPARES PASS: 69 groups of 1255 cells, exactly their masters, inputs on their own tie nets, outputs open, every placed cell within 19.90 um of a group
+   LANES 4: II 32, latency 147, S 5, lanes 78% busy, reciprocal 50% busy, worst pivot recurrence 15, ...
+   worst rail    0.514 %  (ok, block share 1.5 %)
+   IR SHARE PASS
+   SCAN FLUSH PASS: 16 chains, 8745 scan flops, 138 spare flops off the chains, 697 shift cycles at 100 MHz
+   SLVT SHARE PASS: 2.72% of 56520 cells, limit 35%
+   CLOCK GATING PASS: 96.14% of 8892 flops behind a clock gate, spare flops counted as ungated, at least 90% required
+   XCHECK PASS
+   POWER FIGURES PASS: idle 12.6% (standard cells), two-stream 30.5% (standard cells) and 38.0% (whole block) of full load
+   CLOCK TREE PASS: 2 clocks with a built tree in build/grade1080_ahb/spares/flow/6_final.odb (slow, typical and fast corner)
+
+In the same checkout ``make handoff RELEASE=2.1`` built the 22 files of
+the release 2.1 hand-off (manifest: release 2.1, commit 09c691f, clean), and
+its read-back checks passed:
+
+::
+
+   HANDOFF PASS: 22 files in build/grade1080_ahb/spares/flow/handoff
+   TRIAL TOP PASS: fakeram7_64x256 in the notch, 10 nets routed to the est_ pins without violations
+   VIEWS TIMING PASS: -0.263 ps from the sign-off's setup slack at SS, the sign-off's endpoint -0.133 ps
+   VIEWS GDS PASS: outline, 597 pin shapes and 508 labels agree; the notch is empty
+   VIEWS FAULTS PASS: every check failed its broken input
+
+``make ahb-reset-erratum`` in the same checkout ran the 2.1 bench on the
+2.0 copy and gave the listed miss: 70 errors, every one matched by the miss's pattern.
+
+The level alone is signed off here. Releases 1.0 to 2.0 are held to the
+sources they were signed off with by the landing checks, and a release run
+of all six levels from one checkout of this commit has not been made.
+
+Limits of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+The RAMs have typical-only views, so RAM-path timing, RAM power and the
+static drop are estimates, as in every release. The bench is a zero-delay
+simulation: it cannot show the hold flop's recovery window at the release,
+nor skew between the manager and the block. No release case writes CONTROL or
+checks the contents of a QUEUE entry, and none releases the reset with
+test_mode at 1. The 12 bench runs took 50 s in the release run, against the
+aim of 40 s. Spare flops that are still free are not simulated.
+
 Release 2.0
 -----------
 
@@ -765,3 +872,43 @@ record sign-offs before the patch of 2f4ed20, so the grade's bench was over
 that aim before that patch, which adds the two further packets of the
 rule-breaks run and the two of lane_corners.
 This is open. The draws were not run again on the new bench.
+
+Register port at the fabric reset release (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen draws restricted to the AHB registers of the 2.1 copy (``make
+ahb-mutants``, with the top's wiring) ran on the bench of commit 09c691f,
+seeds 1 to 10 and 11 to 16 in two folders. ``scripts/mutant_draws.py --seeds
+16 --tally`` on the two folders counts 827 mutants. The draw over all
+mutants caught 473, proved 9 equivalent, set 3 aside and left 7 survivors
+(one of them in two seeds), and the control draw caught 319, proved 15
+equivalent and left 1 survivor.
+
+The draws of the same seeds on the bench of commit 047b95f, before the cases
+of the held reads, the QUEUE write and the ID writes, left 35 and 23
+survivors. The 8 that survive now, 7 distinct, change nothing at the ports:
+
+* ``rst_n`` forced to 1 in ``data_phase_end`` (the one survivor of the
+  control draw) lets a write take effect while fabric_rst_n is low, the only
+  time at which a write can be pending with the hold flop clear and the
+  registers in reset. Every register that the write reaches is then held in
+  its synchronous reset, and a queue push loads only an entry flop without
+  reset, which the next push after the release overwrites before any pull
+  can read it, since the queue's level and pointers stay in reset.
+* Bit 24 of ahb_hrdata forced to 0 and bit 21 of the read word forced to 0:
+  of the registers, only PACKETS and TONES set these bits (the ID has
+  neither), which needs 2\ :sup:`21` packets or tones, far beyond any bench
+  run (the same holds for bit 18 of PACKETS, section AHB registers and
+  configuration queue (release 1.3)).
+* scan_en inverted at the factor buffer's pin opens every clock gate of the
+  factor buffer and its RAMs in every cycle. The flags of its tone slots have
+  enables of their own, the RAMs have their own write and read enables, and
+  each of its staging registers is read only in the cycle after the load
+  that its gate would have let through, so the ports are equal in every
+  cycle, and only the clock power changes.
+* Known from the releases before (sections above): core_clk inverted at the
+  port reset synchronizer, engine_busy dropped from STATUS[3], and bank 0 of
+  the Gram buffer dropped from STATUS[3] (``bank_writable[0]`` forced to 1).
+
+These reasons are worked from the RTL, not measured beyond the 12 runs of
+the bench.

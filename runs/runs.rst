@@ -270,3 +270,21 @@ means the stage was not reached or the figure was not measured.
      - 0
      - 0
      - 8,347
+   * - Release 2.1: the register port at the fabric reset release (record sign-off)
+     - ce32d27
+     - new layout of the grade's flow and spare stage on the 2.1 netlist, signoff of ldl_preprocessor_1080_ahb with --record: SIGNOFF PASS, every own check passing
+     - +24.2
+     - 0
+     - +9.44 (FF)
+     - 0
+     - 0
+     - 8,397
+   * - Release 2.1: the register port at the fabric reset release (release run of the level)
+     - 09c691f
+     - clean-checkout ``make ahb-signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, every own check passing; hand-off 2.1 built and read back; erratum of 1.0 to 2.0 failing as listed
+     - +24.2
+     - 0
+     - +9.44 (FF)
+     - 0
+     - 0
+     - 8,397
