@@ -362,11 +362,12 @@ in INT_ENABLE, both reset to 0).
 
 STATUS[3] (core busy) is 1 from the cycle in which a packet's first beat
 enters the accumulator until the Gram set of the packet's last tone is
-written, and while any tone waits in the Gram buffer, is in the engine (five
-frames of 32 core_clk cycles from its admission, whatever its stream count) or
-has sets in the factor buffer that are not yet sent. It therefore stays 1
-while the input pauses in mid-packet or the detector holds the output back,
-and it is 0 after a core reset until the next packet starts. Like
+written, and while any tone waits in the Gram buffer, is in the engine (S
+frames of II core_clk cycles from its admission (LDL preprocessor
+specification, section Schedule), 160 cycles at LANES = 4, whatever its stream
+count) or has sets in the factor buffer that are not yet sent. It therefore
+stays 1 while the input pauses in mid-packet or the detector holds the output
+back, and it is 0 after a core reset until the next packet starts. Like
 waiting_config, it reaches STATUS through a two-flop synchronizer. Releases
 1.0 to 1.3 break this rule for one core cycle after the Gram write of a
 packet's last tone when the engine and the factor buffer are empty then, and
